@@ -151,8 +151,12 @@ of a line starts with a new beat. The line's current frame takes
 ``min(64, L - n)`` bits of the beat, where L is the line's frame length in bits
 and n the bits already in the frame. The rest of the beat is discarded. A beat
 is accepted and dropped, and counted in the line's ``DROP_COUNT``, when the
-line has L = 0 or its current frame is already full. A full frame also raises
-the ``overrun`` interrupt event. Per-line state never lowers ``bearer_ready``,
+line has L = 0 or its current frame is already full. A beat dropped for a
+full frame also raises the ``overrun`` interrupt event. A beat counts for the
+frame that is filling when it reaches its framing port, up to 8 cycles after
+it is accepted, while a strobe reaches the framing ports 5 cycles after it is
+given. The bearer side therefore keeps each line's beats at least 16 cycles
+clear of every strobe. Per-line state never lowers ``bearer_ready``,
 so no line blocks the link. ``bearer_ready`` falls only around reset and when
 the crossbar cannot take the frame writes as fast as they come (never at the
 full link rate of one beat a cycle with all 16 lines active at L up to
@@ -269,10 +273,17 @@ high on the last beat and only there.
    * - 50:37
      - crossbar address (read)
 
-Other header bits must be 0. A patch beat carries first tone in bits 11:0,
-last tone in 23:12, b in 27:24 and g in 39:28; bits 63:40 are 0. It sets
-entries first to last, inclusive. Patches must ascend: each first tone is
-greater than the previous patch's last tone, and first is at most last.
+Other header bits are ignored. A patch beat carries first tone in bits 11:0,
+last tone in 23:12, b in 27:24 and g in 39:28; bits 63:40 are ignored. It
+sets entries first to last, inclusive. Patches must ascend: each first tone
+is greater than the previous patch's last tone, and first is at most last.
+
+A command ends at the first beat with ``cmd_last`` high. If that beat comes
+before the count in the header says, the command ends there and is rejected
+with code 2. If it comes later, the beats after the counted ones are dropped
+up to and including the one with ``cmd_last``, and the command is rejected
+with code 2. A command rejected with code 1 also drops its beats up to
+``cmd_last``.
 
 Bitswap and SRA build the line's next page: a copy of its active page (all
 zero entries if it has none) with the patches applied, written to the other
@@ -289,9 +300,9 @@ code in ``CMD_STATUS``:
    * - 1
      - opcode not 1, 2 or 3
    * - 2
-     - ``cmd_last`` not on the last beat; beats are then taken and dropped up to and including the next beat with ``cmd_last`` high
+     - ``cmd_last`` not on the last beat
    * - 3
-     - patches out of order, first above last
+     - patch count P above 256, patches out of order, or first above last
    * - 4
      - commit count outside 1 to 256
    * - 5
@@ -300,6 +311,13 @@ code in ``CMD_STATUS``:
      - bitswap that changes L
    * - 7
      - read naming port 5 to 7
+
+Codes 1, 2, 4 and 7, and code 3 for P above 256, are found as the command
+is received. It is then rejected at once, takes no staging SRAM and does not
+wait for the line. The other causes are found when the page is built. Where
+several causes apply, the code reported is the first in the order 1, 2, 7, 4,
+3, 5, 6. ``LINE_PENDING`` is set for a line from the acceptance of a bitswap
+or SRA header until the command is committed or rejected.
 
 An armed command waits for the next settling of the line's frame 255 (see
 Sync symbol), which flags that superframe's sync symbol: it is mapped
