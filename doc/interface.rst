@@ -129,15 +129,18 @@ while that logic is in reset. Both rise no later than 16 cycles after
 
 ``presetn`` resets the APB bridge only. It must be held low for at least 4
 ``pclk`` cycles. It changes no setting and no status. A transfer that
-``presetn`` interrupts either takes effect whole or not at all. ``apb_irq`` is
-low during ``presetn`` and follows the interrupt state again within 4 ``pclk``
-cycles after it.
+``presetn`` interrupts either takes effect whole or not at all. ``apb_irq``
+falls within 3 ``pclk`` cycles after ``presetn`` falls and follows the
+interrupt state again within 4 ``pclk`` cycles after it rises.
 
 An APB transfer made while the ``clk`` domain is in reset, or interrupted by
 ``rst_n``, ends with ``apb_pslverr`` high and has no effect (reads return 0),
 unless it completed in the ``clk`` domain before the reset, in which case it
 ends normally. Either way it ends within 8 ``pclk`` cycles of the reset
-reaching the bridge.
+reaching the bridge. The bridge learns that the ``clk`` domain has left reset
+through a synchronizer, so a transfer that starts within 4 ``pclk`` cycles
+after ``rst_n`` rises can still end with ``apb_pslverr``, and later ones end
+normally.
 
 Both resets together act as each alone. In mode ``shift`` with
 ``test_mode`` high, the two reset pins act directly on their domains, without
@@ -184,15 +187,16 @@ Precoder port
 =============
 
 For a symbol started by a strobe accepted in cycle t, ``pre_valid`` is high
-for the first tone vector in cycle t + 100, and the vectors of tones 0 to
+for the first tone vector in cycle t + 99 + 4/n (t + 100 with n = 4), and the
+vectors of tones 0 to
 ``LAST_TONE`` follow one every 4/n cycles without gaps, where n is the number
 of mapper lanes per bank (``CONFIG.LANES``). ``pre_tone`` gives the tone and
 ``pre_sync`` is high on every vector of the sync symbol. With n = 4 a
 4,096-tone symbol spans 4,096 cycles, first to last vector inclusive. Every
 vector carries the same tone of all 16 lines. If the next strobe is accepted
 while a symbol is still being mapped, the remaining tones of that symbol are
-not delivered: ``pre_valid`` stays low from cycle t' + 64 to cycle t' + 99,
-where t' is the new strobe's cycle, and the new symbol starts at t' + 100.
+not delivered: ``pre_valid`` stays low from cycle t' + 64 until the new
+symbol's first vector, where t' is the new strobe's cycle.
 ``LAST_TONE`` is taken at each accepted strobe for that symbol.
 
 Tone mapping
@@ -483,6 +487,8 @@ Where requests meet
      - The arm counts for the next superframe
    * - An APB access and a ``clk`` reset
      - See Clocks and resets
+   * - A ``LAST_TONE`` write and a bitswap or SRA header within 4 cycles
+     - The order is free: either the write is refused, or it takes effect and the command's L is computed with the new value
    * - A write to ``IRQ_STATUS`` and an event on the same bit
      - The bit stays set
    * - A read command and bearer traffic on one bank

@@ -317,8 +317,8 @@ Top
 The top holds the crossbar slices, the strobe and reset pipelines, the APB
 bridge and register file, and the aligner. The aligner registers each bank's
 outputs with equal depth, assembles the 512-bit vector over 4/n phases, and
-drives the ``pre_*`` outputs from registers, 3 cycles after the banks'
-``map_*``. The register file takes each APB access through a four-phase
+drives the ``pre_*`` outputs from registers, 3 cycles after the last phase
+of a tone leaves the banks' ``map_*``. The register file takes each APB access through a four-phase
 request and acknowledge handshake between ``pclk`` and ``clk`` with the
 address, data and result held steady across it. Registers that the core
 holds are read through the status read port. The ``clk`` domain's reset state
