@@ -364,9 +364,10 @@ Crossbar addresses
 
 Page word w holds tones 8w to 8w + 7, tone 8w + i in bits 16i + 15 to 16i,
 with b in the upper 4 bits. Frame word w holds frame bits 128w to 128w + 127,
-bit j in bit j mod 128. A descriptor read returns valid bits in 15:0, page in
-16, has page in 17, sync invert in 18 and pilot bit in 19. Addresses that
-name nothing return 0.
+bit j in bit j mod 128. A descriptor is word 0 of its region address and holds valid bits in 15:0,
+page in 16, has page in 17, sync invert in 18 and pilot bit in 19. Addresses
+that name nothing (region 3, a descriptor word other than 0, a frame word with
+bit 8 set) read 0 and ignore writes.
 
 APB registers
 =============

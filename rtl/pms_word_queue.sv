@@ -1,0 +1,66 @@
+module pms_word_queue #(
+  parameter int DEPTH = 2,
+  parameter int WIDTH = 128
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   flush,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  input  logic                   pop,
+  output logic [DEPTH*WIDTH-1:0] words,
+  output logic [1:0]             count
+);
+
+  logic [DEPTH-1:0] entry_clock;
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_push;
+  logic             shift;
+  logic [1:0]       position;
+
+  // a pop on an empty queue is ignored: a short frame runs out of words
+  assign shift = pop & (count != 2'd0);
+  assign position = count - {1'b0, shift};
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      count <= 2'd0;
+    end else begin
+      count <= position + {1'b0, push};
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_push[i] = push & (position == 2'(i));
+    if (i < DEPTH - 1) begin : g_shift
+      assign entry_load[i] = entry_push[i] | shift;
+    end else begin : g_last
+      assign entry_load[i] = entry_push[i];
+    end
+
+    pms_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i] | rst),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[i])
+    );
+
+    logic [WIDTH-1:0] data;
+
+    if (i < DEPTH - 1) begin : g_shift_data
+      always_ff @(posedge entry_clock[i]) begin
+        data <= entry_push[i] ? push_data : words[(i+1)*WIDTH +: WIDTH];
+      end
+    end else begin : g_last_data
+      always_ff @(posedge entry_clock[i]) begin
+        data <= push_data;
+      end
+    end
+
+    assign words[i*WIDTH +: WIDTH] = data;
+  end
+
+  queue_kept: assert property (@(posedge clk) disable iff (rst) !(push && !shift && count == 2'(DEPTH)));
+
+endmodule
