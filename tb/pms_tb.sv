@@ -1,0 +1,1714 @@
+module pms_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pms_tb_pkg::*;
+
+  localparam int LINES = 16;
+  localparam int TONES = 4096;
+  localparam int CHAINS = pms_pkg::SCAN_CHAINS;
+
+  logic               clk = 1'b0;
+  logic               rst_n = 1'b0;
+  logic               bearer_valid = 1'b0;
+  wire                bearer_ready;
+  logic [3:0]         bearer_line = '0;
+  logic [63:0]        bearer_data = '0;
+  logic               cmd_valid = 1'b0;
+  wire                cmd_ready;
+  logic               cmd_last = 1'b0;
+  logic [63:0]        cmd_data = '0;
+  wire                pre_valid;
+  wire                pre_sync;
+  wire [11:0]         pre_tone;
+  wire [511:0]        pre_data;
+  logic               sym_strobe = 1'b0;
+  logic               pclk = 1'b0;
+  logic               presetn = 1'b0;
+  logic               apb_psel = 1'b0;
+  logic               apb_penable = 1'b0;
+  logic               apb_pwrite = 1'b0;
+  logic [11:0]        apb_paddr = '0;
+  logic [31:0]        apb_pwdata = '0;
+  wire  [31:0]        apb_prdata;
+  wire                apb_pready;
+  wire                apb_pslverr;
+  wire                apb_irq;
+  logic               scan_en = 1'b0;
+  logic               test_mode = 1'b0;
+  logic [CHAINS-1:0]  scan_in = '0;
+  wire  [CHAINS-1:0]  scan_out;
+
+  pms_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .bearer_valid (bearer_valid),
+    .bearer_ready (bearer_ready),
+    .bearer_line  (bearer_line),
+    .bearer_data  (bearer_data),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_last     (cmd_last),
+    .cmd_data     (cmd_data),
+    .pre_valid    (pre_valid),
+    .pre_sync     (pre_sync),
+    .pre_tone     (pre_tone),
+    .pre_data     (pre_data),
+    .sym_strobe   (sym_strobe),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 0.7076;
+  longint      watchdog_cycles = 2_000_000;
+
+  longint      cyc = 0;
+  int          errors = 0;
+  int          lanes = pms_pkg::LANES;
+  int          phases = 4 / pms_pkg::LANES;
+
+  function automatic void fail(string what);
+    errors++;
+    $display("ERROR cycle %0d: %s", cyc, what);
+    if (errors >= 40)
+      finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d check(s) failed in run %s", errors, test_name);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(1.0 + real'(seed % 97) * 0.0731);
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+    if (cyc > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  task automatic wait_cycles(longint n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cyc < target)
+      @(posedge clk);
+  endtask
+
+  function automatic int rand_range(int low, int high);
+    return $urandom_range(high, low);
+  endfunction
+
+  // symbol monitor state
+
+  // reset tracking in clk cycles
+  bit          in_reset = 1'b1;
+  longint      rst_fall = 0;
+  longint      rst_rise = 0;
+  bit          judge = 1'b0;
+  bit          first_strobe = 1'b1;
+  longint      last_accept = 0;
+  int          strobe_count = 0;
+  int          sym_index = SYNC_INDEX;
+  int          superframe = 0;
+  int          last_tone_reg = 4095;
+  longint      strobe_at [0:SYNC_INDEX];
+
+  // frame being filled
+  int          fill_frame = 0;
+  int          fill_id = 0;
+  int          fill_sent [LINES];
+  int          fill_plan [LINES];
+  int          frame_seq = 0;
+  longint      last_beat = 0;
+  int          beats_total [LINES];
+
+  // scoreboard modes
+  localparam int SB_TIMING = 0;
+  localparam int SB_CASE   = 1;
+  localparam int SB_MODEL  = 2;
+  int          sb_mode = SB_TIMING;
+
+  // symbol in delivery and the one waiting behind it
+  bit          sy_on = 1'b0;
+  bit          sy_done = 1'b1;
+  bit          sy_cut_seen = 1'b0;
+  longint      sy_t;
+  longint      sy_cut;
+  int          sy_lt;
+  int          sy_next;
+  int          sy_index;
+  int          sy_sf;
+  int          sy_no;
+  longint      sy_first;
+  longint      sy_last;
+  int          sy_frame_id;
+  int          sy_sent [LINES];
+
+  bit          pn_on = 1'b0;
+  longint      pn_t;
+  int          pn_lt;
+  int          pn_index;
+  int          pn_sf;
+  int          pn_no;
+  int          pn_frame_id;
+  int          pn_sent [LINES];
+
+  longint      full_symbol_cycles = 0;
+  int          vectors_seen = 0;
+  int          symbols_complete = 0;
+  int          symbols_cut = 0;
+
+  // case scoreboard
+  logic [31:0] case_params [0:127];
+  logic [31:0] case_schedule [0:65535];
+  logic [63:0] case_commands [0:4095];
+  logic [31:0] case_table [0:2047];
+  logic [31:0] case_line_bits [0:32767];
+  logic [31:0] case_crc [0:32767];
+  logic [511:0] case_vectors [0:8191];
+  int          case_vector_base = 0;
+  logic [31:0] sy_crc [LINES];
+  bit          sy_check_crc;
+  bit          sy_check_vec;
+  int          crc_checked = 0;
+
+  // bench model: pages with b of 0 or 1 only, so each used tone maps one frame bit to +-4g
+  bit          m_has [LINES];
+  int          m_len [LINES];
+  bit          m_phys [LINES];
+  bit          m_b [LINES][TONES];
+  logic [11:0] m_g [LINES][TONES];
+  bit          h_b [LINES][TONES];
+  logic [11:0] h_g [LINES][TONES];
+  int          hd_id [LINES];
+  int          hd_state [LINES];
+  int          hd_sf [LINES];
+  longint      hd_since [LINES];
+  int          line_queue [LINES][$];
+  int          m_drop [LINES];
+  int          m_under [LINES];
+  int          m_commits = 0;
+  logic [15:0] pilot_reg [LINES];
+  logic [15:0] pilot_settle [LINES];
+  int          inject [LINES];
+  bit          sy_cand [LINES][2];
+  bit          sy_bad [LINES][2];
+  int          sy_ptr [LINES][2];
+  logic [63:0] sy_beats [LINES][0:7];
+  int          sy_q [LINES];
+  bit          sy_flag_seen [LINES];
+  int          commit_seen_sf [LINES];
+  int          commit_seen_index [LINES];
+
+  localparam int HD_NONE = 0;
+  localparam int HD_ARMABLE = 1;
+  localparam int HD_FLAGGED = 2;
+  localparam int HD_UNKNOWN = 3;
+  localparam int HD_UNFLAGGED = 4;
+
+  // command table of the bench model
+  localparam int CMDS = 256;
+  int          cmd_total = 0;
+  int          c_op [CMDS];
+  int          c_line [CMDS];
+  int          c_commit [CMDS];
+  int          c_len [CMDS];
+  int          c_code [CMDS];
+  longint      c_sent [CMDS];
+  int          c_np [CMDS];
+  int          c_pf [CMDS][0:15];
+  int          c_pl [CMDS][0:15];
+  int          c_pb [CMDS][0:15];
+  int          c_pg [CMDS][0:15];
+  int          c_done_sf [CMDS];
+  int          c_flag_sf [CMDS];
+
+  function automatic bit line_has_pending(int line);
+    return hd_id[line] >= 0 || line_queue[line].size() > 0;
+  endfunction
+
+  function automatic void model_reset();
+    for (int l = 0; l < LINES; l++) begin
+      m_has[l] = 0;
+      m_len[l] = 0;
+      m_phys[l] = 0;
+      hd_id[l] = -1;
+      hd_state[l] = HD_NONE;
+      line_queue[l].delete();
+      m_drop[l] = 0;
+      m_under[l] = 0;
+      pilot_reg[l] = '0;
+      pilot_settle[l] = '0;
+      inject[l] = 0;
+      fill_sent[l] = 0;
+      fill_plan[l] = 0;
+      beats_total[l] = 0;
+      commit_seen_sf[l] = -1;
+      for (int t = 0; t < TONES; t++) begin
+        m_b[l][t] = 0;
+        m_g[l][t] = '0;
+      end
+    end
+    sym_index = SYNC_INDEX;
+    superframe = 0;
+    last_tone_reg = 4095;
+    fill_frame = 0;
+    fill_id++;
+    first_strobe = 1;
+    sy_on = 0;
+    sy_done = 1;
+    pn_on = 0;
+  endfunction
+
+  function automatic int beats_for(int bits);
+    return (bits + 63) / 64;
+  endfunction
+
+  // head command's page from the active page and its patches
+  function automatic void make_head(int line, int id, longint since);
+    hd_id[line] = id;
+    hd_state[line] = HD_ARMABLE;
+    hd_since[line] = since;
+    for (int t = 0; t < TONES; t++) begin
+      h_b[line][t] = m_b[line][t];
+      h_g[line][t] = m_g[line][t];
+    end
+    for (int p = 0; p < c_np[id]; p++)
+      for (int t = c_pf[id][p]; t <= c_pl[id][p]; t++) begin
+        h_b[line][t] = c_pb[id][p][0];
+        h_g[line][t] = 12'(c_pg[id][p]);
+      end
+  endfunction
+
+  function automatic void model_commit(int line, int sf, int index);
+    int id = hd_id[line];
+    for (int t = 0; t < TONES; t++) begin
+      m_b[line][t] = h_b[line][t];
+      m_g[line][t] = h_g[line][t];
+    end
+    m_len[line] = c_len[id];
+    m_has[line] = 1;
+    m_phys[line] = ~m_phys[line];
+    m_commits++;
+    c_done_sf[id] = sf;
+    commit_seen_sf[line] = sf;
+    commit_seen_index[line] = index;
+    hd_id[line] = -1;
+    hd_state[line] = HD_NONE;
+    if (line_queue[line].size() > 0)
+      make_head(line, line_queue[line].pop_front(), cyc);
+  endfunction
+
+  // frame that starts filling: beats planned for each line
+  function automatic void plan_frame(int frame);
+    for (int l = 0; l < LINES; l++) begin
+      int bits = m_len[l];
+      if (hd_id[l] >= 0) begin
+        int c = c_commit[hd_id[l]];
+        if (frame == c - 1 || frame == c % 256)
+          bits = (c_len[hd_id[l]] > bits) ? c_len[hd_id[l]] : bits;
+      end
+      fill_plan[l] = beats_for(bits) + inject[l];
+      if (fill_plan[l] < 0)
+        fill_plan[l] = 0;
+      if (fill_plan[l] > 8)
+        fill_plan[l] = 8;
+    end
+  endfunction
+
+  // strobe accepted by the rule of the interface
+  function automatic void strobe_accepted(longint c);
+    int next;
+    if (sy_on && !sy_done)
+      sy_cut = c;
+    next = (sym_index == SYNC_INDEX) ? 0 : sym_index + 1;
+    if (next == 0)
+      superframe = (superframe + 1) % 65536;
+    strobe_at[next] = c;
+    strobe_count++;
+    if (next == 254 || next == 255)
+      for (int l = 0; l < LINES; l++)
+        if (next == 254)
+          pilot_settle[l] = pilot_reg[l];
+        else if (pilot_settle[l] !== pilot_reg[l])
+          $display("note: PILOT_SEQ[%0d] changed while frame 255 settled", l);
+    pn_on = 1;
+    pn_t = c;
+    pn_lt = last_tone_reg;
+    pn_index = next;
+    pn_sf = superframe;
+    pn_no = strobe_count;
+    pn_frame_id = fill_id;
+    for (int l = 0; l < LINES; l++)
+      pn_sent[l] = fill_sent[l];
+    if (next != SYNC_INDEX) begin
+      if (fill_frame != next)
+        $display("note: bench frame count %0d at symbol %0d", fill_frame, next);
+      fill_frame = (next + 1) % 256;
+      fill_id++;
+      for (int l = 0; l < LINES; l++)
+        fill_sent[l] = 0;
+      if (sb_mode == SB_MODEL)
+        plan_frame(fill_frame);
+      frame_seq++;
+    end
+    sym_index = next;
+    last_accept = c;
+    first_strobe = 0;
+  endfunction
+
+  // data symbol: frame bit j of line l
+  function automatic bit frame_bit(int l, int j, int valid);
+    if (j >= valid)
+      return 0;
+    return sy_beats[l][j / 64][j % 64];
+  endfunction
+
+  function automatic void activate_symbol();
+    sy_on = 1;
+    sy_done = 0;
+    sy_cut_seen = 0;
+    sy_t = pn_t;
+    sy_cut = -1;
+    sy_lt = pn_lt;
+    sy_next = 0;
+    sy_index = pn_index;
+    sy_sf = pn_sf;
+    sy_no = pn_no;
+    sy_frame_id = pn_frame_id;
+    for (int l = 0; l < LINES; l++)
+      sy_sent[l] = pn_sent[l];
+    pn_on = 0;
+    if (sb_mode == SB_CASE) begin
+      logic [31:0] flags = case_schedule[sy_no * 20 + 2];
+      sy_check_crc = flags[0];
+      sy_check_vec = flags[1];
+      if (flags[2] != (sy_index == SYNC_INDEX))
+        fail($sformatf("case schedule marks strobe %0d sync=%0d, bench counts symbol %0d", sy_no, flags[2], sy_index));
+      for (int l = 0; l < LINES; l++)
+        sy_crc[l] = 32'hFFFFFFFF;
+    end else if (sb_mode == SB_MODEL) begin
+      for (int l = 0; l < LINES; l++) begin
+        sy_cand[l][0] = 1;
+        sy_cand[l][1] = 0;
+        sy_bad[l][0] = 0;
+        sy_bad[l][1] = 0;
+        sy_ptr[l][0] = 0;
+        sy_ptr[l][1] = 0;
+        sy_flag_seen[l] = 0;
+        if (sy_index == SYNC_INDEX) begin
+          sy_q[l] = pilot_settle[l][sy_sf % 16];
+          if (hd_id[l] >= 0 && hd_state[l] == HD_ARMABLE && hd_since[l] < strobe_at[255] + CUT_DELAY)
+            sy_cand[l][1] = 1;
+        end else begin
+          for (int k = 0; k < 8; k++)
+            sy_beats[l][k] = beat_word(seed, l, sy_frame_id, k);
+          if (hd_id[l] >= 0 && hd_sf[l] == (sy_sf + 65535) % 65536 &&
+              sy_index == c_commit[hd_id[l]] - 1) begin
+            if (hd_state[l] == HD_FLAGGED) begin
+              sy_cand[l][0] = 0;
+              sy_cand[l][1] = 1;
+            end else if (hd_state[l] == HD_UNKNOWN) begin
+              sy_cand[l][1] = 1;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // expected word of line l, candidate k, tone t
+  function automatic logic [31:0] model_word(int l, int k, int t);
+    bit b;
+    int g;
+    int valid;
+    if (sy_index == SYNC_INDEX) begin
+      b = m_b[l][t];
+      g = m_g[l][t];
+      if (!m_has[l] || !b)
+        return '0;
+      return ((sy_q[l] ^ k) != 0) ? iq_word(-4 * g, -4 * g) : iq_word(4 * g, 4 * g);
+    end
+    b = (k == 0) ? m_b[l][t] : h_b[l][t];
+    g = (k == 0) ? m_g[l][t] : h_g[l][t];
+    if ((k == 0 && !m_has[l]) || !b)
+      return '0;
+    valid = (k == 0) ? m_len[l] : c_len[hd_id[l]];
+    if (valid > 64 * sy_sent[l])
+      valid = 64 * sy_sent[l];
+    return frame_bit(l, sy_ptr[l][k], valid) ? iq_word(4 * g, 0) : iq_word(-4 * g, 0);
+  endfunction
+
+  function automatic void check_vector(longint c);
+    if (pre_tone !== 12'(sy_next))
+      fail($sformatf("pre_tone %0d, expected %0d (symbol %0d)", pre_tone, sy_next, sy_index));
+    if (pre_sync !== (sy_index == SYNC_INDEX))
+      fail($sformatf("pre_sync %b on symbol %0d tone %0d", pre_sync, sy_index, sy_next));
+    if (sb_mode == SB_CASE) begin
+      for (int l = 0; l < LINES; l++)
+        sy_crc[l] = crc32_word(sy_crc[l], pre_data[32*l +: 32]);
+      if (sy_check_vec) begin
+        logic [511:0] expect_vector = case_vectors[case_vector_base + sy_next];
+        if (pre_data !== expect_vector)
+          for (int l = 0; l < LINES; l++)
+            if (pre_data[32*l +: 32] !== expect_vector[32*l +: 32])
+              fail($sformatf("strobe %0d tone %0d line %0d: pre_data %h, model %h",
+                             sy_no, sy_next, l, pre_data[32*l +: 32], expect_vector[32*l +: 32]));
+      end
+    end else if (sb_mode == SB_MODEL) begin
+      for (int l = 0; l < LINES; l++) begin
+        bit any = 0;
+        for (int k = 0; k < 2; k++)
+          if (sy_cand[l][k] && !sy_bad[l][k]) begin
+            logic [31:0] expect_word = model_word(l, k, sy_next);
+            if (pre_data[32*l +: 32] !== expect_word)
+              sy_bad[l][k] = 1;
+            else
+              any = 1;
+            if (sy_index != SYNC_INDEX && ((k == 0) ? m_b[l][sy_next] : h_b[l][sy_next]))
+              sy_ptr[l][k]++;
+          end
+        if (!any) begin
+          bit reported = 0;
+          for (int k = 0; k < 2; k++)
+            if (sy_cand[l][k] && !reported && sy_bad[l][k] && !sy_flag_seen[l]) begin
+              fail($sformatf("symbol %0d (superframe %0d) tone %0d line %0d: pre_data %h, no candidate matches (old page %0d, new page %0d)",
+                             sy_index, sy_sf, sy_next, l, pre_data[32*l +: 32], sy_cand[l][0], sy_cand[l][1]));
+              reported = 1;
+              sy_flag_seen[l] = 1;
+            end
+        end
+      end
+    end
+  endfunction
+
+  // symbol ends: delivered whole or cut by the next strobe
+  function automatic void close_symbol(bit whole);
+    sy_done = 1;
+    if (whole) begin
+      symbols_complete++;
+      if (sy_lt == 4095 && full_symbol_cycles == 0)
+        full_symbol_cycles = sy_last - sy_first + 1;
+    end else begin
+      symbols_cut++;
+    end
+    if (sb_mode == SB_CASE) begin
+      if (sy_check_crc) begin
+        if (!whole)
+          fail($sformatf("strobe %0d: checked symbol cut after %0d tones", sy_no, sy_next));
+        for (int l = 0; l < LINES; l++) begin
+          logic [31:0] expect_crc = case_crc[(sy_no - 1) * 16 + l];
+          if ((sy_crc[l] ^ 32'hFFFFFFFF) !== expect_crc)
+            fail($sformatf("strobe %0d symbol %0d line %0d: crc %h, model %h",
+                           sy_no, sy_index, l, sy_crc[l] ^ 32'hFFFFFFFF, expect_crc));
+        end
+        crc_checked++;
+      end
+      if (sy_check_vec)
+        case_vector_base += case_params[0] + 1;
+    end else if (sb_mode == SB_MODEL) begin
+      for (int l = 0; l < LINES; l++)
+        resolve_line(l);
+    end
+  endfunction
+
+  function automatic void resolve_line(int l);
+    bit old_ok = sy_cand[l][0] && !sy_bad[l][0];
+    bit new_ok = sy_cand[l][1] && !sy_bad[l][1];
+    if (!old_ok && !new_ok)
+      return;
+    if (sy_index == SYNC_INDEX) begin
+      if (hd_id[l] < 0 || hd_state[l] != HD_ARMABLE)
+        return;
+      if (!m_has[l]) begin
+        hd_state[l] = HD_UNKNOWN;
+        hd_sf[l] = sy_sf;
+      end else if (old_ok && new_ok) begin
+        fail($sformatf("line %0d: sync symbol of superframe %0d does not tell the flag", l, sy_sf));
+      end else begin
+        hd_state[l] = new_ok ? HD_FLAGGED : HD_ARMABLE;
+        hd_sf[l] = sy_sf;
+        if (new_ok) begin
+          c_flag_sf[hd_id[l]] = sy_sf;
+          $display("info: line %0d flagged in superframe %0d (command %0d sent at cycle %0d, symbol 255 strobe at %0d)",
+                   l, sy_sf, hd_id[l], c_sent[hd_id[l]], strobe_at[255]);
+        end
+      end
+      return;
+    end
+    // data symbol
+    if (old_ok && new_ok) begin
+      fail($sformatf("line %0d symbol %0d: old and new page give the same output", l, sy_index));
+      return;
+    end
+    begin
+      bit used_new = new_ok;
+      int used_len = used_new ? c_len[hd_id[l]] : m_len[l];
+      int need = beats_for(used_len);
+      if (sy_sent[l] > need)
+        m_drop[l] = (m_drop[l] + sy_sent[l] - need > 65535) ? 65535 : m_drop[l] + sy_sent[l] - need;
+      if (used_len > 64 * sy_sent[l] && m_under[l] < 65535)
+        m_under[l]++;
+      if (used_new)
+        model_commit(l, sy_sf, sy_index);
+      else if (hd_id[l] >= 0 && hd_sf[l] == (sy_sf + 65535) % 65536 && sy_index == c_commit[hd_id[l]] - 1 &&
+               hd_state[l] == HD_UNKNOWN)
+        hd_state[l] = HD_ARMABLE;
+    end
+  endfunction
+
+  // per-cycle monitor of the precoder port, strobes and beats
+  longint c;
+  longint sched;
+
+  always @(posedge clk) begin
+    c = cyc;
+    if (!rst_n) begin
+      if (!in_reset)
+        rst_fall = c;
+      in_reset = 1;
+    end else if (in_reset) begin
+      in_reset = 0;
+      rst_rise = c;
+    end
+
+    if (judge) begin
+      // strobes by the 128-cycle rule
+      if (sym_strobe && (first_strobe || c - last_accept >= STROBE_GAP))
+        strobe_accepted(c);
+
+      // beats fill the frame
+      if (bearer_valid && bearer_ready) begin
+        fill_sent[bearer_line]++;
+        beats_total[bearer_line]++;
+        last_beat = c;
+      end
+
+      // the old symbol is cut 64 cycles after a new strobe
+      if (sy_on && !sy_done && sy_cut >= 0 && c >= sy_cut + CUT_DELAY)
+        close_symbol(0);
+      if (pn_on && (!sy_on || sy_done))
+        activate_symbol();
+
+      if (sy_on && !sy_done) begin
+        sched = sy_t + FIRST_VECTOR + longint'(sy_next) * phases;
+        if (pre_valid === 1'b1) begin
+          if (c != sched) begin
+            fail($sformatf("pre_valid at cycle %0d, tone %0d of symbol %0d is due at %0d (strobe at %0d)",
+                           c, sy_next, sy_index, sched, sy_t));
+          end else begin
+            if (sy_next == 0)
+              sy_first = c;
+            sy_last = c;
+            check_vector(c);
+            vectors_seen++;
+            sy_next++;
+            if (sy_next > sy_lt)
+              close_symbol(1);
+          end
+        end else if (c == sched) begin
+          if (sy_cut >= 0 && c > sy_cut)
+            close_symbol(0);
+          else
+            fail($sformatf("no vector for tone %0d of symbol %0d at cycle %0d (strobe at %0d, pre_valid %b)",
+                           sy_next, sy_index, c, sy_t, pre_valid));
+        end
+      end else if (pre_valid !== 1'b0) begin
+        fail($sformatf("pre_valid %b with no tone due", pre_valid));
+      end
+    end
+  end
+
+  // drivers
+
+  task automatic strobe_pulse(int length = 1);
+    @(posedge clk);
+    sym_strobe <= 1'b1;
+    repeat (length) @(posedge clk);
+    sym_strobe <= 1'b0;
+  endtask
+
+  // one strobe that the rule accepts; returns its cycle
+  task automatic strobe_now(output longint at, input int length = 1);
+    int count_before = strobe_count;
+    strobe_pulse(length);
+    @(posedge clk);
+    if (strobe_count != count_before + 1)
+      fail("bench: strobe was not counted as accepted");
+    at = last_accept;
+  endtask
+
+  task automatic send_beat(int line, logic [63:0] data);
+    bearer_valid <= 1'b1;
+    bearer_line <= 4'(line);
+    bearer_data <= data;
+    @(posedge clk);
+    while (bearer_ready !== 1'b1)
+      @(posedge clk);
+    bearer_valid <= 1'b0;
+  endtask
+
+  // one command of several beats; each beat's cmd_last is given
+  task automatic send_command(logic [63:0] beats[$], bit lasts[$], output longint at);
+    for (int i = 0; i < beats.size(); i++) begin
+      longint start = cyc;
+      cmd_valid <= 1'b1;
+      cmd_data <= beats[i];
+      cmd_last <= lasts[i];
+      @(posedge clk);
+      while (cmd_ready !== 1'b1) begin
+        @(posedge clk);
+        if (cyc - start > 400_000) begin
+          fail("cmd_ready stayed low for 400,000 cycles");
+          finish_run();
+        end
+      end
+    end
+    cmd_valid <= 1'b0;
+    cmd_last <= 1'b0;
+    at = cyc;
+  endtask
+
+  // APB transfer; cycles counts pclk edges from the access phase to pready
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output int cycles,
+                              input int limit = 8);
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+      if (cycles > 64) begin
+        fail($sformatf("APB %s of 0x%03h: no pready after 64 pclk cycles", write ? "write" : "read", address));
+        break;
+      end
+    end while (apb_pready !== 1'b1);
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (cycles > limit)
+      fail($sformatf("APB %s of 0x%03h took %0d pclk cycles, limit %0d", write ? "write" : "read", address, cycles, limit));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata, input bit expect_err = 0);
+    bit slverr;
+    int cycles;
+    apb_transfer(0, address, '0, rdata, slverr, cycles);
+    if (slverr !== expect_err)
+      fail($sformatf("APB read of 0x%03h: pslverr %b, expected %b", address, slverr, expect_err));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] wdata, input bit expect_err = 0);
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    apb_transfer(1, address, wdata, rdata, slverr, cycles);
+    if (slverr !== expect_err)
+      fail($sformatf("APB write of 0x%08h to 0x%03h: pslverr %b, expected %b", wdata, address, slverr, expect_err));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expect_value, string what, logic [31:0] mask = '1);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) !== (expect_value & mask))
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, address, rdata & mask, expect_value & mask));
+  endtask
+
+  task automatic write_last_tone(int value);
+    apb_write(REG_LAST_TONE, value);
+    last_tone_reg = value;
+  endtask
+
+  task automatic write_pilot(int line, logic [15:0] value);
+    apb_write(REG_PILOT_SEQ + 12'(4 * line), {16'd0, value});
+    pilot_reg[line] = value;
+  endtask
+
+  // resets
+
+  task automatic reset_both(int clk_cycles = 100);
+    judge = 0;
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
+    wait_cycles(clk_cycles);
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn <= 1'b1;
+    @(posedge clk);
+    release_clk_reset();
+  endtask
+
+  // releases rst_n and checks the ready outputs
+  task automatic release_clk_reset();
+    longint rise;
+    if (bearer_ready !== 1'b0 || cmd_ready !== 1'b0)
+      fail($sformatf("ready outputs not low at the end of rst_n (bearer %b, cmd %b)", bearer_ready, cmd_ready));
+    rst_n <= 1'b1;
+    @(posedge clk);
+    rise = cyc;
+    while (bearer_ready !== 1'b1 || cmd_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cyc - rise > 16) begin
+        fail($sformatf("ready outputs not high 16 cycles after rst_n rose (bearer %b, cmd %b)", bearer_ready, cmd_ready));
+        break;
+      end
+    end
+    model_reset();
+    wait_cycles(4);
+    judge = 1;
+  endtask
+
+  task automatic clk_reset(int clk_cycles = 64);
+    judge = 0;
+    rst_n <= 1'b0;
+    wait_cycles(clk_cycles);
+    release_clk_reset();
+  endtask
+
+  task automatic apb_reset(int pclk_cycles = 4);
+    @(negedge pclk);
+    presetn <= 1'b0;
+    repeat (pclk_cycles) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      fail($sformatf("apb_irq %b during presetn", apb_irq));
+    @(negedge pclk);
+    presetn <= 1'b1;
+  endtask
+
+  // read commands over the crossbar
+
+  int max_read_latency = 0;
+
+  task automatic wait_event(int bit_index, string what, int limit_pclk = 40000);
+    logic [31:0] status;
+    for (int i = 0; i < limit_pclk / 10; i++) begin
+      apb_read(REG_IRQ_STATUS, status);
+      if (status[bit_index] === 1'b1) begin
+        apb_write(REG_IRQ_STATUS, 32'(1 << bit_index));
+        return;
+      end
+    end
+    fail($sformatf("no %s event", what));
+  endtask
+
+  task automatic read_command(int port, int bank, int address, output logic [127:0] word,
+                              output int latency, input int line = 0);
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    logic [31:0] value;
+    beats.push_back(read_header(line, port, bank, address));
+    lasts.push_back(1);
+    send_command(beats, lasts, at);
+    wait_event(EV_READ_DONE, $sformatf("read_done for port %0d bank %0d", port, bank));
+    apb_read(REG_READ_LATENCY, value);
+    latency = value[7:0];
+    for (int i = 0; i < 4; i++) begin
+      apb_read(REG_READ_DATA + 12'(4 * i), value);
+      word[32*i +: 32] = value;
+    end
+  endtask
+
+  // reads with nothing else on the crossbar take exactly 8 cycles
+  task automatic quiet_read(int port, int bank, int address, logic [127:0] expect_word, logic [127:0] mask);
+    logic [127:0] word;
+    int latency;
+    read_command(port, bank, address, word, latency);
+    if (latency > max_read_latency)
+      max_read_latency = latency;
+    if (latency != READ_CYCLES)
+      fail($sformatf("uncontended read port %0d bank %0d address 0x%04h: READ_LATENCY %0d, expected %0d",
+                     port, bank, address, latency, READ_CYCLES));
+    if ((word & mask) !== (expect_word & mask))
+      fail($sformatf("read port %0d bank %0d address 0x%04h: 0x%032h, expected 0x%032h (mask 0x%032h)",
+                     port, bank, address, word, expect_word, mask));
+  endtask
+
+  task automatic read_all_ports();
+    for (int port = 0; port < 5; port++)
+      for (int bank = 0; bank < 4; bank++)
+        quiet_read(port, bank, xbar_address(REGION_NONE, rand_range(0, 3), 0, rand_range(0, 511)), '0, '1);
+  endtask
+
+  // bring-up common to every run
+
+  task automatic bring_up();
+    logic [31:0] value;
+    reset_both(rand_range(64, 120));
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_read(REG_CONFIG, value);
+    lanes = value[2:0];
+    $display("FIGURE lanes %0d", lanes);
+    if (value !== 32'(pms_pkg::LANES) || !(lanes == 1 || lanes == 2 || lanes == 4)) begin
+      fail($sformatf("CONFIG reads 0x%08h, expected lanes %0d", value, pms_pkg::LANES));
+      lanes = pms_pkg::LANES;
+    end
+    phases = 4 / lanes;
+    apb_expect(REG_LAST_TONE, 4095, "LAST_TONE after reset");
+    apb_expect(REG_LINE_ACTIVE, 0, "LINE_ACTIVE after reset");
+    apb_expect(REG_LINE_PENDING, 0, "LINE_PENDING after reset");
+    apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after reset");
+    apb_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after reset");
+    quiet_read(rand_range(0, 4), rand_range(0, 3), xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
+  endtask
+
+  // case player for the reference model's files
+
+  int case_strobes;
+  int case_beats_sent [LINES];
+  logic [63:0] case_state [LINES];
+  int case_next_cmd = 0;
+
+  task automatic case_send_commands(int count);
+    for (int i = 0; i < count; i++) begin
+      int first = case_table[4 * case_next_cmd];
+      int n = case_table[4 * case_next_cmd + 1];
+      logic [63:0] beats[$];
+      bit lasts[$];
+      longint at;
+      for (int b = 0; b < n; b++) begin
+        beats.push_back(case_commands[first + b]);
+        lasts.push_back(b == n - 1);
+      end
+      send_command(beats, lasts, at);
+      case_next_cmd++;
+    end
+  endtask
+
+  task automatic case_send_beats(int period);
+    int left [LINES];
+    int remaining = 0;
+    for (int l = 0; l < LINES; l++) begin
+      left[l] = case_schedule[period * 20 + 4 + l];
+      remaining += left[l];
+    end
+    while (remaining > 0)
+      for (int l = 0; l < LINES; l++)
+        if (left[l] > 0) begin
+          case_state[l] = xorshift64(case_state[l]);
+          send_beat(l, case_state[l]);
+          left[l]--;
+          remaining--;
+        end
+  endtask
+
+  task automatic play_case(string name);
+    string dir = {"tests/cases/", name, "/"};
+    int fd;
+    longint at;
+    longint last_cmd;
+    logic [63:0] case_seed;
+    fd = $fopen({dir, "params.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: %sparams.hex not found, the model's checks cannot run", name, dir));
+      finish_run();
+    end
+    $fclose(fd);
+    $readmemh({dir, "params.hex"}, case_params);
+    $readmemh({dir, "schedule.hex"}, case_schedule);
+    $readmemh({dir, "commands.hex"}, case_commands);
+    $readmemh({dir, "command_table.hex"}, case_table);
+    $readmemh({dir, "line_bits.hex"}, case_line_bits);
+    $readmemh({dir, "crc.hex"}, case_crc);
+    if (case_params[4] != 0)
+      $readmemh({dir, "vectors.hex"}, case_vectors);
+    case_strobes = case_params[1];
+    case_seed = {case_params[6], case_params[7]};
+    for (int l = 0; l < LINES; l++)
+      case_state[l] = case_seed + 64'(l);
+    $display("info: case %s, LAST_TONE %0d, %0d strobes, %0d commands", name, case_params[0], case_strobes, case_params[2]);
+
+    if (case_params[0] != 4095) begin
+      bit refused = (case_params[0] < 64);
+      apb_write(REG_LAST_TONE, case_params[0], refused);
+      if (refused) begin
+        fail($sformatf("case %s needs LAST_TONE %0d, which the register refuses (below 64)", name, case_params[0]));
+        finish_run();
+      end
+      last_tone_reg = case_params[0];
+    end
+    for (int l = 0; l < LINES; l++)
+      write_pilot(l, case_params[8 + l][15:0]);
+    sb_mode = SB_CASE;
+
+    // period 0
+    case_send_commands(case_schedule[3]);
+    last_cmd = cyc;
+    case_send_beats(0);
+    wait_until(last_cmd + case_params[5]);
+
+    for (int k = 1; k <= case_strobes; k++) begin
+      longint start;
+      int gap;
+      int beats = 0;
+      int need;
+      bool_check_period(k);
+      strobe_now(start);
+      for (int l = 0; l < LINES; l++)
+        beats += case_schedule[k * 20 + 4 + l];
+      // the gap may be shortened as long as beats fit and a checked symbol is not cut
+      gap = (k < case_strobes) ? case_schedule[(k + 1) * 20] : 2000;
+      need = STROBE_GAP;
+      if (case_schedule[k * 20 + 2] != 0 || k % 32 == 0)
+        need = FIRST_VECTOR + (case_params[0] + 1) * phases + 16;
+      if (k % 32 == 0 && need < 600)
+        need = 600;
+      if (beats + 16 + 64 + 8 > need)
+        need = beats + 16 + 64 + 8;
+      if (gap > need)
+        gap = need;
+      fork
+        begin
+          wait_until(start + 16);
+          case_send_beats(k);
+        end
+        case_send_commands(case_schedule[k * 20 + 3]);
+        if (k % 32 == 0)
+          case_check_registers(k, start, gap);
+      join
+      wait_until(start + gap);
+      if (cyc > last_beat + 64 && cyc - start > gap + 1 && beats > 0)
+        $display("note: strobe %0d gap stretched to %0d for beats", k + 1, cyc - start);
+      while (cyc < last_beat + 64)
+        @(posedge clk);
+    end
+    wait_cycles(FIRST_VECTOR + (case_params[0] + 1) * phases + 32);
+    case_final_checks();
+    sb_mode = SB_TIMING;
+  endtask
+
+  task automatic bool_check_period(int k);
+    if (case_next_cmd > case_params[2])
+      fail("case: more commands sent than the table holds");
+  endtask
+
+  task automatic case_check_registers(int k, longint start, int gap);
+    logic [31:0] value;
+    int line = (k / 32) % LINES;
+    apb_expect(REG_SYMBOL, case_schedule[k * 20 + 1], $sformatf("SYMBOL after strobe %0d", k));
+    wait_until(start + gap / 2);
+    apb_expect(REG_LINE_BITS + 12'(4 * line), case_line_bits[k * 16 + line], $sformatf("LINE_BITS[%0d] in period %0d", line, k));
+  endtask
+
+  task automatic case_final_checks();
+    for (int l = 0; l < LINES; l++) begin
+      apb_expect(REG_LINE_BITS + 12'(4 * l), case_params[24 + l], $sformatf("LINE_BITS[%0d] at the end", l));
+      apb_expect(REG_DROP_COUNT + 12'(4 * l), case_params[43 + l], $sformatf("DROP_COUNT[%0d] at the end", l));
+      apb_expect(REG_UNDERRUN_COUNT + 12'(4 * l), case_params[59 + l], $sformatf("UNDERRUN_COUNT[%0d] at the end", l));
+    end
+    apb_expect(REG_LINE_ACTIVE, case_params[40], "LINE_ACTIVE at the end");
+    apb_expect(REG_LINE_PENDING, case_params[41], "LINE_PENDING at the end");
+    apb_expect(REG_CMD_STATUS, case_params[42], "CMD_STATUS at the end");
+    apb_expect(REG_SYMBOL, case_params[75], "SYMBOL at the end");
+    if (case_next_cmd != case_params[2])
+      fail($sformatf("case: %0d of %0d commands sent", case_next_cmd, case_params[2]));
+    $display("info: %0d symbols compared by crc, %0d complete, %0d cut", crc_checked, symbols_complete, symbols_cut);
+  endtask
+
+  // bench-model traffic: a symbol loop and its beats
+
+  bit     loop_on = 0;
+  bit     loop_stop = 0;
+  int     loop_gap = STROBE_GAP;
+  bit     loop_full = 0;
+  int     loop_hold_before = -1;
+  bit     loop_spurious = 0;
+  bit     beats_busy = 0;
+
+  task automatic symbol_loop();
+    int seen = frame_seq;
+    loop_on = 1;
+    while (!loop_stop) begin
+      longint start;
+      longint earliest;
+      int next = (sym_index == SYNC_INDEX) ? 0 : sym_index + 1;
+      while (loop_hold_before == next && !loop_stop)
+        @(posedge clk);
+      if (loop_stop)
+        break;
+      strobe_now(start, (rand_range(0, 7) == 0) ? rand_range(2, 5) : 1);
+      earliest = start + loop_gap;
+      if (loop_full)
+        earliest = start + FIRST_VECTOR + (last_tone_reg + 1) * phases + 8;
+      if (loop_spurious && rand_range(0, 3) == 0) begin
+        wait_until(start + rand_range(8, STROBE_GAP - 8));
+        strobe_pulse(1);
+      end
+      if (frame_seq != seen) begin
+        seen = frame_seq;
+        beats_busy = 1;
+        wait_until(start + 20);
+        for (int k = 0; k < 8; k++)
+          for (int l = 0; l < LINES; l++)
+            if (k < fill_plan[l])
+              send_beat(l, beat_word(seed, l, fill_id, k));
+        beats_busy = 0;
+      end
+      wait_until(earliest);
+      while (cyc < last_beat + 24)
+        @(posedge clk);
+    end
+    loop_on = 0;
+  endtask
+
+  task automatic stop_loop();
+    loop_stop = 1;
+    while (loop_on)
+      @(posedge clk);
+    loop_stop = 0;
+  endtask
+
+  task automatic wait_symbol(int sf, int index);
+    while (superframe < sf || (superframe == sf && sym_index < index && sym_index != SYNC_INDEX) ||
+           (superframe == sf && index == SYNC_INDEX && sym_index != SYNC_INDEX))
+      @(posedge clk);
+  endtask
+
+  // bench-model command: patches on tones of b 0 or 1
+  task automatic model_command(int opcode, int line, int commit, int np, int pf[$], int pl[$], int pb[$], int pg[$],
+                               int expect_code, output int id);
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    int len;
+    bit tb [TONES];
+    id = cmd_total++;
+    c_op[id] = opcode;
+    c_line[id] = line;
+    c_commit[id] = commit;
+    c_np[id] = np;
+    c_code[id] = expect_code;
+    c_done_sf[id] = -1;
+    c_flag_sf[id] = -1;
+    beats.push_back(cmd_header(opcode, line, commit, np));
+    lasts.push_back(np == 0);
+    for (int p = 0; p < np; p++) begin
+      c_pf[id][p] = pf[p];
+      c_pl[id][p] = pl[p];
+      c_pb[id][p] = pb[p];
+      c_pg[id][p] = pg[p];
+      beats.push_back(patch_beat(pf[p], pl[p], pb[p], pg[p]));
+      lasts.push_back(p == np - 1);
+    end
+    // new L from the page this command will copy
+    for (int t = 0; t < TONES; t++)
+      tb[t] = m_b[line][t];
+    if (line_queue[line].size() > 0 || hd_id[line] >= 0) begin
+      for (int t = 0; t < TONES; t++)
+        tb[t] = h_b[line][t];
+      for (int i = 0; i < line_queue[line].size(); i++) begin
+        int q = line_queue[line][i];
+        for (int p = 0; p < c_np[q]; p++)
+          for (int t = c_pf[q][p]; t <= c_pl[q][p]; t++)
+            tb[t] = c_pb[q][p][0];
+      end
+    end
+    for (int p = 0; p < np; p++)
+      for (int t = pf[p]; t <= pl[p] && t < TONES; t++)
+        tb[t] = pb[p][0];
+    len = 0;
+    for (int t = 0; t <= last_tone_reg; t++)
+      len += tb[t];
+    c_len[id] = len;
+    send_command(beats, lasts, at);
+    c_sent[id] = at;
+    if (expect_code == 0) begin
+      if (hd_id[line] < 0)
+        make_head(line, id, at);
+      else
+        line_queue[line].push_back(id);
+    end
+  endtask
+
+  // a page of b = 1 on tone 0 and a few more, gains differing from the line's last page
+  task automatic page_command(int opcode, int line, int commit, int ones, output int id);
+    int pf[$], pl[$], pb[$], pg[$];
+    int g0 = rand_range(600, 4095);
+    int last_g = (hd_id[line] >= 0) ? h_g[line][0] : m_g[line][0];
+    if (g0 > last_g - 256 && g0 < last_g + 256)
+      g0 = (last_g + 1024) % 4096;
+    if (g0 < 300)
+      g0 += 300;
+    pf.push_back(0); pl.push_back(0); pb.push_back(1); pg.push_back(g0);
+    pf.push_back(1); pl.push_back(ones); pb.push_back(1); pg.push_back(rand_range(40, 4095));
+    pf.push_back(ones + 1); pl.push_back(last_tone_reg); pb.push_back(0); pg.push_back(rand_range(0, 4095));
+    model_command(opcode, line, commit, 3, pf, pl, pb, pg, 0, id);
+  endtask
+
+  task automatic check_model_counters();
+    logic [31:0] value;
+    for (int l = 0; l < LINES; l++) begin
+      apb_expect(REG_DROP_COUNT + 12'(4 * l), m_drop[l], $sformatf("DROP_COUNT[%0d]", l));
+      apb_expect(REG_UNDERRUN_COUNT + 12'(4 * l), m_under[l], $sformatf("UNDERRUN_COUNT[%0d]", l));
+      apb_expect(REG_LINE_BITS + 12'(4 * l), {15'd0, m_phys[l], 16'(m_len[l])}, $sformatf("LINE_BITS[%0d]", l));
+    end
+    value = 0;
+    for (int l = 0; l < LINES; l++)
+      value[l] = m_has[l];
+    apb_expect(REG_LINE_ACTIVE, value, "LINE_ACTIVE");
+  endtask
+
+  task automatic wait_commits(int count, int limit_superframes = 4);
+    int start_sf = superframe;
+    while (m_commits < count) begin
+      @(posedge clk);
+      if (superframe > start_sf + limit_superframes) begin
+        fail($sformatf("%0d of %0d commits seen after %0d superframes", m_commits, count, limit_superframes));
+        break;
+      end
+    end
+  endtask
+
+  // every line gets a page from no page, committed at data symbol 0
+  task automatic first_pages(int lt);
+    int id;
+    if (lt != 4095)
+      write_last_tone(lt);
+    for (int l = 0; l < LINES; l++)
+      write_pilot(l, 16'($urandom));
+    sb_mode = SB_MODEL;
+    for (int l = 0; l < LINES; l++)
+      page_command(OP_SRA, l, 1, rand_range(2, 40), id);
+    fork
+      symbol_loop();
+    join_none
+    wait_commits(LINES, 2);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    logic [127:0] word;
+    int latency;
+    watchdog_cycles = 3_000_000;
+    bring_up();
+    read_all_ports();
+    $display("FIGURE read_cycles %0d", max_read_latency);
+    play_case("long");
+    if (full_symbol_cycles == 0)
+      fail("no full 4,096-tone symbol was delivered");
+    else
+      $display("FIGURE symbol_cycles %0d", full_symbol_cycles);
+    if (full_symbol_cycles != 0 && full_symbol_cycles != 4096 * phases - (phases - 1))
+      fail($sformatf("4,096-tone symbol spans %0d cycles, expected %0d", full_symbol_cycles, 4096 * phases - (phases - 1)));
+  endtask
+
+  task automatic run_pilots();
+    watchdog_cycles = 3_000_000;
+    bring_up();
+    play_case("short");
+  endtask
+
+  // arms around the settling of frame 255 and during the sync symbol
+  task automatic run_commit();
+    int id;
+    int offset;
+    watchdog_cycles = 1_500_000;
+    bring_up();
+    first_pages(64);
+    // second commands: sent at cycle offsets around the strobe that starts symbol 255
+    for (int round = 0; round < 2; round++) begin
+      int sf = superframe;
+      wait_symbol(sf, 200);
+      loop_hold_before = 255;
+      wait_symbol(sf, 254);
+      wait_cycles(40);
+      for (int l = 0; l < LINES; l++) begin
+        int commit = (l % 4 == 3) ? 256 : (l % 2 == 0) ? 1 : rand_range(2, 4);
+        page_command(OP_SRA, l, commit, rand_range(2, 40), id);
+        if (l == 7 && round == 0) begin
+          // the rest reach the engine after the settle or during the sync symbol
+          loop_hold_before = -1;
+          wait_symbol(sf, 255);
+          wait_cycles(rand_range(0, 40));
+        end
+      end
+      loop_hold_before = -1;
+      wait_commits(m_commits + LINES, 3);
+    end
+    stop_loop();
+    wait_cycles(300);
+    check_model_counters();
+  endtask
+
+  // a second command for a line at each stage of the first
+  task automatic run_commands();
+    int id;
+    int a;
+    watchdog_cycles = 1_500_000;
+    bring_up();
+    first_pages(64);
+    // rejects, each with the line free
+    reject_cases();
+    // second command while the first is staged, built, armed, flagged and at its commit strobe
+    begin
+      int sf = superframe;
+      int base = m_commits;
+      page_command(OP_SRA, 1, 2, 5, a);
+      page_command(OP_SRA, 1, 1, 9, id);
+      page_command(OP_SRA, 2, 3, 7, a);
+      wait_symbol(sf, 100);
+      page_command(OP_SRA, 2, 1, 7, id);
+      wait_commits(base + 4, 4);
+    end
+    stop_loop();
+    wait_cycles(300);
+    check_model_counters();
+    final_reset_check();
+  endtask
+
+  task automatic expect_reject(int line, int code, logic [63:0] beats[$], bit lasts[$]);
+    longint at;
+    logic [31:0] value;
+    send_command(beats, lasts, at);
+    wait_event(EV_REJECT, $sformatf("reject (code %0d)", code));
+    apb_read(REG_CMD_STATUS, value);
+    if (value !== {24'd0, 4'(code), 4'(line)})
+      fail($sformatf("CMD_STATUS 0x%08h after a command of line %0d with reject code %0d", value, line, code));
+    apb_read(REG_LINE_PENDING, value);
+    if (value[line] !== 1'b0 && !line_has_pending(line))
+      fail($sformatf("LINE_PENDING bit %0d set after a rejected command", line));
+  endtask
+
+  task automatic reject_cases();
+    logic [63:0] beats[$];
+    bit lasts[$];
+    int line = 9;
+    // code 1: opcode 0 and 5
+    beats = '{cmd_header(0, line, 1, 0)}; lasts = '{1};
+    expect_reject(line, 1, beats, lasts);
+    beats = '{cmd_header(5, line, 1, 0)}; lasts = '{1};
+    expect_reject(line, 1, beats, lasts);
+    // code 2: cmd_last early and late
+    beats = '{cmd_header(OP_SRA, line, 1, 2), patch_beat(0, 3, 1, 100)}; lasts = '{0, 1};
+    expect_reject(line, 2, beats, lasts);
+    beats = '{cmd_header(OP_SRA, line, 1, 2), patch_beat(0, 3, 1, 100), patch_beat(4, 5, 1, 100), patch_beat(6, 6, 1, 1), patch_beat(7, 7, 1, 1)};
+    lasts = '{0, 0, 0, 0, 1};
+    expect_reject(line, 2, beats, lasts);
+    // code 3: first above last, and patches out of order
+    beats = '{cmd_header(OP_SRA, line, 1, 1), patch_beat(9, 3, 1, 100)}; lasts = '{0, 1};
+    expect_reject(line, 3, beats, lasts);
+    beats = '{cmd_header(OP_SRA, line, 1, 2), patch_beat(10, 20, 1, 100), patch_beat(20, 30, 1, 100)}; lasts = '{0, 0, 1};
+    expect_reject(line, 3, beats, lasts);
+    // code 4: commit count 0 and 257
+    beats = '{cmd_header(OP_SRA, line, 0, 1), patch_beat(0, 3, 1, 100)}; lasts = '{0, 1};
+    expect_reject(line, 4, beats, lasts);
+    beats = '{cmd_header(OP_SRA, line, 257, 1), patch_beat(0, 3, 1, 100)}; lasts = '{0, 1};
+    expect_reject(line, 4, beats, lasts);
+    // code 6: bitswap that changes L
+    beats = '{cmd_header(OP_BITSWAP, line, 1, 1), patch_beat(0, last_tone_reg, 1, 100)}; lasts = '{0, 1};
+    if (m_len[line] == last_tone_reg + 1)
+      beats[1] = patch_beat(0, last_tone_reg, 0, 100);
+    expect_reject(line, 6, beats, lasts);
+    // code 7: read from port 5 to 7
+    for (int port = 5; port < 8; port++) begin
+      beats = '{read_header(line, port, 0, 0)}; lasts = '{1};
+      expect_reject(line, 7, beats, lasts);
+    end
+    // code 5 needs the full band; see run_last_tone
+  endtask
+
+  task automatic final_reset_check();
+    clk_reset(64);
+    apb_expect(REG_LINE_ACTIVE, 0, "LINE_ACTIVE after rst_n");
+    apb_expect(REG_LINE_PENDING, 0, "LINE_PENDING after rst_n");
+    apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after rst_n");
+    apb_expect(REG_LAST_TONE, 4095, "LAST_TONE after rst_n");
+    for (int l = 0; l < LINES; l++) begin
+      apb_expect(REG_LINE_BITS + 12'(4 * l), 0, $sformatf("LINE_BITS[%0d] after rst_n", l));
+      apb_expect(REG_PILOT_SEQ + 12'(4 * l), 0, $sformatf("PILOT_SEQ[%0d] after rst_n", l));
+    end
+  endtask
+
+  // reads from every port to every bank, a build during mapping, and two banks answering port 4
+  task automatic run_crossbar();
+    int id;
+    logic [127:0] word;
+    int latency;
+    watchdog_cycles = 1_500_000;
+    bring_up();
+    read_all_ports();
+    first_pages(4095);
+    // pages read back through every port
+    stop_loop();
+    wait_cycles(FIRST_VECTOR + 4096 * phases + 64);
+    for (int port = 0; port < 5; port++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int line = 4 * bank + rand_range(0, 3);
+        logic [127:0] expect_word = '0;
+        for (int i = 0; i < 8; i++)
+          expect_word[16*i +: 16] = {3'd0, m_b[line][i], m_g[line][i]};
+        quiet_read(port, bank, xbar_address(REGION_PAGE, line % 4, m_phys[line], 0), expect_word, '1);
+      end
+    // a build and reads while four banks map full symbols
+    loop_full = 1;
+    fork
+      symbol_loop();
+    join_none
+    wait_symbol(superframe, sym_index + 1);
+    wait_cycles(300);
+    page_command(OP_SRA, 5, 2, 30, id);
+    for (int port = 0; port < 4; port++) begin
+      read_command(port, 1, xbar_address(REGION_PAGE, 1, m_phys[5], 0), word, latency);
+      $display("info: read from port %0d during mapping took %0d cycles", port, latency);
+    end
+    loop_full = 0;
+    // two banks answering port 4 behind a build
+    begin
+      int base = m_commits;
+      logic [63:0] beats[$];
+      bit lasts[$];
+      longint at;
+      page_command(OP_SRA, 0, 3, 12, id);
+      beats = '{read_header(0, 4, 1, xbar_address(REGION_NONE, 0, 0, 1))}; lasts = '{1};
+      send_command(beats, lasts, at);
+      beats = '{read_header(0, 4, 2, xbar_address(REGION_NONE, 0, 0, 2))}; lasts = '{1};
+      send_command(beats, lasts, at);
+      wait_event(EV_READ_DONE, "read_done after two port 4 reads");
+      wait_cycles(2000);
+      quiet_read(4, 3, xbar_address(REGION_NONE, 0, 0, 3), '0, '1);
+      wait_commits(base + 1, 3);
+    end
+    stop_loop();
+    wait_cycles(FIRST_VECTOR + 4096 * phases + 64);
+    check_model_counters();
+    final_reset_check();
+  endtask
+
+  // each reset alone and together, at minimum length, in mid-traffic
+  int flood_sent [LINES];
+  bit flood_on = 0;
+  bit flood_check_ready = 0;
+  int ready_low = 0;
+
+  task automatic flood();
+    flood_on = 1;
+    while (flood_on) begin
+      int line = rand_range(0, LINES - 1);
+      bearer_valid <= 1'b1;
+      bearer_line <= 4'(line);
+      bearer_data <= {$urandom, $urandom};
+      @(posedge clk);
+      if (bearer_ready === 1'b1)
+        flood_sent[line]++;
+      if (flood_check_ready && bearer_ready !== 1'b1)
+        ready_low++;
+    end
+    bearer_valid <= 1'b0;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    watchdog_cycles = 400_000;
+    bring_up();
+    write_pilot(3, 16'hA5C3);
+    apb_write(REG_IRQ_ENABLE, 32'h1F);
+    // presetn alone at its minimum length, settings survive
+    fork flood(); join_none
+    apb_reset(4);
+    repeat (4) @(posedge pclk);
+    apb_expect(REG_PILOT_SEQ + 12'h00C, 16'hA5C3, "PILOT_SEQ[3] after presetn");
+    apb_expect(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after presetn");
+    // rst_n alone at 64 cycles with beats offered throughout
+    judge = 0;
+    rst_n <= 1'b0;
+    wait_cycles(64);
+    for (int l = 0; l < LINES; l++) flood_sent[l] = 0;
+    release_clk_reset();
+    flood_check_ready = 1;
+    fork
+      begin
+        longint at;
+        repeat (6) begin
+          strobe_now(at);
+          wait_cycles(STROBE_GAP + rand_range(0, 60));
+        end
+      end
+    join
+    flood_check_ready = 0;
+    flood_on = 0;
+    wait_cycles(20);
+    if (ready_low != 0)
+      fail($sformatf("bearer_ready low in %0d cycles with every line at L = 0", ready_low));
+    for (int l = 0; l < LINES; l++)
+      apb_expect(REG_DROP_COUNT + 12'(4 * l), flood_sent[l] > 65535 ? 65535 : flood_sent[l], $sformatf("DROP_COUNT[%0d] after zero-L traffic", l));
+    apb_expect(REG_PILOT_SEQ + 12'h00C, 0, "PILOT_SEQ[3] after rst_n");
+    // first cycle after each reset: a beat and a read command waiting
+    begin
+      longint at;
+      logic [63:0] beats[$];
+      bit lasts[$];
+      for (int l = 0; l < LINES; l++) flood_sent[l] = 0;
+      judge = 0;
+      rst_n <= 1'b0;
+      bearer_valid <= 1'b1;
+      bearer_line <= 4'd6;
+      bearer_data <= 64'h1;
+      cmd_valid <= 1'b1;
+      cmd_data <= read_header(0, 2, 3, xbar_address(REGION_NONE, 0, 0, 0));
+      cmd_last <= 1'b1;
+      wait_cycles(64);
+      rst_n <= 1'b1;
+      model_reset();
+      while (bearer_ready !== 1'b1) @(posedge clk);
+      bearer_valid <= 1'b0;
+      while (cmd_ready !== 1'b1) @(posedge clk);
+      cmd_valid <= 1'b0;
+      cmd_last <= 1'b0;
+      judge = 1;
+      wait_event(EV_READ_DONE, "read command waiting across rst_n");
+      apb_expect(REG_READ_LATENCY, READ_CYCLES, "READ_LATENCY of the read taken first after rst_n", 32'hFF);
+      apb_expect(REG_DROP_COUNT + 12'd24, 1, "DROP_COUNT[6] after one beat taken first after rst_n");
+    end
+    // both resets together at their minimum lengths
+    judge = 0;
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
+    wait_cycles(64);
+    rst_n <= 1'b1;
+    @(negedge pclk);
+    presetn <= 1'b1;
+    model_reset();
+    wait_cycles(20);
+    judge = 1;
+    begin
+      logic [31:0] rdata;
+      bit slverr;
+      int cycles;
+      apb_transfer(0, REG_ID, '0, rdata, slverr, cycles);
+      if (slverr || rdata !== ID_VALUE)
+        fail($sformatf("first APB read after both resets: pslverr %b data 0x%08h", slverr, rdata));
+    end
+    apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after both resets");
+    quiet_read(0, 0, xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
+  endtask
+
+  // APB: registers, interrupts, and resets in each cycle of a transfer
+  task automatic run_apb();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    watchdog_cycles = 600_000;
+    bring_up();
+    // read-only registers refuse writes, unlisted addresses refuse everything
+    apb_write(REG_ID, 32'h0, 1);
+    apb_write(REG_CONFIG, 32'h0, 1);
+    apb_write(REG_SYMBOL, 32'h0, 1);
+    apb_write(REG_LINE_BITS, 32'h0, 1);
+    apb_read(12'h028, value, 1);
+    apb_read(12'h140, value, 1);
+    apb_write(12'hFFC, 32'h1, 1);
+    apb_expect(REG_ID, ID_VALUE, "ID after refused writes");
+    // last used tone
+    apb_write(REG_LAST_TONE, 63, 1);
+    apb_write(REG_LAST_TONE, 0, 1);
+    apb_expect(REG_LAST_TONE, 4095, "LAST_TONE after refused writes");
+    write_last_tone(64);
+    apb_expect(REG_LAST_TONE, 64, "LAST_TONE");
+    write_last_tone(100);
+    begin
+      longint at;
+      sb_mode = SB_TIMING;
+      strobe_now(at);
+      wait_cycles(STROBE_GAP + 20);
+      write_last_tone(80);
+      strobe_now(at);
+      wait_cycles(FIRST_VECTOR + 101 * phases + 20);
+      if (sy_lt != 80)
+        fail($sformatf("symbol after the LAST_TONE write maps to tone %0d, expected 80", sy_lt));
+    end
+    // a pending command refuses the write
+    begin
+      int id;
+      sb_mode = SB_MODEL;
+      page_command(OP_SRA, 4, 256, 3, id);
+      wait_cycles(3000);
+      apb_expect(REG_LINE_PENDING, 32'h10, "LINE_PENDING with a command waiting");
+      apb_write(REG_LAST_TONE, 200, 1);
+      apb_expect(REG_LAST_TONE, 80, "LAST_TONE after a refused write");
+    end
+    // interrupts follow status and enable
+    apb_write(REG_IRQ_ENABLE, 32'h4);
+    quiet_read(1, 2, xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
+    apb_write(REG_IRQ_STATUS, 32'h4);
+    quiet_read(1, 2, xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
+    begin
+      logic [63:0] beats[$];
+      bit lasts[$];
+      longint at;
+      beats = '{read_header(0, 3, 1, xbar_address(REGION_NONE, 0, 0, 0))}; lasts = '{1};
+      send_command(beats, lasts, at);
+      wait_cycles(200);
+      repeat (5) @(posedge pclk);
+      if (apb_irq !== 1'b1)
+        fail("apb_irq low with read_done set and enabled");
+      apb_write(REG_IRQ_STATUS, 32'h4);
+      repeat (4) @(posedge pclk);
+      if (apb_irq !== 1'b0)
+        fail("apb_irq high 4 pclk cycles after read_done was cleared");
+    end
+    // presetn in each pclk cycle of a write, settings kept whole or not at all
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [15:0] old_value = pilot_reg[7];
+      logic [15:0] new_value = 16'($urandom);
+      fork
+        begin
+          @(posedge pclk);
+          apb_psel <= 1'b1;
+          apb_pwrite <= 1'b1;
+          apb_paddr <= REG_PILOT_SEQ + 12'd28;
+          apb_pwdata <= {16'd0, new_value};
+          @(posedge pclk);
+          apb_penable <= 1'b1;
+          for (int i = 0; i < 12; i++) begin
+            @(posedge pclk);
+            if (apb_pready === 1'b1 || !presetn)
+              break;
+          end
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+        end
+        begin
+          repeat (offset) @(posedge pclk);
+          apb_reset(4);
+        end
+      join
+      repeat (4) @(posedge pclk);
+      apb_read(REG_PILOT_SEQ + 12'd28, rdata);
+      if (rdata[15:0] !== old_value && rdata[15:0] !== new_value)
+        fail($sformatf("PILOT_SEQ[7] 0x%04h after presetn in a write (old 0x%04h, new 0x%04h)", rdata[15:0], old_value, new_value));
+      pilot_reg[7] = rdata[15:0];
+      apb_expect(REG_LAST_TONE, 80, "LAST_TONE after presetn");
+    end
+    // rst_n in each pclk cycle of a read and of a write
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [11:0] address = write ? REG_PILOT_SEQ + 12'd32 : REG_ID;
+        fork
+          begin
+            apb_transfer(write, address, 32'h1234, rdata, slverr, cycles, 16);
+            if (!write && !slverr && rdata !== ID_VALUE)
+              fail($sformatf("read of ID interrupted by rst_n at pclk %0d ended normally with 0x%08h", offset, rdata));
+            if (!write && slverr && rdata !== 0)
+              fail($sformatf("read of ID interrupted by rst_n at pclk %0d: pslverr with data 0x%08h", offset, rdata));
+          end
+          begin
+            repeat (offset) @(posedge pclk);
+            #(real'(rand_range(0, 9)) * 0.7);
+            clk_reset(64);
+          end
+        join
+        if (write)
+          apb_expect(REG_PILOT_SEQ + 12'd32, 0, "PILOT_SEQ[8] after a write interrupted by rst_n");
+      end
+    end
+    // a transfer made while the clk domain is in reset
+    judge = 0;
+    rst_n <= 1'b0;
+    wait_cycles(20);
+    apb_transfer(1, REG_PILOT_SEQ, 32'h5555, rdata, slverr, cycles, 16);
+    if (!slverr)
+      fail("write during rst_n ended without pslverr");
+    apb_transfer(0, REG_ID, 0, rdata, slverr, cycles, 16);
+    if (!slverr || rdata !== 0)
+      fail($sformatf("read during rst_n: pslverr %b data 0x%08h", slverr, rdata));
+    wait_cycles(64);
+    release_clk_reset();
+    apb_expect(REG_PILOT_SEQ, 0, "PILOT_SEQ[0] after a write during rst_n");
+  endtask
+
+  // last used tone against pages and pending commands; L above the frame limit
+  task automatic run_last_tone();
+    int id;
+    logic [63:0] beats[$];
+    bit lasts[$];
+    watchdog_cycles = 600_000;
+    bring_up();
+    sb_mode = SB_MODEL;
+    // code 5: L over 32,768 at the full band; exactly 32,768 is armed
+    beats = '{cmd_header(OP_SRA, 11, 1, 2), patch_beat(0, 0, 10, 100), patch_beat(1, 4095, 9, 100)}; lasts = '{0, 0, 1};
+    expect_reject(11, 5, beats, lasts);
+    apb_expect(REG_LINE_BITS + 12'd44, 0, "LINE_BITS[11] after a rejected SRA");
+    beats = '{cmd_header(OP_SRA, 11, 1, 2), patch_beat(0, 0, 10, 100), patch_beat(1, 4095, 9, 100)}; lasts = '{0, 0, 1};
+    expect_reject(11, 5, beats, lasts);
+    // staging freed: two commands back to back still go through
+    write_last_tone(64);
+    apb_expect(REG_LAST_TONE, 64, "LAST_TONE with no page or command");
+    first_pages(64);
+    apb_write(REG_LAST_TONE, 100, 1);
+    apb_expect(REG_LAST_TONE, 64, "LAST_TONE after a refused write with pages");
+    stop_loop();
+    check_model_counters();
+    final_reset_check();
+    write_last_tone(70);
+    apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
+  endtask
+
+
+  initial begin
+    #1;
+    void'($urandom(seed));
+    $display("info: run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    if (crc32_word(32'hFFFFFFFF, 32'h0) !== ~32'h2144DF1C)
+      fail("bench crc-32 disagrees with the case format's example");
+    case (test_name)
+      "workload":   run_workload();
+      "pilots":     run_pilots();
+      "commit":     run_commit();
+      "commands":   run_commands();
+      "crossbar":   run_crossbar();
+      "resets":     run_resets();
+      "apb":        run_apb();
+      "last_tone":  run_last_tone();
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_cycles(10);
+    finish_run();
+  end
+
+endmodule
