@@ -290,19 +290,23 @@ buffers, so that the lane never stalls. The lane's pipeline:
    * - Stage
      - Work
    * - 1
-     - tone counter, page entry select (b, g)
+     - tone entry select (b, g) from the page word, bits taken for all eight entries
    * - 2
-     - frame bit pointer update by the bits taken
+     - frame bit offset and bits remaining, updated by the bits taken
    * - 3
-     - bit extraction from a 256-bit window of two frame words, zeros beyond the valid bits
+     - bit extraction from the current and next frame words, zeros beyond the valid bits
    * - 4
-     - trellis parity and state, coded word
+     - trellis parity and state, coded word, I and Q split
    * - 5
-     - I and Q levels
-   * - 6, 7
-     - level times gain, two stages
-   * - 8
-     - output register, floor division by 32
+     - I and Q levels, or the pilot point on the sync symbol
+   * - 6
+     - level and gain registered for the multiplier
+   * - 7
+     - carry-save products of level and gain
+   * - 8, 9
+     - final addition in two parts, which gives the floor division by 32, and the output register
+
+The tone counter is shared by the lanes, which run in lockstep.
 
 A bank's ``map_valid`` for tone 0 of a symbol is high exactly 93 cycles after
 its ``strobe`` port was high for that symbol, and tone t phase j follows

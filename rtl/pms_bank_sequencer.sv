@@ -13,9 +13,9 @@ module pms_bank_sequencer
   output logic        symbol_sync,
   output logic        symbol_buffer,
   output logic [8:0]  last_page_word,
-  output logic        tone_valid,
-  output logic [2:0]  tone_entry,
-  output logic [1:0]  phase,
+  output logic [LANES-1:0]   lane_tone_valid,
+  output logic [LANES*3-1:0] lane_tone_entry,
+  output logic [LANES*2-1:0] lane_phase,
 
   // tone marks of the lane outputs
   output logic        map_valid,
@@ -24,14 +24,14 @@ module pms_bank_sequencer
   output logic [11:0] map_tone
 );
 
-  // timer is 0 two cycles after the strobe port. A cut symbol takes its last tone at 46, so that
+  // timer is 0 two cycles after the strobe port. A cut symbol takes its last tone at 45, so that
   // tone leaves 56 cycles after the new strobe and the precoder port is quiet from t' + 64.
-  // Tone 0 is taken at 83 and leaves 93 cycles after the strobe port.
-  localparam logic [6:0] STOP_TIME = 7'd46;
+  // Tone 0 is taken at 82 and leaves through the nine lane stages 93 cycles after the strobe port.
+  localparam logic [6:0] STOP_TIME = 7'd45;
   localparam logic [6:0] START_TIME = 7'd63;
-  localparam logic [6:0] FIRST_TONE_TIME = 7'd83;
+  localparam logic [6:0] FIRST_TONE_TIME = 7'd82;
   localparam logic [6:0] TIMER_IDLE = 7'd127;
-  localparam int MAP_DELAY = 8;
+  localparam int MAP_DELAY = 9;
 
   typedef struct packed {
     logic        valid;
@@ -46,7 +46,12 @@ module pms_bank_sequencer
   logic [11:0] next_last_tone;
   logic [11:0] last_tone;
   logic [6:0]  timer;
+  logic        tone_valid;
   logic [11:0] tone;
+  logic [1:0]  phase;
+  logic        tone_valid_next;
+  logic [11:0] tone_next;
+  logic [1:0]  phase_next;
   logic        halt;
   logic        tone_end;
   mark_t       mark [MAP_DELAY];
@@ -109,30 +114,55 @@ module pms_bank_sequencer
   end
 
   assign last_page_word = last_tone[11:3];
-  assign tone_entry = tone[2:0];
 
   // tone counter; a new strobe stops the running symbol at a tone boundary
   assign halt = (timer >= STOP_TIME) & (timer < FIRST_TONE_TIME);
   assign tone_end = (phase == 2'(PHASES - 1));
+
+  always_comb begin
+    tone_valid_next = tone_valid;
+    tone_next = tone;
+    phase_next = phase;
+    if (timer == FIRST_TONE_TIME - 7'd1) begin
+      tone_valid_next = 1'b1;
+      tone_next = '0;
+      phase_next = '0;
+    end else if (tone_valid) begin
+      if (tone_end) begin
+        phase_next = '0;
+        tone_next = tone + 12'd1;
+        if (tone == last_tone || halt) begin
+          tone_valid_next = 1'b0;
+        end
+      end else begin
+        phase_next = phase + 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tone_valid <= 1'b0;
       tone <= '0;
       phase <= '0;
-    end else if (timer == FIRST_TONE_TIME - 7'd1) begin
-      tone_valid <= 1'b1;
-      tone <= '0;
-      phase <= '0;
-    end else if (tone_valid) begin
-      if (tone_end) begin
-        phase <= '0;
-        tone <= tone + 12'd1;
-        if (tone == last_tone || halt) begin
-          tone_valid <= 1'b0;
-        end
+    end else begin
+      tone_valid <= tone_valid_next;
+      tone <= tone_next;
+      phase <= phase_next;
+    end
+  end
+
+  // a copy of the tone position for each lane, whose page entry select loads it heavily
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_tone_valid[k] <= 1'b0;
+        lane_tone_entry[k*3 +: 3] <= '0;
+        lane_phase[k*2 +: 2] <= '0;
       end else begin
-        phase <= phase + 2'd1;
+        lane_tone_valid[k] <= tone_valid_next;
+        lane_tone_entry[k*3 +: 3] <= tone_next[2:0];
+        lane_phase[k*2 +: 2] <= phase_next;
       end
     end
   end

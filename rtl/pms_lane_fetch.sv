@@ -21,10 +21,10 @@ module pms_lane_fetch (
   output logic [7:0]   page_address,
   output logic [1:0]   frame_request,
   output logic [7:0]   frame_address,
-  input  logic [3:0]   page_data_valid,
-  input  logic [511:0] page_data,
-  input  logic [1:0]   frame_data_valid,
-  input  logic [255:0] frame_data,
+  input  logic         page_data_valid,
+  input  logic [127:0] page_data,
+  input  logic         frame_data_valid,
+  input  logic [127:0] frame_data,
 
   // current page word, and the frame word holding the pointer with the start of the next
   output logic [127:0] page_word,
@@ -37,8 +37,6 @@ module pms_lane_fetch (
   logic [1:0]   page_count;
   logic         page_more;
   logic         page_issue;
-  logic         page_return;
-  logic [127:0] page_return_data;
   logic [255:0] page_words;
 
   logic [8:0]   frame_fetch_word;
@@ -46,8 +44,6 @@ module pms_lane_fetch (
   logic [1:0]   frame_count;
   logic         frame_more;
   logic         frame_issue;
-  logic         frame_return;
-  logic [127:0] frame_return_data;
   logic [383:0] frame_words;
 
   // page words up to the symbol's last tone
@@ -69,7 +65,7 @@ module pms_lane_fetch (
       end else begin
         page_fetch_word <= page_fetch_word + {9'd0, page_issue};
       end
-      page_pending <= page_pending + {1'b0, page_issue} - {1'b0, page_return};
+      page_pending <= page_pending + {1'b0, page_issue} - {1'b0, page_data_valid};
     end
   end
 
@@ -79,15 +75,6 @@ module pms_lane_fetch (
     end
   end
 
-  always_comb begin
-    page_return_data = '0;
-    for (int i = 0; i < 4; i++) begin
-      page_return_data = page_return_data | (page_data[i*128 +: 128] & {128{page_data_valid[i]}});
-    end
-  end
-
-  assign page_return = |page_data_valid;
-
   pms_word_queue #(
     .DEPTH (2),
     .WIDTH (128)
@@ -96,8 +83,8 @@ module pms_lane_fetch (
     .rst       (rst),
     .scan_en   (scan_en),
     .flush     (start),
-    .push      (page_return),
-    .push_data (page_return_data),
+    .push      (page_data_valid),
+    .push_data (page_data),
     .pop       (page_advance),
     .words     (page_words),
     .count     (page_count)
@@ -125,7 +112,7 @@ module pms_lane_fetch (
       end else begin
         frame_fetch_word <= frame_fetch_word + {8'd0, frame_issue};
       end
-      frame_pending <= frame_pending + {1'b0, frame_issue} - {1'b0, frame_return};
+      frame_pending <= frame_pending + {1'b0, frame_issue} - {1'b0, frame_data_valid};
     end
   end
 
@@ -135,9 +122,6 @@ module pms_lane_fetch (
     end
   end
 
-  assign frame_return = |frame_data_valid;
-  assign frame_return_data = (frame_data[127:0] & {128{frame_data_valid[0]}}) | (frame_data[255:128] & {128{frame_data_valid[1]}});
-
   pms_word_queue #(
     .DEPTH (3),
     .WIDTH (128)
@@ -146,8 +130,8 @@ module pms_lane_fetch (
     .rst       (rst),
     .scan_en   (scan_en),
     .flush     (start),
-    .push      (frame_return),
-    .push_data (frame_return_data),
+    .push      (frame_data_valid),
+    .push_data (frame_data),
     .pop       (frame_slide),
     .words     (frame_words),
     .count     (frame_count)

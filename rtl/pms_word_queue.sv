@@ -15,29 +15,25 @@ module pms_word_queue #(
 
   logic [DEPTH-1:0] entry_clock;
   logic [DEPTH-1:0] entry_load;
-  logic [DEPTH-1:0] entry_push;
+  logic [DEPTH-1:0] entry_new;
   logic             shift;
-  logic [1:0]       position;
 
   // a pop on an empty queue is ignored: a short frame runs out of words
   assign shift = pop & (count != 2'd0);
-  assign position = count - {1'b0, shift};
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       count <= 2'd0;
     end else begin
-      count <= position + {1'b0, push};
+      count <= count - {1'b0, shift} + {1'b0, push};
     end
   end
 
+  // Every entry loads on a shift, and the entry at the count on a push. An entry from the last
+  // valid one on takes the pushed word in either case, so the data select waits for neither.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_push[i] = push & (position == 2'(i));
-    if (i < DEPTH - 1) begin : g_shift
-      assign entry_load[i] = entry_push[i] | shift;
-    end else begin : g_last
-      assign entry_load[i] = entry_push[i];
-    end
+    assign entry_new[i] = ({1'b0, count} <= 3'(i + 1));
+    assign entry_load[i] = shift | (push & (count == 2'(i)));
 
     pms_clock_gate u_gate (
       .clk         (clk),
@@ -50,7 +46,7 @@ module pms_word_queue #(
 
     if (i < DEPTH - 1) begin : g_shift_data
       always_ff @(posedge entry_clock[i]) begin
-        data <= entry_push[i] ? push_data : words[(i+1)*WIDTH +: WIDTH];
+        data <= entry_new[i] ? push_data : words[(i+1)*WIDTH +: WIDTH];
       end
     end else begin : g_last_data
       always_ff @(posedge entry_clock[i]) begin
