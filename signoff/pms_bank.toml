@@ -1,0 +1,68 @@
+include = "signoff/pms_bank.limits.toml"
+design = "designs/pms_bank.json"
+
+[files]
+synth = "build/pms_bank/synth.v"
+def = "build/pms_bank/6_final.def"
+gds = "build/pms_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pms_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pms_bank_shift.sdc"]
+
+# port budgets, derived in the timing budgets
+[[timing.port]]
+name = ["treq_valid", "treq_write", "treq_addr", "treq_wdata", "treq_tag"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["rst", "strobe", "cfg_last_tone"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["treq_credit", "trsp_*", "map_*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# neighbours in the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
