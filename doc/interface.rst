@@ -320,8 +320,9 @@ Codes 1, 2, 4 and 7, and code 3 for P above 256, are found as the command
 is received. It is then rejected at once, takes no staging SRAM and does not
 wait for the line. The other causes are found when the page is built. Where
 several causes apply, the code reported is the first in the order 1, 2, 7, 4,
-3, 5, 6. ``LINE_PENDING`` is set for a line from the acceptance of a bitswap
-or SRA header until the command is committed or rejected.
+3, 5, 6. ``LINE_PENDING`` is set for a line from the acceptance of the last beat of a
+bitswap or SRA command that takes a staging SRAM until the command is
+committed or rejected.
 
 An armed command waits for the next settling of the line's frame 255 (see
 Sync symbol), which flags that superframe's sync symbol: it is mapped

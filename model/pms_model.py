@@ -184,25 +184,19 @@ class Command:
         if self.opcode not in (OP_BITSWAP, OP_SRA, OP_READ):
             return REJECT_OPCODE
         if self.opcode == OP_READ:
-            if head & ((1 << 37) - 1):
-                raise Unspecified("read header with nonzero reserved bits")
             if len(self.beats) != 1:
                 return REJECT_FRAMING
             if self.port > 4:
                 return REJECT_PORT
             return 0
-        if head & ((1 << 38) - 1):
-            raise Unspecified("header with nonzero reserved bits")
-        if self.patch_count > 256:
-            raise Unspecified("patch count above 256")
         if len(self.beats) != 1 + self.patch_count:
             return REJECT_FRAMING
         if not 1 <= self.count <= 256:
             return REJECT_COUNT
+        if self.patch_count > 256:
+            return REJECT_ORDER
         previous_last = -1
         for beat in self.beats[1:]:
-            if beat >> 40:
-                raise Unspecified("patch beat with nonzero bits 63:40")
             first, last, _, _ = patch_fields(beat)
             if first > last or first <= previous_last:
                 return REJECT_ORDER

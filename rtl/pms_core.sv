@@ -56,9 +56,10 @@ module pms_core
   end
 
   // superframe counter
-  logic        close_event;
+  logic [LINES-1:0] close_event;
+  logic [LINES-1:0] close_last;
+  logic [LINES-1:0] fill_last;
   logic [7:0]  close_frame;
-  logic        close_last;
   logic [7:0]  fill_frame;
   logic [8:0]  symbol_index;
   logic [15:0] superframe;
@@ -68,8 +69,9 @@ module pms_core
     .rst          (rst_q),
     .strobe       (strobe_q),
     .close_event  (close_event),
-    .close_frame  (close_frame),
     .close_last   (close_last),
+    .fill_last    (fill_last),
+    .close_frame  (close_frame),
     .fill_frame   (fill_frame),
     .symbol_index (symbol_index),
     .superframe   (superframe)
@@ -123,8 +125,8 @@ module pms_core
   logic [PORTS-1:0]                   client_rsp_valid;
   logic [PORTS-1:0][DATA_W-1:0]       client_rsp_data;
   logic [PORTS-1:0]                   probe_valid;
-  logic [1:0]                         probe_bank;
-  logic [ADDR_W-1:0]                  probe_addr;
+  logic [PORTS*2-1:0]                 probe_bank;
+  logic [PORTS*ADDR_W-1:0]            probe_addr;
   logic [PORTS-1:0]                   probe_done;
   logic [PORTS*8-1:0]                 probe_latency;
 
@@ -137,9 +139,15 @@ module pms_core
     logic [SLOTS-1:0]    port_commit;
     logic [SLOTS*16-1:0] port_drops;
     logic [SLOTS*16-1:0] port_underruns;
+    logic [SLOTS-1:0]    port_close;
+    logic [SLOTS-1:0]    port_close_last;
+    logic [SLOTS-1:0]    port_fill_last;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       assign pilot_seq[s*16 +: 16]               = cfg_pilot_seq[(4*s+p)*16 +: 16];
+      assign port_close[s]                       = close_event[4*s+p];
+      assign port_close_last[s]                  = close_last[4*s+p];
+      assign port_fill_last[s]                   = fill_last[4*s+p];
       assign line_bits[(4*s+p)*16 +: 16]         = port_bits[s*16 +: 16];
       assign line_page[4*s+p]                    = port_page[s];
       assign line_has_page[4*s+p]                = port_has_page[s];
@@ -158,10 +166,11 @@ module pms_core
       .beat_slot      (beat_slot[p*2 +: 2]),
       .beat_data      (beat_data[p*64 +: 64]),
       .space_ok       (port_space[p]),
-      .close_event    (close_event),
+      .close_event    (port_close),
+      .close_last     (port_close_last),
+      .fill_last      (port_fill_last),
       .close_buffer   (close_frame[0]),
-      .close_last     (close_last),
-      .fill_frame     (fill_frame),
+      .fill_buffer    (fill_frame[0]),
       .pilot_index    (superframe[3:0]),
       .pilot_seq      (pilot_seq),
       .arm_valid      (arm_valid),
@@ -201,8 +210,8 @@ module pms_core
       .rsp_valid     (client_rsp_valid[p]),
       .rsp_data      (client_rsp_data[p]),
       .probe_valid   (probe_valid[p]),
-      .probe_bank    (probe_bank),
-      .probe_addr    (probe_addr),
+      .probe_bank    (probe_bank[p*2 +: 2]),
+      .probe_addr    (probe_addr[p*ADDR_W +: ADDR_W]),
       .probe_done    (probe_done[p]),
       .probe_latency (probe_latency[p*8 +: 8]),
       .xreq_valid    (xreq_valid[p*BANKS +: BANKS]),
@@ -294,7 +303,7 @@ module pms_core
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = test_mode ^ (^scan_in) ^ (^close_frame[7:1]) ^ (^superframe[15:4]) ^ (^client_rsp_valid[SLOTS-1:0]);
+  assign unused_inputs = test_mode ^ (^scan_in) ^ (^close_frame[7:1]) ^ (^fill_frame[7:1]) ^ (^superframe[15:4]) ^ (^client_rsp_valid[SLOTS-1:0]);
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

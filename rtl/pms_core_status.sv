@@ -28,58 +28,75 @@ module pms_core_status
   input  logic                   overrun_event
 );
 
-  logic [3:0]  index;
-  logic [2:0]  group_q;
-  logic [31:0] misc_q;
-  logic [16:0] bits_q;
-  logic [15:0] drop_q;
-  logic [15:0] underrun_q;
-  logic [31:0] misc;
+  // stat_addr arrives late in its cycle, so the first cycle selects only by its two low bits,
+  // keeping a candidate for each value of bits 3:2; the second cycle picks the candidate and group
+  logic [1:0]        low;
+  logic [2:0]        group_q;
+  logic [1:0]        quarter_q;
+  logic [31:0]       status_q;
+  logic [7:0]        cmd_q;
+  logic [31:0]       read_q;
+  logic [3:0][16:0]  bits_q;
+  logic [3:0][15:0]  drop_q;
+  logic [3:0][15:0]  underrun_q;
+  logic [31:0]       status_word;
 
-  assign index = stat_addr[3:0];
+  assign low = stat_addr[1:0];
 
-  // first cycle: select within each group of sixteen
   always_comb begin
-    case (index)
-      4'd0:    misc = {16'd0, line_active};
-      4'd1:    misc = {16'd0, line_pending};
-      4'd2:    misc = {superframe, 7'd0, symbol_index};
-      4'd3:    misc = {16'd0, read_latency};
-      4'd4:    misc = {24'd0, cmd_status};
-      4'd8:    misc = read_data[31:0];
-      4'd9:    misc = read_data[63:32];
-      4'd10:   misc = read_data[95:64];
-      4'd11:   misc = read_data[127:96];
-      default: misc = '0;
+    case (low)
+      2'd0:    status_word = {16'd0, line_active};
+      2'd1:    status_word = {16'd0, line_pending};
+      2'd2:    status_word = {superframe, 7'd0, symbol_index};
+      default: status_word = {16'd0, read_latency};
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       group_q    <= '0;
-      misc_q     <= '0;
+      quarter_q  <= '0;
+      status_q   <= '0;
+      cmd_q      <= '0;
+      read_q     <= '0;
       bits_q     <= '0;
       drop_q     <= '0;
       underrun_q <= '0;
     end else begin
-      group_q    <= stat_addr[6:4];
-      misc_q     <= misc;
-      bits_q     <= {line_page[index], line_bits[16*index +: 16]};
-      drop_q     <= drop_count[16*index +: 16];
-      underrun_q <= underrun_count[16*index +: 16];
+      group_q   <= stat_addr[6:4];
+      quarter_q <= stat_addr[3:2];
+      status_q  <= status_word;
+      cmd_q     <= low == 2'd0 ? cmd_status : 8'd0;
+      read_q    <= read_data[32*low +: 32];
+      for (int k = 0; k < 4; k++) begin
+        bits_q[k]     <= {line_page[{2'(k), low}], line_bits[16*{2'(k), low} +: 16]};
+        drop_q[k]     <= drop_count[16*{2'(k), low} +: 16];
+        underrun_q[k] <= underrun_count[16*{2'(k), low} +: 16];
+      end
     end
   end
 
-  // second cycle: select the group
+  // second cycle: candidate and group
+  logic [31:0] misc;
+
+  always_comb begin
+    case (quarter_q)
+      2'd0:    misc = status_q;
+      2'd1:    misc = {24'd0, cmd_q};
+      2'd2:    misc = read_q;
+      default: misc = '0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       stat_data <= '0;
     else begin
       case (group_q)
-        3'd0:    stat_data <= misc_q;
-        3'd1:    stat_data <= {15'd0, bits_q};
-        3'd2:    stat_data <= {16'd0, drop_q};
-        3'd3:    stat_data <= {16'd0, underrun_q};
+        3'd0:    stat_data <= misc;
+        3'd1:    stat_data <= {15'd0, bits_q[quarter_q]};
+        3'd2:    stat_data <= {16'd0, drop_q[quarter_q]};
+        3'd3:    stat_data <= {16'd0, underrun_q[quarter_q]};
         default: stat_data <= '0;
       endcase
     end

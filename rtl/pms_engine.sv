@@ -38,8 +38,8 @@ module pms_engine
 
   // read commands on any port
   output logic [PORTS-1:0]        probe_valid,
-  output logic [1:0]              probe_bank,
-  output logic [ADDR_W-1:0]       probe_addr,
+  output logic [PORTS*2-1:0]      probe_bank,
+  output logic [PORTS*ADDR_W-1:0] probe_addr,
   input  logic [PORTS-1:0]        probe_done,
   input  logic [PORTS*8-1:0]      probe_latency,
   input  logic [PORTS*DATA_W-1:0] probe_data,
@@ -66,6 +66,7 @@ module pms_engine
   logic        take;
   logic [1:0]  cmd_count_next;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]   cmd_count;
   logic [1:0]   cmd_entry_valid;
   logic [129:0] cmd_entry_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -82,6 +83,7 @@ module pms_engine
     .pop         (take),
     .valid       (head_valid),
     .head        (head),
+    .count       (cmd_count),
     .count_next  (cmd_count_next),
     .entry_valid (cmd_entry_valid),
     .entry_data  (cmd_entry_data)
@@ -112,6 +114,19 @@ module pms_engine
   assign patch_last     = head[23:12];
   assign page_command   = opcode == 4'd1 || opcode == 4'd2;
 
+  // header faults of a page command, found as it arrives
+  logic       count_fault;
+  logic       header_fault;
+  logic [3:0] header_code;
+  logic       header_framing;
+  logic       needs_slot;
+
+  assign count_fault    = header_count == '0 || header_count > 9'd256;
+  assign header_fault   = count_fault || header_patches > 9'd256;
+  assign header_code    = count_fault ? 4'd4 : 4'd3;
+  assign header_framing = (header_patches == '0) != beat_last;
+  assign needs_slot     = page_command && !header_fault && !header_framing;
+
   // staged queue, one entry per staging memory
   logic [1:0]      slot_valid;
   logic [1:0][3:0] slot_line;
@@ -136,6 +151,8 @@ module pms_engine
   logic [8:0]   parse_patches;
   logic [8:0]   patch_index;
   logic         parse_fault;
+  logic [3:0]   parse_early_code;
+  logic [3:0]   early_code_next;
   logic [11:0]  previous_last;
   logic         stage;
   logic         stage_slot;
@@ -148,7 +165,7 @@ module pms_engine
 
   always_comb begin
     case (state)
-      PARSE_HEADER: take = head_valid && !queue_full;
+      PARSE_HEADER: take = head_valid && (!queue_full || !needs_slot);
       PARSE_READ:   take = 1'b0;
       default:      take = head_valid;
     endcase
@@ -168,11 +185,14 @@ module pms_engine
       PARSE_HEADER: begin
         if (take) begin
           if (page_command) begin
-            if (header_patches > 9'd256 || (header_patches == '0) != beat_last) begin
+            if (header_framing) begin
               parse_reject = 1'b1;
               parse_code   = 4'd2;
               if (!beat_last)
                 state_next = PARSE_DROP;
+            end else if (beat_last && header_fault) begin
+              parse_reject = 1'b1;
+              parse_code   = header_code;
             end else if (beat_last) begin
               stage = 1'b1;
             end else begin
@@ -201,7 +221,11 @@ module pms_engine
       PARSE_PATCH: begin
         if (take) begin
           if (patch_index == parse_patches - 1'b1) begin
-            if (beat_last) begin
+            if (beat_last && parse_early_code != '0) begin
+              parse_reject = 1'b1;
+              parse_code   = parse_early_code;
+              state_next   = PARSE_HEADER;
+            end else if (beat_last) begin
               stage       = 1'b1;
               stage_slot  = parse_slot;
               stage_fault = parse_fault || patch_fault;
@@ -237,6 +261,16 @@ module pms_engine
       state <= state_next;
   end
 
+  // a page command with a header fault is counted through without a staging memory
+  assign early_code_next = state == PARSE_HEADER ? (header_fault ? header_code : 4'd0) : parse_early_code;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      parse_early_code <= '0;
+    else if (state == PARSE_HEADER && take)
+      parse_early_code <= early_code_next;
+  end
+
   always_ff @(posedge clk) begin
     if (state == PARSE_HEADER && take) begin
       parse_slot    <= tail_slot;
@@ -263,7 +297,7 @@ module pms_engine
     if (rst)
       write_valid <= 1'b0;
     else
-      write_valid <= state == PARSE_PATCH && take;
+      write_valid <= state == PARSE_PATCH && take && parse_early_code == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -355,7 +389,7 @@ module pms_engine
       .rdata (stage_rdata[m])
     );
 
-    staging_port: assert property (@(posedge clk) disable iff (rst) !(write_here && read_here));
+    staging_port: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_here && read_here));
   end
 
   assign fetch_data = stage_rdata[build_slot][39:0];
@@ -375,12 +409,18 @@ module pms_engine
     end
   end
 
+  logic [8:0] slot_count_next;
+  logic [8:0] slot_patches_next;
+
+  assign slot_count_next   = state == PARSE_HEADER ? header_count : parse_count;
+  assign slot_patches_next = state == PARSE_HEADER ? header_patches : parse_patches;
+
   always_ff @(posedge clk) begin
     if (stage) begin
       slot_line[stage_slot]    <= state == PARSE_HEADER ? header_line : parse_line;
       slot_bitswap[stage_slot] <= state == PARSE_HEADER ? opcode == 4'd1 : parse_bitswap;
-      slot_count[stage_slot]   <= state == PARSE_HEADER ? header_count : parse_count;
-      slot_patches[stage_slot] <= state == PARSE_HEADER ? header_patches : parse_patches;
+      slot_count[stage_slot]   <= slot_count_next;
+      slot_patches[stage_slot] <= slot_patches_next;
       slot_fault[stage_slot]   <= stage_fault;
     end
   end
@@ -424,16 +464,37 @@ module pms_engine
   end
 
   always_ff @(posedge clk) begin
-    if (read_start) begin
+    if (read_start)
       probe_port <= header_port;
-      probe_bank <= header_bank;
-      probe_addr <= header_addr;
-    end
   end
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++)
-      probe_valid[p] = probe_active && probe_port == 3'(p) && !(p == ENGINE_PORT && build_busy);
+  // each port gets its own copy of the read command, registered beside it
+  logic [PORTS-1:0] probe_here;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_probe
+    always_ff @(posedge clk) begin
+      if (rst)
+        probe_here[p] <= 1'b0;
+      else if (read_start)
+        probe_here[p] <= header_port == 3'(p);
+      else if (read_finish)
+        probe_here[p] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_start) begin
+        probe_bank[p*2 +: 2]           <= header_bank;
+        probe_addr[p*ADDR_W +: ADDR_W] <= header_addr;
+      end
+    end
+
+    if (p == ENGINE_PORT) begin : g_engine
+      assign probe_valid[p] = probe_here[p] && !build_busy;
+    end else begin : g_framing
+      assign probe_valid[p] = probe_here[p];
+    end
+
+    probe_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0) probe_here[p] == (probe_active && probe_port == 3'(p)));
   end
 
   always_comb begin
@@ -490,7 +551,8 @@ module pms_engine
   logic [1:0] held_next;
   logic       in_use_next;
 
-  assign held_next   = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(stage) - 2'(build_done) + 2'(state_next == PARSE_PATCH);
+  assign held_next   = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(stage) - 2'(build_done)
+                     + 2'(state_next == PARSE_PATCH && early_code_next == '0);
   assign in_use_next = held_next == 2'd2;
 
   always_ff @(posedge clk) begin
@@ -501,7 +563,9 @@ module pms_engine
 
   assign probe_finish = probe_done & probe_valid;
 
-  read_one_port: assert property (@(posedge clk) disable iff (rst) (probe_finish & (probe_finish - 1'b1)) == '0);
-  stage_free: assert property (@(posedge clk) disable iff (rst) !(stage && slot_valid[stage_slot] && !(build_done && stage_slot == head_slot)));
+  read_one_port: assert property (@(posedge clk) disable iff (rst !== 1'b0) (probe_finish & (probe_finish - 1'b1)) == '0);
+  staged_fields: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !stage || (slot_count_next != '0 && slot_count_next <= 9'd256 && slot_patches_next <= 9'd256));
+  stage_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stage && slot_valid[stage_slot] && !(build_done && stage_slot == head_slot)));
 
 endmodule

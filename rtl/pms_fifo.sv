@@ -10,6 +10,7 @@ module pms_fifo #(
   input  logic                     pop,
   output logic                     valid,
   output logic [WIDTH-1:0]         head,
+  output logic [$clog2(DEPTH):0]   count,
   output logic [$clog2(DEPTH):0]   count_next,
   output logic [DEPTH-1:0]         entry_valid,
   output logic [DEPTH*WIDTH-1:0]   entry_data
@@ -21,7 +22,6 @@ module pms_fifo #(
   logic [PTR_W-1:0]            read_ptr;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            occupied;
-  logic [$clog2(DEPTH):0]      count;
 
   // storage, one gated bank per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -81,7 +81,7 @@ module pms_fifo #(
   assign entry_valid = occupied;
   assign entry_data  = entry;
 
-  overflow: assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == ($clog2(DEPTH)+1)'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (rst) !(pop && !valid));
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == ($clog2(DEPTH)+1)'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !valid));
 
 endmodule

@@ -13,11 +13,12 @@ module pms_framing_port
   input  logic [63:0]             beat_data,
   output logic                    space_ok,
 
-  // symbol events
-  input  logic                    close_event,
+  // symbol events, one copy per line
+  input  logic [SLOTS-1:0]        close_event,
+  input  logic [SLOTS-1:0]        close_last,
+  input  logic [SLOTS-1:0]        fill_last,
   input  logic                    close_buffer,
-  input  logic                    close_last,
-  input  logic [7:0]              fill_frame,
+  input  logic                    fill_buffer,
   input  logic [3:0]              pilot_index,
   input  logic [SLOTS*16-1:0]     pilot_seq,
 
@@ -50,12 +51,9 @@ module pms_framing_port
   localparam int DESC_W = 21;
   localparam int WORD_DEPTH = 4;
 
-  logic             fill_last;
   logic [SLOTS-1:0] line_space;
   logic [SLOTS-1:0] line_underrun;
   logic [SLOTS-1:0] line_overrun;
-
-  assign fill_last = fill_frame == 8'd255;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_line
 
@@ -65,6 +63,7 @@ module pms_framing_port
     logic        has_page_q;
     logic [9:0]  chunk_q;
     logic [9:0]  chunk_next_q;
+    logic [9:0]  chunks_left_q;
     logic        done_q;
     logic [63:0] low_q;
     logic        armed_q;
@@ -75,6 +74,7 @@ module pms_framing_port
     logic [8:0]  count_q;
     logic [8:0]  count_less_q;
     logic        count_one_q;
+    logic        count_two_q;
     logic [15:0] new_bits_q;
     logic        new_page_q;
     logic [15:0] drops_q;
@@ -82,6 +82,9 @@ module pms_framing_port
     logic        pilot_q;
 
     // frame state seen by this cycle's beat
+    logic        closing;
+    logic        closing_last;
+    logic        filling_last;
     logic        beat_here;
     logic        arm_here;
     logic        underrun;
@@ -91,6 +94,12 @@ module pms_framing_port
     logic        cur_page;
     logic        cur_has_page;
     logic        cur_done;
+    logic        cur_zero;
+    logic        cur_wide;
+    logic        cur_exact;
+    logic [9:0]  cur_chunks;
+    logic        bits_zero;
+    logic        new_zero;
     logic [9:0]  cur_chunk;
     logic        take;
     logic        drop;
@@ -104,35 +113,47 @@ module pms_framing_port
     logic        flagged_next;
     logic [8:0]  remaining_next;
 
+    assign closing      = close_event[s];
+    assign closing_last = close_last[s];
+    assign filling_last = fill_last[s];
+
     assign beat_here = beat_valid && beat_slot == 2'(s);
     assign arm_here  = arm_valid && arm_line == 4'(4 * s + PORT);
 
     // strobe: close the frame, then start the next one
-    assign underrun     = close_event && !done_q;
-    assign settle_close = underrun && close_last;
-    assign apply        = close_event && (commit_due_q || (settle_close && armed_q && count_one_q));
+    assign underrun     = closing && !done_q;
+    assign settle_close = underrun && closing_last;
+    assign apply        = closing && (commit_due_q || (closing_last && !done_q && armed_q && count_one_q));
+
+    // the length tests of both candidates are made ahead of the late apply select
+    assign bits_zero = bits_q == '0;
+    assign new_zero  = new_bits_q == '0;
 
     assign cur_bits     = apply ? new_bits_q : bits_q;
     assign cur_page     = apply ? new_page_q : page_q;
     assign cur_has_page = apply || has_page_q;
-    assign cur_done     = close_event ? cur_bits == '0 : done_q;
-    assign cur_chunk    = close_event ? '0 : chunk_q;
-    assign start_empty  = close_event && cur_bits == '0;
+    assign cur_zero     = apply ? new_zero : bits_zero;
+    assign cur_wide     = apply ? new_bits_q[15:6] != '0 : bits_q[15:6] != '0;
+    assign cur_exact    = apply ? new_bits_q == 16'd64 : bits_q == 16'd64;
+    assign cur_chunks   = apply ? new_bits_q[15:6] - 1'b1 : bits_q[15:6] - 1'b1;
+    assign cur_done     = closing ? cur_zero : done_q;
+    assign cur_chunk    = closing ? '0 : chunk_q;
+    assign start_empty  = closing && cur_zero;
 
     // beat: take up to 64 bits, cut at L
     assign take   = beat_here && !cur_done;
     assign drop   = beat_here && cur_done;
-    assign full64 = close_event ? cur_bits[15:6] != '0 : bits_q[15:6] > chunk_q;
+    assign full64 = closing ? cur_wide : chunks_left_q != '0;
 
     always_comb begin
       if (!take)
         complete = 1'b0;
       else if (!full64)
         complete = 1'b1;
-      else if (close_event)
-        complete = cur_bits == 16'd64;
+      else if (closing)
+        complete = cur_exact;
       else
-        complete = bits_q[15:6] == chunk_next_q && bits_q[5:0] == '0;
+        complete = chunks_left_q == 10'd1 && bits_q[5:0] == '0;
     end
 
     always_comb begin
@@ -143,7 +164,7 @@ module pms_framing_port
     assign beat_masked = full64 ? beat_data : beat_data & tail_mask;
 
     // sync control settles with frame 255
-    assign settle   = settle_close || (fill_last && (start_empty || complete));
+    assign settle   = settle_close || (filling_last && (start_empty || complete));
     assign flag_now = settle && armed_q;
 
     // frame words and the partial word left at an underrun
@@ -152,13 +173,16 @@ module pms_framing_port
     logic               word_pop;
     logic               word_valid;
     logic [WORD_W-1:0]  word_head;
-    logic [2:0]         word_count_next;
+    logic [2:0]         word_count;
     logic [WORD_DEPTH-1:0]        word_entry_valid;
     logic [WORD_DEPTH*WORD_W-1:0] word_entry_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0]         word_count_next;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign word_push = take && (cur_chunk[0] || complete);
-    assign word_in   = cur_chunk[0] ? {fill_frame[0], cur_chunk[8:1], beat_masked, low_q}
-                                    : {fill_frame[0], cur_chunk[8:1], 64'd0, beat_masked};
+    assign word_in   = cur_chunk[0] ? {fill_buffer, cur_chunk[8:1], beat_masked, low_q}
+                                    : {fill_buffer, cur_chunk[8:1], 64'd0, beat_masked};
 
     pms_fifo #(
       .WIDTH (WORD_W),
@@ -172,6 +196,7 @@ module pms_framing_port
       .pop         (word_pop),
       .valid       (word_valid),
       .head        (word_head),
+      .count       (word_count),
       .count_next  (word_count_next),
       .entry_valid (word_entry_valid),
       .entry_data  (word_entry_data)
@@ -212,9 +237,9 @@ module pms_framing_port
     logic [DESC_W-1:0] desc_kept;
     logic [DESC_W-1:0] desc_first;
 
-    assign desc_close = {close_buffer, close_last && pilot_q, close_last && armed_q,
+    assign desc_close = {close_buffer, closing_last && pilot_q, closing_last && armed_q,
                          has_page_q, page_q, chunk_q, 6'd0};
-    assign desc_done  = {fill_frame[0], fill_last && pilot_q, fill_last && armed_q,
+    assign desc_done  = {fill_buffer, filling_last && pilot_q, filling_last && armed_q,
                          cur_has_page, cur_page, cur_bits};
     assign desc_push_close = underrun;
     assign desc_push_done  = start_empty || complete;
@@ -222,11 +247,20 @@ module pms_framing_port
     assign desc_kept  = desc_pop ? desc_q[1] : desc_q[0];
     assign desc_first = desc_push_close ? desc_close : desc_done;
 
+    // count update with the late push and pop as the last select
+    logic [1:0] desc_base;
+
+    assign desc_base = desc_count + 2'(desc_push_close);
+
     always_ff @(posedge clk) begin
       if (rst)
         desc_count <= '0;
+      else if (desc_push_done && !desc_pop)
+        desc_count <= desc_base + 1'b1;
+      else if (desc_pop && !desc_push_done)
+        desc_count <= desc_base - 1'b1;
       else
-        desc_count <= desc_left + 2'(desc_push_close) + 2'(desc_push_done);
+        desc_count <= desc_base;
     end
 
     always_ff @(posedge clk) begin
@@ -292,8 +326,22 @@ module pms_framing_port
         remaining_next = count_less_q;
       else if (flag_now)
         remaining_next = count_q;
-      else if (close_event && flagged_q)
+      else if (closing && flagged_q)
         remaining_next = remaining_q - 1'b1;
+    end
+
+    // commit_due_q is flagged_next && remaining_next == 1, with each compare made ahead of the late flag_now
+    logic due_next;
+
+    always_comb begin
+      if (apply)
+        due_next = 1'b0;
+      else if (flag_now)
+        due_next = settle_close ? count_two_q : count_one_q;
+      else if (closing && flagged_q)
+        due_next = flagged_q && remaining_q == 9'd2;
+      else
+        due_next = flagged_q && remaining_q == 9'd1;
     end
 
     always_ff @(posedge clk) begin
@@ -310,8 +358,8 @@ module pms_framing_port
           armed_q <= 1'b0;
         flagged_q    <= flagged_next;
         remaining_q  <= remaining_next;
-        commit_due_q <= flagged_next && remaining_next == 9'd1;
-        if (close_event)
+        commit_due_q <= due_next;
+        if (closing)
           commit_close_q <= apply;
       end
     end
@@ -323,6 +371,7 @@ module pms_framing_port
         count_q      <= arm_count;
         count_less_q <= arm_count - 1'b1;
         count_one_q  <= arm_count == 9'd1;
+        count_two_q  <= arm_count == 9'd2;
       end
     end
 
@@ -334,9 +383,10 @@ module pms_framing_port
         has_page_q   <= 1'b0;
         chunk_q      <= '0;
         chunk_next_q <= 10'd1;
+        chunks_left_q <= '0;
         done_q       <= 1'b1;
       end else begin
-        if (close_event) begin
+        if (closing) begin
           bits_q     <= cur_bits;
           page_q     <= cur_page;
           has_page_q <= cur_has_page;
@@ -344,10 +394,16 @@ module pms_framing_port
         if (take && full64) begin
           chunk_q      <= cur_chunk + 1'b1;
           chunk_next_q <= cur_chunk + 10'd2;
-        end else if (close_event) begin
+        end else if (closing) begin
           chunk_q      <= '0;
           chunk_next_q <= 10'd1;
         end
+        if (closing && take && full64)
+          chunks_left_q <= cur_chunks;
+        else if (closing)
+          chunks_left_q <= cur_bits[15:6];
+        else if (take && full64)
+          chunks_left_q <= chunks_left_q - 1'b1;
         done_q <= cur_done || complete;
       end
     end
@@ -374,25 +430,31 @@ module pms_framing_port
       pilot_q <= pilot_seq[s*16 + int'(pilot_index)];
     end
 
+    // space for two more words, with the late push and pop as the last select
     always_ff @(posedge clk) begin
       if (rst)
         line_space[s] <= 1'b1;
+      else if (word_push && !word_pop)
+        line_space[s] <= word_count <= 3'(WORD_DEPTH - 3);
+      else if (word_pop && !word_push)
+        line_space[s] <= word_count <= 3'(WORD_DEPTH - 1);
       else
-        line_space[s] <= word_count_next <= 3'(WORD_DEPTH - 2);
+        line_space[s] <= word_count <= 3'(WORD_DEPTH - 2);
     end
 
     assign line_bits[s*16 +: 16]      = bits_q;
     assign line_page[s]               = page_q;
     assign line_has_page[s]           = has_page_q;
-    assign line_commit[s]             = close_event && commit_close_q;
+    assign line_commit[s]             = closing && commit_close_q;
     assign drop_count[s*16 +: 16]     = drops_q;
     assign underrun_count[s*16 +: 16] = underruns_q;
     assign line_underrun[s]           = underrun;
-    assign line_overrun[s]            = drop && cur_bits != '0;
+    assign line_overrun[s]            = beat_here && !closing && done_q && !bits_zero;
 
-    desc_room: assert property (@(posedge clk) disable iff (rst) desc_left + 2'(desc_push_close) + 2'(desc_push_done) <= 2'd2);
-    close_room: assert property (@(posedge clk) disable iff (rst) !(underrun && chunk_q[0] && close_valid_q));
-    arm_idle: assert property (@(posedge clk) disable iff (rst) !(arm_here && (armed_q || flagged_q || commit_close_q)));
+    desc_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) desc_left + 2'(desc_push_close) + 2'(desc_push_done) <= 2'd2);
+    close_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(underrun && chunk_q[0] && close_valid_q));
+    chunks_left: assert property (@(posedge clk) disable iff (rst !== 1'b0) chunks_left_q == bits_q[15:6] - chunk_q);
+    arm_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arm_here && (armed_q || flagged_q || commit_close_q)));
   end
 
   assign space_ok       = &line_space;

@@ -25,6 +25,7 @@ module pms_ingress
   logic [67:0] head;
   logic [2:0]  count_next;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]          count;
   logic [DEPTH-1:0]    entry_valid;
   logic [DEPTH*68-1:0] entry_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -45,6 +46,7 @@ module pms_ingress
     .pop         (pop),
     .valid       (head_valid),
     .head        (head),
+    .count       (count),
     .count_next  (count_next),
     .entry_valid (entry_valid),
     .entry_data  (entry_data)

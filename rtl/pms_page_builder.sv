@@ -82,6 +82,7 @@ module pms_page_builder
   logic       fifo_valid;
   logic [DATA_W-1:0] fifo_head;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]              fifo_count;
   logic [2:0]              fifo_count_next;
   logic [WINDOW-1:0]        fifo_entry_valid;
   logic [WINDOW*DATA_W-1:0] fifo_entry_data;
@@ -114,6 +115,7 @@ module pms_page_builder
     .pop         (word_pop && has_page_q),
     .valid       (fifo_valid),
     .head        (fifo_head),
+    .count       (fifo_count),
     .count_next  (fifo_count_next),
     .entry_valid (fifo_entry_valid),
     .entry_data  (fifo_entry_data)
@@ -335,8 +337,6 @@ module pms_page_builder
       reject       <= 1'b1;
       if (fault_q)
         reject_code <= 4'd3;
-      else if (count_q == '0 || count_q > 9'd256)
-        reject_code <= 4'd4;
       else if (bits_sum > 16'(MAX_FRAME_BITS))
         reject_code <= 4'd5;
       else if (bitswap_q && bits_sum != old_bits_q)
@@ -348,7 +348,7 @@ module pms_page_builder
     end
   end
 
-  start_idle: assert property (@(posedge clk) disable iff (rst) !(start && busy));
-  window_room: assert property (@(posedge clk) disable iff (rst) !(rsp_valid && busy && window == '0));
+  start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start && busy));
+  window_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rsp_valid && busy && window == '0));
 
 endmodule

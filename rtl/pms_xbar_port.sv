@@ -91,14 +91,23 @@ module pms_xbar_port
         xreq_valid[b] <= issue[b];
     end
 
+    // credit count, with the late issue as the last select
+    logic [CREDIT_W-1:0] credit_less;
+    logic [CREDIT_W-1:0] credit_more;
+
+    assign credit_less = credit[b] - 1'b1;
+    assign credit_more = credit[b] + 1'b1;
+
     always_ff @(posedge clk) begin
       if (rst)
         credit[b] <= CREDIT_W'(SLICE_CREDITS);
-      else
-        credit[b] <= credit[b] - CREDIT_W'(issue[b]) + CREDIT_W'(xreq_credit[b]);
+      else if (issue[b] && !xreq_credit[b])
+        credit[b] <= credit_less;
+      else if (xreq_credit[b] && !issue[b])
+        credit[b] <= credit_more;
     end
 
-    credit_bound: assert property (@(posedge clk) disable iff (rst) !(xreq_credit[b] && !issue[b] && credit[b] == CREDIT_W'(SLICE_CREDITS)));
+    credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(xreq_credit[b] && !issue[b] && credit[b] == CREDIT_W'(SLICE_CREDITS)));
 
     assign xreq_write[b]                    = write_q;
     assign xreq_addr[b*ADDR_W +: ADDR_W]    = addr_q;
@@ -164,9 +173,9 @@ module pms_xbar_port
   assign probe_done    = probe_sent && rsp_valid;
   assign probe_latency = round_trip;
 
-  one_answer: assert property (@(posedge clk) disable iff (rst) (rsp_hit & (rsp_hit - 1'b1)) == '0);
-  one_read_bank: assert property (@(posedge clk) disable iff (rst) (issue_read & (issue_read - 1'b1)) == '0);
-  read_rule: assert property (@(posedge clk) disable iff (rst) !((issue_read != '0) && outstanding != '0 && !issue_read[outstanding_bank]));
-  expected_answer: assert property (@(posedge clk) disable iff (rst) !(response && outstanding == '0));
+  one_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0) (rsp_hit & (rsp_hit - 1'b1)) == '0);
+  one_read_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0) (issue_read & (issue_read - 1'b1)) == '0);
+  read_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_read != '0) && outstanding != '0 && !issue_read[outstanding_bank]));
+  expected_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(response && outstanding == '0));
 
 endmodule
