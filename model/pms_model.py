@@ -180,7 +180,6 @@ class Command:
 
     def _check(self):
         # lowest check that fails: opcode, framing, header field, patch order
-        head = self.beats[0]
         if self.opcode not in (OP_BITSWAP, OP_SRA, OP_READ):
             return REJECT_OPCODE
         if self.opcode == OP_READ:
