@@ -180,7 +180,8 @@ f = 0, the strobe that starts symbol 255) until the strobe that starts symbol
 f, which closes it. At that close, a frame with fewer than L bits is an
 underrun: it is counted in the line's ``UNDERRUN_COUNT``, raises the
 ``underrun`` event, and is mapped with the bits it holds, reading zeros beyond
-them. After reset, frame 0 is filling. Frame f is mapped in data symbol f, so
+them. After reset, frame 0 is filling (with L = 0 it completes as reset
+ends). Frame f is mapped in data symbol f, so
 the frame number always equals the symbol index.
 
 Precoder port
@@ -337,7 +338,8 @@ A line takes one uncommitted command at a time. A later command for the same
 line waits, holding its staging memory, until the first one completes. Two
 commands can be held; ``cmd_ready`` is low while both staging memories are
 in use. Commands are built in arrival order, so a waiting command also holds
-back commands behind it.
+back commands behind it. A read command takes no staging memory and is not
+held back by a waiting command.
 
 A read command makes the named initiator port read one 128-bit word from the
 named bank at the given crossbar address. The word is placed in

@@ -200,8 +200,9 @@ Read latency
 
 Every bank has the same 8 edges, so the latency does not depend on the bank.
 Descriptor and empty-region reads are delayed inside the bank to the same
-edge 6. A request that loses its SRAM to a lane waits in the bank's request
-queue (4 entries, bypassed when empty) and is served in order.
+edge 6. Every request, descriptor accesses included, passes through the
+bank's request queue (4 entries) in order, and only an empty queue is
+bypassed. A request that loses its SRAM to a lane waits there.
 
 Framing ports
 =============
@@ -212,19 +213,28 @@ into a 128-bit word, writes each full word to the line's frame buffer, and
 after the frame's last word writes its descriptor. Beats follow the rules of
 Mweelrea-PMS interface (Bearer link, Frames and symbols). At the strobe that
 closes a frame, a frame that is not complete has its partial word and its
-descriptor written then. All closing writes reach the banks well within the
-64 cycles before the lanes start.
+descriptor written then. Every crossbar request in flight at a strobe,
+closing writes included, takes effect in its bank before the lanes start 64
+cycles later.
 
 Each framing port keeps, per line, L, the active page, whether the line has a
 page, and the commit state: armed, flagged, the new L and page, the commit
 count and the frames counted since the flag. The sync control (invert and
-pilot bit) is settled when frame 255's descriptor is written: invert takes the
-armed flag, which becomes the flagged state, and the pilot bit is
-``PILOT_SEQ[l]`` bit (superframe count mod 16). From the flag, the port counts
-frame starts. At the start of frame c - 1, the new L and page take effect, and
-that frame's descriptor carries the new page. At the strobe that closes that
-frame the port reports the commit to the engine. A line with L = 0 completes
-each frame as it starts.
+pilot bit) is settled in the cycle that frame 255 becomes complete or is closed
+by its strobe, and the descriptor written afterwards carries it. If a command
+is armed then, it becomes flagged and invert is 1. Otherwise invert is 0, and
+a command already flagged stays flagged until its commit report. The pilot bit
+is ``PILOT_SEQ[l]`` bit (superframe count mod 16). An arm in the settling
+cycle or later counts for the next superframe. From the flag, the port counts
+frame starts, including frame 0's start at the strobe that closes frame 255,
+so that a commit count of 1 always commits in data symbol 0. At the start of
+frame c - 1, the new L and page take effect, and that frame's descriptor
+carries the new page. At the strobe that closes that frame the port reports
+the commit to the engine, which takes no decision of its own and releases the
+line's next command at that report. A line with L = 0 completes each frame as
+it starts, after any new L has taken effect at that start. After reset, frame
+0 of a line with L = 0 completes as reset ends and its descriptor is written
+then.
 
 Superframe counter
 ------------------
@@ -244,9 +254,12 @@ has no uncommitted command:
    through port 4 from the line's bank (or uses zeros if the line has no
    page), applies the patches that cover its eight tones, adds their bits
    taken for tones up to ``LAST_TONE`` to the new L, checks the patch order,
-   and writes the word to the other page. Reads are pipelined, all to one bank.
-2. It then rejects the command (codes of Mweelrea-PMS interface, Commands) or
-   arms the line at its framing port with the new L, page and commit count.
+   and writes the word to the other page. Reads are pipelined, all to one
+   bank, with no more reads in flight than free entries for the writes that
+   follow them.
+2. It then rejects the command (codes of Mweelrea-PMS interface, Commands) or,
+   once its last page write has left port 4, arms the line at its framing port
+   with the new L, page and commit count.
 3. The staging SRAM is freed either way.
 
 Read commands are carried out by the named port as soon as it is free (port 4
