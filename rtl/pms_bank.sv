@@ -301,7 +301,7 @@ module pms_bank
   end
 
   // the crossbar has at most one read in the channel read registers
-  one_read_held: assert property (@(posedge clk) disable iff (local_reset) $onehot0(channel_read_held));
+  one_read_held: assert property (@(posedge clk) disable iff (local_reset !== 1'b0) $onehot0(channel_read_held));
 
   // mapper lanes: lane k maps slot j*LANES+k in phase j
   for (genvar k = 0; k < LANES; k++) begin : g_lane

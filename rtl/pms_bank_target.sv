@@ -273,7 +273,7 @@ module pms_bank_target
   end
 
   // the slice holds at most BANK_CREDITS requests in the bank, the head and the rest behind it
-  queue_kept: assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == 2'(BANK_CREDITS - 1)));
-  queue_order: assert property (@(posedge clk) disable iff (rst) !waiting || head_valid);
+  queue_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == 2'(BANK_CREDITS - 1)));
+  queue_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) !waiting || head_valid);
 
 endmodule

@@ -434,6 +434,6 @@ module pms_lane
   end
 
   // a line with a page always has its current page word when its tone is taken
-  page_word_ready: assert property (@(posedge clk) disable iff (rst) !take || (page_ready[slot]));
+  page_word_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) !take || (page_ready[slot]));
 
 endmodule

@@ -140,8 +140,8 @@ module pms_lane_fetch (
   assign frame_window = frame_words[140:0];
 
   // prefetch keeps ahead of the lane, which never waits
-  start_quiet: assert property (@(posedge clk) disable iff (rst) !start || (page_pending == 2'd0 && frame_pending == 2'd0));
-  page_ahead: assert property (@(posedge clk) disable iff (rst) !page_advance || (page_count == 2'd2 || (page_count != 2'd0 && page_pending == 2'd0 && !page_more)));
-  frame_ahead: assert property (@(posedge clk) disable iff (rst) !frame_slide || (frame_count == 2'd3 || (frame_pending == 2'd0 && !frame_more)));
+  start_quiet: assert property (@(posedge clk) disable iff (rst !== 1'b0) !start || (page_pending == 2'd0 && frame_pending == 2'd0));
+  page_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) !page_advance || (page_count == 2'd2 || (page_count != 2'd0 && page_pending == 2'd0 && !page_more)));
+  frame_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) !frame_slide || (frame_count == 2'd3 || (frame_pending == 2'd0 && !frame_more)));
 
 endmodule

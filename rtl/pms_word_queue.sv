@@ -57,6 +57,6 @@ module pms_word_queue #(
     assign words[i*WIDTH +: WIDTH] = data;
   end
 
-  queue_kept: assert property (@(posedge clk) disable iff (rst) !(push && !shift && count == 2'(DEPTH)));
+  queue_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !shift && count == 2'(DEPTH)));
 
 endmodule
