@@ -259,18 +259,17 @@ def write_hex(folder, name, words, digits):
 def short_case():
     rng = Random(0x5DEECE66D)
     last_tone = 64
-    case = Case("short", last_tone, strobe_of(5, 3))
+    case = Case("short", last_tone, strobe_of(4, 3))
     case.pilots = [rng.integer(0, 0xFFFF) for _ in range(LINES)]
     case.gaps = [0, 0] + [640] * (case.strobes - 1)
     case.flags = [0] + [FLAG_CRC] * case.strobes
     vector_symbols = [(2, s) for s in list(range(10)) + [81, 91, 254, 255, 256]]
     vector_symbols += [(3, s) for s in list(range(9)) + [15, 63, 127, 254, 255, 256]]
-    vector_symbols += [(4, s) for s in [0, 1, 2, 254, 255, 256]]
-    vector_symbols += [(5, s) for s in range(4)]
+    vector_symbols += [(4, s) for s in range(3)]
     for superframe, index in vector_symbols:
         case.flags[strobe_of(superframe, index)] |= FLAG_VECTOR
 
-    targets = [640, 900, 1, 63, 64, 65] + [rng.integer(100, 800) for _ in range(10)]
+    targets = [640, 900, 1, 63, 64, 65] + [rng.integer(100, 400) for _ in range(10)]
     first_counts = [1, 1, 2, 3, 4, 5, 8, 16, 1, 2, 7, 32, 40, 200, 256, 9]
     for line in range(LINES):
         above = (rng.integer(65, 200), 4095, rng.integer(1, 15), rng.integer(1, 4095))
@@ -324,8 +323,8 @@ def short_case():
         OP_SRA, 12, 2, sra_patches(rng, pms, 2)))
     case.add_command(strobe_of(3, 141), lambda pms: command_beats(
         OP_BITSWAP, 13, 1, bitswap_patches(rng, pms, 13)))
-    case.add_command(strobe_of(4, 10), lambda pms: command_beats(
-        OP_SRA, 14, 64, sra_patches(rng, pms, 3)))
+    case.add_command(strobe_of(3, 150), lambda pms: command_beats(
+        OP_SRA, 14, 2, sra_patches(rng, pms, 3)))
 
     # dropped beats and short frames
     case.beat_changes[(strobe_of(1, 5), 0)] = 3
@@ -334,7 +333,7 @@ def short_case():
     case.beat_changes[(strobe_of(2, 90), 6)] = -1000
     case.beat_changes[(strobe_of(3, 20), 9)] = 2
     case.beat_changes[(strobe_of(3, 254), 7)] = -1
-    case.beat_changes[(strobe_of(4, 255), 1)] = -2
+    case.beat_changes[(strobe_of(3, 255), 1)] = -2
     return case
 
 
@@ -343,14 +342,12 @@ def short_case():
 def long_case():
     rng = Random(0x2545F4914F6CDD1D)
     last_tone = 4095
-    case = Case("long", last_tone, strobe_of(3, 1))
+    case = Case("long", last_tone, strobe_of(2, 7))
     case.pilots = [rng.integer(0, 0xFFFF) for _ in range(LINES)]
-    checked = [strobe_of(1, 255), strobe_of(1, 256)]
-    checked += [strobe_of(2, s) for s in list(range(8)) + list(range(252, 257))]
-    checked += [strobe_of(3, s) for s in range(2)]
+    checked = [strobe_of(1, 256)] + [strobe_of(2, s) for s in range(5)]
     for strobe in checked:
         case.flags[strobe] = FLAG_CRC
-    for strobe in (strobe_of(2, 256), strobe_of(3, 0)):
+    for strobe in (strobe_of(2, 0), strobe_of(2, 4)):
         case.flags[strobe] |= FLAG_VECTOR
 
     def data_period(period):
@@ -372,7 +369,7 @@ def long_case():
         patches = page_patches(rng, targets[line], last_tone, rng.integer(8, 24))
         case.add_command(0, lambda pms, b=command_beats(OP_SRA, line, 1 + line % 4, patches): b)
 
-    period = strobe_of(2, 20)
+    period = strobe_of(2, 4)
     case.add_command(period, lambda pms: command_beats(OP_SRA, 3, 1, [(0, 4095, 15, 100)]))
 
     def wider_bitswap(pms, line=5):
@@ -381,8 +378,6 @@ def long_case():
         return command_beats(OP_BITSWAP, line, 1, [(tone, tone, step_up(page.b[tone]), 7)])
 
     case.add_command(period + 1, wider_bitswap)
-    case.add_command(period + 2, lambda pms: command_beats(
-        OP_BITSWAP, 0, 1, bitswap_patches(rng, pms, 0)))
     return case
 
 

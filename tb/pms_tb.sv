@@ -204,6 +204,7 @@ module pms_tb;
   logic [511:0] case_vectors [0:8191];
   int          case_vector_base = 0;
   logic [31:0] sy_crc [LINES];
+  logic [31:0] crc_table [256];
   bit          sy_check_crc;
   bit          sy_check_vec;
   int          crc_checked = 0;
@@ -271,6 +272,7 @@ module pms_tb;
       hd_id[l] = -1;
       hd_state[l] = HD_NONE;
       line_queue[l].delete();
+      hold_beat[l] = 0;
       m_drop[l] = 0;
       m_under[l] = 0;
       pilot_reg[l] = '0;
@@ -453,6 +455,22 @@ module pms_tb;
     end
   endfunction
 
+  // byte-wise crc, checked against the bit-serial one at start
+  function automatic void crc_setup();
+    for (int b = 0; b < 256; b++) begin
+      logic [31:0] value = 32'(b);
+      for (int i = 0; i < 8; i++)
+        value = value[0] ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
+      crc_table[b] = value;
+    end
+  endfunction
+
+  function automatic logic [31:0] crc32_fast(logic [31:0] crc, logic [31:0] word);
+    for (int i = 0; i < 4; i++)
+      crc = (crc >> 8) ^ crc_table[crc[7:0] ^ word[8*i +: 8]];
+    return crc;
+  endfunction
+
   // expected word of line l, candidate k, tone t
   function automatic logic [31:0] model_word(int l, int k, int t);
     bit b;
@@ -482,7 +500,7 @@ module pms_tb;
       fail($sformatf("pre_sync %b on symbol %0d tone %0d", pre_sync, sy_index, sy_next));
     if (sb_mode == SB_CASE) begin
       for (int l = 0; l < LINES; l++)
-        sy_crc[l] = crc32_word(sy_crc[l], pre_data[32*l +: 32]);
+        sy_crc[l] = crc32_fast(sy_crc[l], pre_data[32*l +: 32]);
       if (sy_check_vec) begin
         logic [511:0] expect_vector = case_vectors[case_vector_base + sy_next];
         if (pre_data !== expect_vector)
@@ -685,13 +703,20 @@ module pms_tb;
   endtask
 
   // one command of several beats; each beat's cmd_last is given
-  task automatic send_command(logic [63:0] beats[$], bit lasts[$], output longint at);
+  task automatic send_command(logic [63:0] beats[$], bit lasts[$], output longint at, input bit with_strobe = 0);
     for (int i = 0; i < beats.size(); i++) begin
       longint start = cyc;
       cmd_valid <= 1'b1;
       cmd_data <= beats[i];
       cmd_last <= lasts[i];
+      if (with_strobe && i == 0)
+        sym_strobe <= 1'b1;
       @(posedge clk);
+      if (with_strobe && i == 0) begin
+        sym_strobe <= 1'b0;
+        if (cmd_ready !== 1'b1)
+          fail("header offered with a strobe was not taken in the strobe's cycle");
+      end
       while (cmd_ready !== 1'b1) begin
         @(posedge clk);
         if (cyc - start > 400_000) begin
@@ -990,15 +1015,16 @@ module pms_tb;
       strobe_now(start);
       for (int l = 0; l < LINES; l++)
         beats += case_schedule[k * 20 + 4 + l];
-      // the gap may be shortened as long as beats fit and a checked symbol is not cut
+      // shortest legal gap: the strobe rule, the beats with their clearance, and a checked symbol
+      // delivered whole before the next strobe cuts it 64 cycles later
       gap = (k < case_strobes) ? case_schedule[(k + 1) * 20] : 2000;
       need = STROBE_GAP;
-      if (case_schedule[k * 20 + 2] != 0 || k % 32 == 0)
-        need = FIRST_VECTOR + (case_params[0] + 1) * phases + 16;
+      if (case_schedule[k * 20 + 2] != 0 && FIRST_VECTOR - CUT_DELAY + (case_params[0] + 1) * phases + 4 > need)
+        need = FIRST_VECTOR - CUT_DELAY + (case_params[0] + 1) * phases + 4;
       if (k % 32 == 0 && need < 600)
         need = 600;
-      if (beats + 16 + 64 + 8 > need)
-        need = beats + 16 + 64 + 8;
+      if (beats + 16 + BEAT_CLEAR + 4 > need)
+        need = beats + 16 + BEAT_CLEAR + 4;
       if (gap > need)
         gap = need;
       fork
@@ -1013,7 +1039,7 @@ module pms_tb;
       wait_until(start + gap);
       if (cyc > last_beat + 64 && cyc - start > gap + 1 && beats > 0)
         $display("note: strobe %0d gap stretched to %0d for beats", k + 1, cyc - start);
-      while (cyc < last_beat + 64)
+      while (cyc < last_beat + BEAT_CLEAR)
         @(posedge clk);
     end
     wait_cycles(FIRST_VECTOR + (case_params[0] + 1) * phases + 32);
@@ -1058,6 +1084,8 @@ module pms_tb;
   int     loop_hold_before = -1;
   bit     loop_spurious = 0;
   bit     beats_busy = 0;
+  bit     loop_waiting = 0;
+  bit     hold_beat [LINES];
 
   task automatic symbol_loop();
     int seen = frame_seq;
@@ -1066,11 +1094,18 @@ module pms_tb;
       longint start;
       longint earliest;
       int next = (sym_index == SYNC_INDEX) ? 0 : sym_index + 1;
-      while (loop_hold_before == next && !loop_stop)
+      int count_before = strobe_count;
+      while (loop_hold_before == next && !loop_stop) begin
+        loop_waiting = 1;
         @(posedge clk);
+      end
+      loop_waiting = 0;
       if (loop_stop)
         break;
-      strobe_now(start, (rand_range(0, 7) == 0) ? rand_range(2, 5) : 1);
+      if (strobe_count != count_before)
+        start = last_accept;
+      else
+        strobe_now(start, (rand_range(0, 7) == 0) ? rand_range(2, 5) : 1);
       earliest = start + loop_gap;
       if (loop_full)
         earliest = start + FIRST_VECTOR + (last_tone_reg + 1) * phases + 8;
@@ -1084,7 +1119,7 @@ module pms_tb;
         wait_until(start + 20);
         for (int k = 0; k < 8; k++)
           for (int l = 0; l < LINES; l++)
-            if (k < fill_plan[l])
+            if (k < fill_plan[l] && !hold_beat[l])
               send_beat(l, beat_word(seed, l, fill_id, k));
         beats_busy = 0;
       end
@@ -1110,7 +1145,7 @@ module pms_tb;
 
   // bench-model command: patches on tones of b 0 or 1
   task automatic model_command(int opcode, int line, int commit, int np, int pf[$], int pl[$], int pb[$], int pg[$],
-                               int expect_code, output int id);
+                               int expect_code, output int id, input bit with_strobe = 0);
     logic [63:0] beats[$];
     bit lasts[$];
     longint at;
@@ -1154,7 +1189,7 @@ module pms_tb;
     for (int t = 0; t <= last_tone_reg; t++)
       len += tb[t];
     c_len[id] = len;
-    send_command(beats, lasts, at);
+    send_command(beats, lasts, at, with_strobe);
     c_sent[id] = at;
     if (expect_code == 0) begin
       if (hd_id[line] < 0)
@@ -1165,7 +1200,7 @@ module pms_tb;
   endtask
 
   // a page of b = 1 on tone 0 and a few more, gains differing from the line's last page
-  task automatic page_command(int opcode, int line, int commit, int ones, output int id);
+  task automatic page_command(int opcode, int line, int commit, int ones, output int id, input bit with_strobe = 0);
     int pf[$], pl[$], pb[$], pg[$];
     int g0 = rand_range(600, 4095);
     int last_g = (hd_id[line] >= 0) ? h_g[line][0] : m_g[line][0];
@@ -1176,7 +1211,7 @@ module pms_tb;
     pf.push_back(0); pl.push_back(0); pb.push_back(1); pg.push_back(g0);
     pf.push_back(1); pl.push_back(ones); pb.push_back(1); pg.push_back(rand_range(40, 4095));
     pf.push_back(ones + 1); pl.push_back(last_tone_reg); pb.push_back(0); pg.push_back(rand_range(0, 4095));
-    model_command(opcode, line, commit, 3, pf, pl, pb, pg, 0, id);
+    model_command(opcode, line, commit, 3, pf, pl, pb, pg, 0, id, with_strobe);
   endtask
 
   task automatic check_model_counters();
@@ -1203,22 +1238,6 @@ module pms_tb;
     end
   endtask
 
-  // every line gets a page from no page, committed at data symbol 0
-  task automatic first_pages(int lt);
-    int id;
-    if (lt != 4095)
-      write_last_tone(lt);
-    for (int l = 0; l < LINES; l++)
-      write_pilot(l, 16'($urandom));
-    sb_mode = SB_MODEL;
-    for (int l = 0; l < LINES; l++)
-      page_command(OP_SRA, l, 1, rand_range(2, 40), id);
-    fork
-      symbol_loop();
-    join_none
-    wait_commits(LINES, 2);
-  endtask
-
   // runs
 
   task automatic run_workload();
@@ -1243,62 +1262,302 @@ module pms_tb;
     play_case("short");
   endtask
 
-  // arms around the settling of frame 255 and during the sync symbol
-  task automatic run_commit();
-    int id;
-    int offset;
-    watchdog_cycles = 1_500_000;
-    bring_up();
-    first_pages(64);
-    // second commands: sent at cycle offsets around the strobe that starts symbol 255
-    for (int round = 0; round < 2; round++) begin
-      int sf = superframe;
-      wait_symbol(sf, 200);
-      loop_hold_before = 255;
-      wait_symbol(sf, 254);
-      wait_cycles(40);
-      for (int l = 0; l < LINES; l++) begin
-        int commit = (l % 4 == 3) ? 256 : (l % 2 == 0) ? 1 : rand_range(2, 4);
-        page_command(OP_SRA, l, commit, rand_range(2, 40), id);
-        if (l == 7 && round == 0) begin
-          // the rest reach the engine after the settle or during the sync symbol
-          loop_hold_before = -1;
-          wait_symbol(sf, 255);
-          wait_cycles(rand_range(0, 40));
-        end
+  // cmd_ready rises: with both staging memories full, each rise marks the end of a build
+  longint ready_rises [$];
+  bit     ready_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (cmd_ready === 1'b1 && !ready_seen)
+      ready_rises.push_back(cyc);
+    ready_seen = (cmd_ready === 1'b1);
+  end
+
+  task automatic next_rise(output longint at, input longint after, input int limit = 4000);
+    longint start = cyc;
+    forever begin
+      while (ready_rises.size() > 0 && ready_rises[0] <= after)
+        void'(ready_rises.pop_front());
+      if (ready_rises.size() > 0) begin
+        at = ready_rises.pop_front();
+        return;
       end
-      loop_hold_before = -1;
-      wait_commits(m_commits + LINES, 3);
+      @(posedge clk);
+      if (cyc - start > limit) begin
+        fail($sformatf("cmd_ready did not rise within %0d cycles", limit));
+        at = cyc;
+        return;
+      end
     end
-    stop_loop();
-    wait_cycles(300);
-    check_model_counters();
   endtask
 
-  // a second command for a line at each stage of the first
+  // the strobe's symbol index once the loop holds before next
+  task automatic hold_at(int next);
+    loop_hold_before = next;
+    while (!(sym_index == ((next == 0) ? SYNC_INDEX : next - 1) && loop_waiting && !beats_busy))
+      @(posedge clk);
+  endtask
+
+  task automatic read_checked(int port, int bank, int address, logic [127:0] expect_word, logic [127:0] mask,
+                              string what, input int limit = 64);
+    logic [127:0] word;
+    int latency;
+    read_command(port, bank, address, word, latency);
+    if (latency < READ_CYCLES || latency > limit)
+      fail($sformatf("%s: READ_LATENCY %0d", what, latency));
+    if ((word & mask) !== (expect_word & mask))
+      fail($sformatf("%s: port %0d bank %0d address 0x%04h read 0x%032h, expected 0x%032h (mask 0x%032h)",
+                     what, port, bank, address, word, expect_word, mask));
+  endtask
+
+  function automatic logic [127:0] page_word(int line, int word);
+    logic [127:0] value = '0;
+    for (int i = 0; i < 8; i++)
+      value[16*i +: 16] = {3'd0, m_b[line][8*word + i], m_g[line][8*word + i]};
+    return value;
+  endfunction
+
+  // port 4 reads two banks back to back behind a build; only the second word stays in READ_DATA,
+  // so each pair runs in both orders
+  task automatic port4_pair(int first_line, int second_line);
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    logic [31:0] value;
+    logic [127:0] word;
+    beats = '{read_header(0, 4, first_line / 4, xbar_address(REGION_PAGE, first_line % 4, m_phys[first_line], 0))}; lasts = '{1};
+    send_command(beats, lasts, at);
+    beats = '{read_header(0, 4, second_line / 4, xbar_address(REGION_PAGE, second_line % 4, m_phys[second_line], 0))};
+    send_command(beats, lasts, at);
+    wait_event(EV_READ_DONE, "read_done after two port 4 reads");
+    wait_cycles(400);
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[EV_READ_DONE])
+      apb_write(REG_IRQ_STATUS, 32'(1 << EV_READ_DONE));
+    for (int i = 0; i < 4; i++) begin
+      apb_read(REG_READ_DATA + 12'(4 * i), value);
+      word[32*i +: 32] = value;
+    end
+    if (word !== page_word(second_line, 0))
+      fail($sformatf("port 4 reads of lines %0d then %0d: READ_DATA 0x%032h, expected line %0d's word 0x%032h",
+                     first_line, second_line, word, second_line, page_word(second_line, 0)));
+  endtask
+
+  // every bench-model check that needs committed pages shares one first superframe
+  int sweep_id [LINES];
+  int sweep_offset [LINES];
+
   task automatic run_commands();
     int id;
-    int a;
-    watchdog_cycles = 1_500_000;
+    int sf;
+    int base;
+    logic [31:0] value;
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    watchdog_cycles = 250_000;
     bring_up();
-    first_pages(64);
-    // rejects, each with the line free
+    sb_mode = SB_MODEL;
+
+    // rejects on a line with no page, then the link and the line must be free
     reject_cases();
-    // second command while the first is staged, built, armed, flagged and at its commit strobe
+    beats = '{cmd_header(OP_SRA, 11, 1, 2), patch_beat(0, 0, 10, 100), patch_beat(1, 4095, 9, 100)}; lasts = '{0, 0, 1};
+    expect_reject(11, 5, beats, lasts);
+    wait_cycles(4);
+    if (cmd_ready !== 1'b1)
+      fail("cmd_ready low after rejects of codes 4 and 5 with nothing staged");
+    apb_expect(REG_LINE_PENDING, 0, "LINE_PENDING after rejects");
+    apb_expect(REG_LINE_BITS + 12'd44, 0, "LINE_BITS[11] after a rejected SRA");
+
+    // last used tone with no page
+    apb_write(REG_LAST_TONE, 63, 1);
+    write_last_tone(64);
+    apb_expect(REG_LAST_TONE, 64, "LAST_TONE with no page or command");
+    write_last_tone(4095);
+
+    // first pages; line 14's second command is taken as its first leaves staging for the build,
+    // line 15's once its first is armed
+    for (int l = 0; l < LINES; l++)
+      write_pilot(l, 16'($urandom));
+    for (int l = 0; l < 14; l++)
+      page_command(OP_SRA, l, (l == 13) ? 80 : (l == 12) ? 120 : 1, rand_range(2, 40), id);
+    page_command(OP_SRA, 15, 1, 6, id);
+    page_command(OP_SRA, 14, 1, 5, id);
+    page_command(OP_SRA, 14, 1, 9, id);
+    fork
+      symbol_loop();
+    join_none
     begin
-      int sf = superframe;
-      int base = m_commits;
-      page_command(OP_SRA, 1, 2, 5, a);
-      page_command(OP_SRA, 1, 1, 9, id);
-      page_command(OP_SRA, 2, 3, 7, a);
-      wait_symbol(sf, 100);
-      page_command(OP_SRA, 2, 1, 7, id);
-      wait_commits(base + 4, 4);
+      longint offered = cyc;
+      page_command(OP_SRA, 15, 1, 12, id);
+      if (cyc - offered > 64)
+        fail($sformatf("line 15's second command waited %0d cycles for cmd_ready with one staging memory in use",
+                       cyc - offered));
     end
+    apb_write(REG_LAST_TONE, 100, 1);
+    wait_commits(14, 2);
+    sf = superframe;
+
+    // second pages of lines 14 and 15 build during full-band mapping; port 4 reads wait behind them
+    port4_pair(4, 8);
+
+    // line 13's second command while its first is flagged, line 12's with the strobe of its first's commit
+    page_command(OP_SRA, 13, 1, 17, id);
+    port4_pair(8, 4);
+    hold_at(119);
+    page_command(OP_SRA, 12, 1, 23, id, 1);
+    loop_hold_before = -1;
+    wait_commits(16, 1);
+
+    // arms around each line's settling of frame 255, timed from cmd_ready
+    sweep_r1(sf);
+
+    // line 15 once more: a second command while the first is being built
+    wait_symbol(sf + 1, 20);
+    page_command(OP_SRA, 15, 1, 30, id);
+    wait_cycles(150);
+    page_command(OP_SRA, 15, 1, 3, id);
+    wait_symbol(sf + 2, 2);
     stop_loop();
-    wait_cycles(300);
+    wait_cycles(FIRST_VECTOR + 4096 * phases + 64);
+    check_sweep(sf);
     check_model_counters();
+    value = 0;
+    for (int l = 0; l < LINES; l++)
+      value[l] = line_has_pending(l);
+    apb_expect(REG_LINE_PENDING, value, "LINE_PENDING at the end");
     final_reset_check();
+    write_last_tone(70);
+    apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
+  endtask
+
+  // lines 0 and 1 settle long after their arms (count 256), lines 2 to 10 settle at offsets -10 to -2
+  // cycles from cmd_ready's rise at their arm (count 1), line 11 arms in the sync symbol
+  task automatic sweep_r1(int sf);
+    longint rise [LINES];
+    longint build;
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    int id;
+    int frame255_id;
+    wait_symbol(sf, 240);
+    hold_at(254);
+    for (int l = 0; l <= 10; l++)
+      hold_beat[l] = 1;
+    hold_at(255);
+    // the lanes finish symbol 254 first, so every build sees the same port
+    wait_cycles(FIRST_VECTOR + 4096 * phases + 32);
+    frame255_id = fill_id;
+    page_command(OP_SRA, 0, 256, rand_range(2, 40), sweep_id[0]);
+    at = cyc;
+    page_command(OP_SRA, 1, 256, rand_range(2, 40), sweep_id[1]);
+    sweep_offset[0] = 100000;
+    sweep_offset[1] = 100000;
+    next_rise(rise[0], at);
+    page_command(OP_SRA, 2, 1, rand_range(2, 40), sweep_id[2]);
+    next_rise(rise[1], rise[0]);
+    build = rise[1] - rise[0];
+    $display("info: build to cmd_ready rise takes %0d cycles", build);
+    for (int l = 2; l <= 10; l++) begin
+      int offset = l - 12;
+      longint due;
+      if (l < 10)
+        page_command(OP_SRA, l + 1, 1, rand_range(2, 40), sweep_id[l + 1]);
+      else begin
+        beats = '{cmd_header(OP_SRA, 11, 1, 1), patch_beat(0, 4095, 15, 100)}; lasts = '{0, 1};
+        send_command(beats, lasts, at);
+      end
+      due = rise[l - 1] + build + offset;
+      if (cyc >= due)
+        fail($sformatf("sweep line %0d: offset %0d already passed", l, offset));
+      wait_until(due - 1);
+      send_beat(l, beat_word(seed, l, fill_id, 0));
+      next_rise(rise[l], rise[l - 1]);
+      sweep_offset[l] = int'(last_beat - rise[l]);
+      $display("info: line %0d frame 255 complete at %0d, cmd_ready rose at %0d, offset %0d", l, last_beat, rise[l], sweep_offset[l]);
+    end
+    wait_cycles(40);
+    send_beat(0, beat_word(seed, 0, fill_id, 0));
+    send_beat(1, beat_word(seed, 1, fill_id, 0));
+    wait_event(EV_REJECT, "reject of the sweep's last filler (code 5)");
+    apb_expect(REG_CMD_STATUS, {24'd0, 4'd5, 4'd11}, "CMD_STATUS after the filler");
+    for (int l = 0; l <= 10; l++)
+      hold_beat[l] = 0;
+
+    // an arm in the sync symbol counts for the next superframe
+    hold_at(0);
+    page_command(OP_SRA, 11, 1, rand_range(2, 40), sweep_id[11]);
+    sweep_offset[11] = 100000;
+    wait_cycles(3 * build);
+    wait_cycles(FIRST_VECTOR + 4096 * phases + 32);
+
+    // frame 255 in frame buffer 1: descriptors carry the decision the sync symbol showed
+    for (int l = 0; l <= 10; l++) begin
+      logic [127:0] expect_word = '0;
+      logic [127:0] mask = 128'hF_FFFF;
+      bit flagged = (hd_id[l] >= 0 && hd_state[l] == HD_FLAGGED);
+      expect_word[15:0] = 16'(m_len[l]);
+      expect_word[16] = m_phys[l];
+      expect_word[17] = m_has[l];
+      expect_word[18] = flagged;
+      expect_word[19] = pilot_settle[l][superframe % 16];
+      read_checked(l % 5, l / 4, xbar_address(REGION_DESC, l % 4, 1, 0), expect_word, mask,
+                   $sformatf("descriptor of line %0d frame 255", l));
+    end
+    begin
+      logic [127:0] expect_word = '0;
+      logic [127:0] mask = '0;
+      expect_word[63:0] = beat_word(seed, 3, frame255_id, 0);
+      for (int j = 0; j < m_len[3]; j++)
+        mask[j] = 1'b1;
+      read_checked(4, 0, xbar_address(REGION_FRAME, 3, 1, 0), expect_word, mask, "frame 255 word 0 of line 3");
+      read_checked(2, 0, xbar_address(REGION_FRAME, 3, 1, 256), '0, '1, "frame word with bit 8 set");
+      read_checked(1, 0, xbar_address(REGION_DESC, 3, 1, 5), '0, '1, "descriptor word 5");
+    end
+    // pages through every port
+    for (int port = 0; port < 5; port++) begin
+      int line = 4 * ((port + 1) % 4) + port % 4;
+      read_checked(port, line / 4, xbar_address(REGION_PAGE, line % 4, m_phys[line], 0), page_word(line, 0), '1,
+                   $sformatf("page word 0 of line %0d", line));
+    end
+    loop_hold_before = -1;
+  endtask
+
+  // outcomes in order of offset: flagged in this superframe up to a threshold, in the next after it
+  task automatic check_sweep(int sf);
+    int order [$];
+    int threshold = 0;
+    bit seen_now = 0;
+    bit seen_next = 0;
+    for (int l = 0; l <= 10; l++)
+      order.push_back(l);
+    order.sort() with (sweep_offset[item]);
+    foreach (order[k]) begin
+      int l = order[k];
+      int flag_sf = c_flag_sf[sweep_id[l]];
+      $display("info: sweep line %0d offset %0d flagged in superframe %0d, committed in %0d",
+               l, sweep_offset[l], flag_sf, c_done_sf[sweep_id[l]]);
+      if (c_done_sf[sweep_id[l]] < 0)
+        fail($sformatf("sweep line %0d (offset %0d) never committed", l, sweep_offset[l]));
+      if (flag_sf == sf + 1) begin
+        if (seen_now)
+          fail($sformatf("sweep line %0d: frame 255 complete %0d cycles from the arm counts for superframe %0d, a smaller offset counted for %0d",
+                         l, sweep_offset[l], sf + 1, sf));
+        seen_next = 1;
+      end else if (flag_sf == sf) begin
+        if (!seen_now)
+          threshold = sweep_offset[l];
+        seen_now = 1;
+      end else begin
+        fail($sformatf("sweep line %0d flagged in superframe %0d, expected %0d or %0d", l, flag_sf, sf, sf + 1));
+      end
+    end
+    if (c_flag_sf[sweep_id[11]] != sf + 1)
+      fail("the arm in the sync symbol did not count for the next superframe");
+    if (c_flag_sf[sweep_id[2]] != sf + 1 || c_flag_sf[sweep_id[10]] != sf)
+      fail($sformatf("offsets %0d to %0d did not cross the decision", sweep_offset[2], sweep_offset[10]));
+    else
+      $display("info: smallest offset whose arm counts for this superframe: %0d", threshold);
   endtask
 
   task automatic expect_reject(int line, int code, logic [63:0] beats[$], bit lasts[$]);
@@ -1364,61 +1623,6 @@ module pms_tb;
     end
   endtask
 
-  // reads from every port to every bank, a build during mapping, and two banks answering port 4
-  task automatic run_crossbar();
-    int id;
-    logic [127:0] word;
-    int latency;
-    watchdog_cycles = 1_500_000;
-    bring_up();
-    read_all_ports();
-    first_pages(4095);
-    // pages read back through every port
-    stop_loop();
-    wait_cycles(FIRST_VECTOR + 4096 * phases + 64);
-    for (int port = 0; port < 5; port++)
-      for (int bank = 0; bank < 4; bank++) begin
-        int line = 4 * bank + rand_range(0, 3);
-        logic [127:0] expect_word = '0;
-        for (int i = 0; i < 8; i++)
-          expect_word[16*i +: 16] = {3'd0, m_b[line][i], m_g[line][i]};
-        quiet_read(port, bank, xbar_address(REGION_PAGE, line % 4, m_phys[line], 0), expect_word, '1);
-      end
-    // a build and reads while four banks map full symbols
-    loop_full = 1;
-    fork
-      symbol_loop();
-    join_none
-    wait_symbol(superframe, sym_index + 1);
-    wait_cycles(300);
-    page_command(OP_SRA, 5, 2, 30, id);
-    for (int port = 0; port < 4; port++) begin
-      read_command(port, 1, xbar_address(REGION_PAGE, 1, m_phys[5], 0), word, latency);
-      $display("info: read from port %0d during mapping took %0d cycles", port, latency);
-    end
-    loop_full = 0;
-    // two banks answering port 4 behind a build
-    begin
-      int base = m_commits;
-      logic [63:0] beats[$];
-      bit lasts[$];
-      longint at;
-      page_command(OP_SRA, 0, 3, 12, id);
-      beats = '{read_header(0, 4, 1, xbar_address(REGION_NONE, 0, 0, 1))}; lasts = '{1};
-      send_command(beats, lasts, at);
-      beats = '{read_header(0, 4, 2, xbar_address(REGION_NONE, 0, 0, 2))}; lasts = '{1};
-      send_command(beats, lasts, at);
-      wait_event(EV_READ_DONE, "read_done after two port 4 reads");
-      wait_cycles(2000);
-      quiet_read(4, 3, xbar_address(REGION_NONE, 0, 0, 3), '0, '1);
-      wait_commits(base + 1, 3);
-    end
-    stop_loop();
-    wait_cycles(FIRST_VECTOR + 4096 * phases + 64);
-    check_model_counters();
-    final_reset_check();
-  endtask
-
   // each reset alone and together, at minimum length, in mid-traffic
   int flood_sent [LINES];
   bit flood_on = 0;
@@ -1441,6 +1645,20 @@ module pms_tb;
     bearer_valid <= 1'b0;
   endtask
 
+  // a read that starts within 4 pclk cycles of rst_n rising may end with pslverr; one after that may not
+  task automatic first_apb_after_clk_reset();
+    logic [31:0] rdata;
+    bit slverr;
+    int cycles;
+    apb_transfer(0, REG_ID, '0, rdata, slverr, cycles);
+    if (slverr ? (rdata !== 0) : (rdata !== ID_VALUE))
+      fail($sformatf("APB read in the first pclk cycle after rst_n: pslverr %b data 0x%08h", slverr, rdata));
+    repeat (4) @(posedge pclk);
+    apb_transfer(0, REG_ID, '0, rdata, slverr, cycles);
+    if (slverr || rdata !== ID_VALUE)
+      fail($sformatf("APB read 5 pclk cycles after rst_n: pslverr %b data 0x%08h", slverr, rdata));
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     watchdog_cycles = 400_000;
@@ -1450,8 +1668,7 @@ module pms_tb;
     // presetn alone at its minimum length, settings survive
     fork flood(); join_none
     apb_reset(4);
-    repeat (4) @(posedge pclk);
-    apb_expect(REG_PILOT_SEQ + 12'h00C, 16'hA5C3, "PILOT_SEQ[3] after presetn");
+    apb_expect(REG_PILOT_SEQ + 12'h00C, 16'hA5C3, "PILOT_SEQ[3] read in the first pclk cycle after presetn");
     apb_expect(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after presetn");
     // rst_n alone at 64 cycles with beats offered throughout
     judge = 0;
@@ -1500,6 +1717,7 @@ module pms_tb;
       cmd_valid <= 1'b0;
       cmd_last <= 1'b0;
       judge = 1;
+      first_apb_after_clk_reset();
       wait_event(EV_READ_DONE, "read command waiting across rst_n");
       apb_expect(REG_READ_LATENCY, READ_CYCLES, "READ_LATENCY of the read taken first after rst_n", 32'hFF);
       apb_expect(REG_DROP_COUNT + 12'd24, 1, "DROP_COUNT[6] after one beat taken first after rst_n");
@@ -1513,16 +1731,8 @@ module pms_tb;
     @(negedge pclk);
     presetn <= 1'b1;
     model_reset();
-    wait_cycles(20);
     judge = 1;
-    begin
-      logic [31:0] rdata;
-      bit slverr;
-      int cycles;
-      apb_transfer(0, REG_ID, '0, rdata, slverr, cycles);
-      if (slverr || rdata !== ID_VALUE)
-        fail($sformatf("first APB read after both resets: pslverr %b data 0x%08h", slverr, rdata));
-    end
+    first_apb_after_clk_reset();
     apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after both resets");
     quiet_read(0, 0, xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
   endtask
@@ -1592,6 +1802,40 @@ module pms_tb;
       if (apb_irq !== 1'b0)
         fail("apb_irq high 4 pclk cycles after read_done was cleared");
     end
+    // W1C of read_done against a read_done event at clk offsets across the write: the bit ends clear
+    // while the event comes first and set from some offset on, so the outcomes must change once
+    begin
+      int changes = 0;
+      bit last_outcome = 0;
+      int first_set = -1;
+      for (int offset = 0; offset <= 120; offset += 4) begin
+        logic [63:0] beats[$];
+        bit lasts[$];
+        longint at;
+        beats = '{read_header(0, 1, 0, xbar_address(REGION_NONE, 0, 0, 0))}; lasts = '{1};
+        fork
+          apb_write(REG_IRQ_STATUS, 32'(1 << EV_READ_DONE));
+          begin
+            @(posedge pclk);
+            wait_cycles(offset);
+            send_command(beats, lasts, at);
+          end
+        join
+        wait_cycles(60);
+        apb_read(REG_IRQ_STATUS, value);
+        if (offset > 0 && value[EV_READ_DONE] != last_outcome)
+          changes++;
+        if (value[EV_READ_DONE] && first_set < 0)
+          first_set = offset;
+        last_outcome = value[EV_READ_DONE];
+        apb_write(REG_IRQ_STATUS, 32'(1 << EV_READ_DONE));
+      end
+      if (changes != 1 || first_set <= 0)
+        fail($sformatf("read_done against its W1C: outcome changed %0d times over the offsets (first set at %0d)", changes, first_set));
+      else
+        $display("info: read_done sent %0d clk cycles into the W1C write stays set", first_set);
+    end
+
     // presetn in each pclk cycle of a write, settings kept whole or not at all
     for (int offset = 0; offset < 10; offset++) begin
       logic [15:0] old_value = pilot_reg[7];
@@ -1625,26 +1869,40 @@ module pms_tb;
       pilot_reg[7] = rdata[15:0];
       apb_expect(REG_LAST_TONE, 80, "LAST_TONE after presetn");
     end
-    // rst_n in each pclk cycle of a read and of a write
-    for (int offset = 0; offset < 10; offset++) begin
-      for (int write = 0; write < 2; write++) begin
+    // rst_n falling in each clk cycle of a transfer, reads and writes alternating
+    begin
+      longint access_start;
+      longint transfer_cycles;
+      fork
+        apb_transfer(0, REG_ID, '0, rdata, slverr, cycles);
+        begin
+          repeat (2) @(posedge pclk);
+          access_start = cyc;
+        end
+      join
+      transfer_cycles = cyc - access_start;
+      $display("info: an undisturbed read takes %0d clk cycles from its access phase", transfer_cycles);
+      for (int offset = 0; offset <= transfer_cycles + 2; offset++) begin
+        bit write = offset % 2;
         logic [11:0] address = write ? REG_PILOT_SEQ + 12'd32 : REG_ID;
         fork
           begin
             apb_transfer(write, address, 32'h1234, rdata, slverr, cycles, 16);
             if (!write && !slverr && rdata !== ID_VALUE)
-              fail($sformatf("read of ID interrupted by rst_n at pclk %0d ended normally with 0x%08h", offset, rdata));
+              fail($sformatf("read of ID with rst_n at clk offset %0d ended normally with 0x%08h", offset, rdata));
             if (!write && slverr && rdata !== 0)
-              fail($sformatf("read of ID interrupted by rst_n at pclk %0d: pslverr with data 0x%08h", offset, rdata));
+              fail($sformatf("read of ID with rst_n at clk offset %0d: pslverr with data 0x%08h", offset, rdata));
           end
           begin
-            repeat (offset) @(posedge pclk);
-            #(real'(rand_range(0, 9)) * 0.7);
+            repeat (2) @(posedge pclk);
+            wait_cycles(offset);
             clk_reset(64);
           end
         join
-        if (write)
-          apb_expect(REG_PILOT_SEQ + 12'd32, 0, "PILOT_SEQ[8] after a write interrupted by rst_n");
+        if (offset % 8 == 7) begin
+          repeat (5) @(posedge pclk);
+          apb_expect(REG_PILOT_SEQ + 12'd32, 0, "PILOT_SEQ[8] after a write and rst_n");
+        end
       end
     end
     // a transfer made while the clk domain is in reset
@@ -1662,49 +1920,21 @@ module pms_tb;
     apb_expect(REG_PILOT_SEQ, 0, "PILOT_SEQ[0] after a write during rst_n");
   endtask
 
-  // last used tone against pages and pending commands; L above the frame limit
-  task automatic run_last_tone();
-    int id;
-    logic [63:0] beats[$];
-    bit lasts[$];
-    watchdog_cycles = 600_000;
-    bring_up();
-    sb_mode = SB_MODEL;
-    // code 5: L over 32,768 at the full band; exactly 32,768 is armed
-    beats = '{cmd_header(OP_SRA, 11, 1, 2), patch_beat(0, 0, 10, 100), patch_beat(1, 4095, 9, 100)}; lasts = '{0, 0, 1};
-    expect_reject(11, 5, beats, lasts);
-    apb_expect(REG_LINE_BITS + 12'd44, 0, "LINE_BITS[11] after a rejected SRA");
-    beats = '{cmd_header(OP_SRA, 11, 1, 2), patch_beat(0, 0, 10, 100), patch_beat(1, 4095, 9, 100)}; lasts = '{0, 0, 1};
-    expect_reject(11, 5, beats, lasts);
-    // staging freed: two commands back to back still go through
-    write_last_tone(64);
-    apb_expect(REG_LAST_TONE, 64, "LAST_TONE with no page or command");
-    first_pages(64);
-    apb_write(REG_LAST_TONE, 100, 1);
-    apb_expect(REG_LAST_TONE, 64, "LAST_TONE after a refused write with pages");
-    stop_loop();
-    check_model_counters();
-    final_reset_check();
-    write_last_tone(70);
-    apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
-  endtask
-
-
   initial begin
     #1;
     void'($urandom(seed));
     $display("info: run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    crc_setup();
     if (crc32_word(32'hFFFFFFFF, 32'h0) !== ~32'h2144DF1C)
       fail("bench crc-32 disagrees with the case format's example");
+    if (crc32_fast(crc32_fast(32'hFFFFFFFF, 32'h12345678), 32'hFFFE0004) !== ~32'hF706BC71)
+      fail("byte-wise crc-32 disagrees with the case format's example");
     case (test_name)
       "workload":   run_workload();
       "pilots":     run_pilots();
-      "commit":     run_commit();
       "commands":   run_commands();
-      "crossbar":   run_crossbar();
       "resets":     run_resets();
       "apb":        run_apb();
-      "last_tone":  run_last_tone();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(10);

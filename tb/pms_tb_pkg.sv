@@ -42,6 +42,7 @@ package pms_tb_pkg;
   localparam int SYNC_INDEX   = 256;
   localparam int MAX_L        = 32768;
   localparam int READ_CYCLES  = 8;
+  localparam int BEAT_CLEAR   = 20;
 
   function automatic logic [63:0] mix64(logic [63:0] x);
     x = x + 64'h9E3779B97F4A7C15;
