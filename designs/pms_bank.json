@@ -2,34 +2,16 @@
   "top": "pms_bank",
   "files": [
     "rtl/pms_pkg.sv",
-    "rtl/pms_aligner.sv",
-    "rtl/pms_apb_bridge.sv",
     "rtl/pms_bank.sv",
     "rtl/pms_bank_channel.sv",
     "rtl/pms_bank_desc.sv",
     "rtl/pms_bank_sequencer.sv",
     "rtl/pms_bank_target.sv",
     "rtl/pms_clock_gate.sv",
-    "rtl/pms_core.sv",
-    "rtl/pms_core_status.sv",
-    "rtl/pms_engine.sv",
-    "rtl/pms_fifo.sv",
-    "rtl/pms_framing_port.sv",
-    "rtl/pms_ingress.sv",
     "rtl/pms_lane.sv",
     "rtl/pms_lane_fetch.sv",
-    "rtl/pms_page_builder.sv",
-    "rtl/pms_regfile.sv",
-    "rtl/pms_reset_dist.sv",
     "rtl/pms_sram_256x128.sv",
-    "rtl/pms_sram_256x64.sv",
-    "rtl/pms_strobe_dist.sv",
-    "rtl/pms_superframe.sv",
-    "rtl/pms_sync.sv",
-    "rtl/pms_top.sv",
-    "rtl/pms_word_queue.sv",
-    "rtl/pms_xbar_port.sv",
-    "rtl/pms_xbar_slice.sv"
+    "rtl/pms_word_queue.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,14 +29,39 @@
   "bench": {
     "top": "pms_tb",
     "files": [
+      "rtl/pms_aligner.sv",
+      "rtl/pms_apb_bridge.sv",
+      "rtl/pms_core.sv",
+      "rtl/pms_core_status.sv",
+      "rtl/pms_engine.sv",
+      "rtl/pms_fifo.sv",
+      "rtl/pms_framing_port.sv",
+      "rtl/pms_ingress.sv",
+      "rtl/pms_page_builder.sv",
+      "rtl/pms_regfile.sv",
+      "rtl/pms_reset_dist.sv",
+      "rtl/pms_sram_256x64.sv",
+      "rtl/pms_strobe_dist.sv",
+      "rtl/pms_superframe.sv",
+      "rtl/pms_sync.sv",
+      "rtl/pms_top.sv",
+      "rtl/pms_xbar_port.sv",
+      "rtl/pms_xbar_slice.sv",
       "tb/pms_tb_pkg.sv",
       "tb/pms_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=pilots",
+      "+test=commands",
+      "+test=resets",
+      "+test=apb"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pms_model.py",

@@ -64,7 +64,14 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=pilots",
+      "+test=commands",
+      "+test=resets",
+      "+test=apb"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
