@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# one corner a session: with several loaded, a view takes the slow corner's clock to output
+set corner $::env(CORNER)
+foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $build_dir/3_place.odb
+
+# the view leaves the driver of each input to the level above
+set ::sdc_for_views 1
+read_constraints
+estimate_parasitics -placement
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

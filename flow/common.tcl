@@ -1,0 +1,85 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)/$level
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+source $flow_dir/$level.tcl
+
+# a constant of the RTL package
+proc package_value {name} {
+  set file [open $::env(PACKAGE_FILE)]
+  set text [read $file]
+  close $file
+  if {![regexp "localparam\\s+int\\s+$name\\s*=\\s*(\\d+)\\s*;" $text -> value]} {
+    error "no $name in $::env(PACKAGE_FILE)"
+  }
+  return $value
+}
+
+# libraries at the slow corner
+proc read_libraries {} {
+  foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc read_layouts {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# the constraints carry the on-chip variation; clock wires go on M5, which the platform's figure overrates
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_layer-$::max_routing_layer
+}
+
+# the database for the next stage, and a DEF for pictures and checks in other tools
+proc checkpoint {name} {
+  write_def $::build_dir/$name.def
+  write_db $::build_dir/$name.odb.tmp
+  file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
+}
+
+proc report_stage {name} {
+  set cells 0
+  set slvt 0
+  set taps 0
+  set macros 0
+  set cell_area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr macros
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  sta::redirect_file_begin $::build_dir/reports/$name.txt
+  puts [format "cells %d, SLVT %.1f%%, cell area %.0f um2, taps and end caps %d, macros %d" $cells \
+    [expr {100.0 * $slvt / max($cells, 1)}] [expr {$cell_area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}] $taps $macros]
+  report_design_area
+  report_tns
+  report_wns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+  sta::redirect_file_end
+}
+
+# cells the placer and repair must not add: the platform's weak cells and scan cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}

@@ -1,0 +1,30 @@
+# rails on M1 and M2 and straps on M5 and M6 where the top's own cells stand,
+# M7 straps over all on free tracks, down to the partitions' M6 supply pins
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+
+# a VDD and VSS pair of minimum width on two neighbouring free tracks: wider straps would cover a reserved one
+set layer [[ord::get_db_tech] findLayer $reserved_layer]
+set track_pitch [ord::dbu_to_microns [$layer getPitchX]]
+set track_width [ord::dbu_to_microns [$layer getWidth]]
+set grid [[ord::get_db_block] findTrackGrid $layer]
+set first_track [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strap_offset [expr {$first_track - $core_x}]
+while {$strap_offset < 0} {
+  set strap_offset [expr {$strap_offset + $reserved_period * $track_pitch}]
+}
+add_pdn_stripe -grid top -layer M7 -width $track_width -spacing [expr {$track_pitch - $track_width}] \
+  -pitch $top_strap_pitch -offset $strap_offset
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $core_master $bank_master] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7}

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $build_dir/2_pdn.odb
+read_constraints
+set_layers
+set_dont_use $dont_use
+
+# a first placement gives the flops their places for chain order
+global_placement -density $place_density -routability_driven
+source $flow_dir/scan_stitch.tcl
+
+global_placement -density $place_density -routability_driven -timing_driven -incremental
+
+estimate_parasitics -placement
+repair_design
+
+# timing repair ahead of the clock tree, with ideal clocks: sizes and buffers the legs across each level
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 3_place
+write_verilog $build_dir/3_place.v
+checkpoint 3_place

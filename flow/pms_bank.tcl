@@ -1,0 +1,50 @@
+# table bank partition
+
+# size
+set utilization 0.62
+set growth 1.20
+set core_margin 1.08
+
+# SRAM columns: pairs face each other across a channel, pairs stand back to back with a gap
+set sram_master fakeram_256x128
+set channel_min 16.0
+set channel_max 28.0
+set pair_gap 2.0
+set middle_gap 9.72
+set west_strip 8.0
+set east_strip 8.0
+set macro_halo 2.0
+
+# channels from west to east: a line's four page SRAMs, or the frame buffers of two lines
+set channels {{page 0} {frame 0 1} {page 1} {page 2} {frame 2 3} {page 3}}
+
+# SRAM roles by instance name: line and index
+set page_pattern {g_line\[(\d+)\]\.g_ram\[(\d+)\]\.g_page\.}
+set frame_pattern {g_line\[(\d+)\]\.g_ram\[(\d+)\]\.g_frame\.}
+
+# pins by edge
+set pins_west {treq_* trsp_* clk rst strobe cfg_*}
+set pins_east {map_*}
+set pins_south {scan_* test_mode}
+set pins_north {}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M6
+
+# grid
+set grid_style partition
+set grid_pins M6
+set strap_pitch 5.4
+set sram_strap_pitch 2.16
+
+# placement
+set place_density 0.55
+
+# scan
+set scan_max_length 1000
+set scan_chains_constant BANK_CHAINS
+set sync_first_stage_pattern {\.stage1(\[\d+\])?\$}

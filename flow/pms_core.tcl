@@ -1,0 +1,38 @@
+# framer core partition
+
+# size
+set utilization 0.64
+set growth 1.20
+set core_width 75.0
+set macro_halo 2.0
+
+# staging SRAMs, stacked at the west edge beside the command pins
+set sram_master fakeram_256x64
+
+# pins by edge; crossbar buses go by the slice that they serve: bank 0 north, banks 1 and 2 east, bank 3 south
+set slice_edges {top right right bottom}
+set pins_west {bearer_* cmd_*}
+set pins_north {clk rst strobe cfg_* stat_* event_*}
+set pins_east {}
+set pins_south {scan_* test_mode}
+set pin_layer_horizontal M4
+set pin_layer_vertical {M3 M5}
+
+# routing
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M6
+
+# grid
+set grid_style partition
+set grid_pins M6
+set strap_pitch 5.4
+set sram_strap_pitch 2.16
+
+# placement
+set place_density 0.70
+
+# scan
+set scan_max_length 1000
+set scan_chains_constant CORE_CHAINS
+set sync_first_stage_pattern {\.stage1(\[\d+\])?\$}

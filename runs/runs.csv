@@ -1,0 +1,18 @@
+run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
+001,pms_bank,synth,31888,4618,,,,,,,11889 registers; estimate misses 708 ps by 72 ps
+001,pms_core,synth,56863,9328,,,,,,,19734 registers; estimate misses 708 ps by 117 ps
+001,pms_top,synth,20530,,,,,,,,9141 registers; partitions as black boxes with placed views
+001,pms_bank,place,41488,6861,62.7,-307.3,-86374.5,-6.3,not run,not run,SLVT 14.3%; die 368.064 x 183.6 um
+001,pms_core,place,62128,11196,64.1,-100.6,-10541.2,-6.0,not run,not run,SLVT 9.1%; die 79.488 x 267.84 um
+001,pms_top,place,26943,4939,,-665.5,-51572.5,-3.8,not run,not run,SLVT 8.0%; die 483.84 x 774.144 um
+003,pms_top,place,26154,4823,,-46.2,-858.1,7.2,not run,not run,no regions (same netlist as the row below)
+003,pms_top,place,34921,5548,,-4883.3,-434306.1,7.2,not run,not run,crossbar slices held in regions beside their banks; dropped
+004,pms_bank,synth,27307,3650,,,,,,,8693 registers; estimate misses 708 ps by 64 ps
+004,pms_core,synth,58180,9500,,,,,,,20052 registers; estimate misses 708 ps by 117 ps
+004,pms_top,synth,21108,,,,,,,,9141 registers
+004,pms_bank,place,31662,5325,62.4,-78.8,-687.4,-8.0,not run,not run,SLVT 5.7%; die 357.696 x 183.6 um; channels 21.08 um
+004,pms_core,place,63379,11391,64.1,-22.4,-369.0,-5.8,not run,not run,SLVT 9.2%; die 79.488 x 272.16 um
+004,pms_top,place,26410,4841,,-271.0,-5548.2,5.5,not run,not run,SLVT 5.2%; die 483.84 x 774.144 um
+005,pms_bank,place,31633,5325,62.1,-6.5,-16.3,-8.0,not run,not run,timing repair at placement; SLVT 5.5%; die 357.696 x 183.6 um
+005,pms_core,place,63708,11427,64.0,0.0,0.0,-5.8,not run,not run,timing repair at placement; SLVT 8.9%; die 79.488 x 272.16 um
+005,pms_top,place,26532,5052,,-47.1,-114.7,4.9,not run,not run,timing repair at placement; SLVT 5.0%; slice RTL in revision; die 483.84 x 774.144 um

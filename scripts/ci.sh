@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# landing checks: specification, bench, the flow at full size, early sign-off and floorplan targets
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (log $out/$name.log)"
+  fi
+}
+
+levels="pms_bank pms_core pms_top"
+
+# model self-test
+python3 model/test_pms_model.py > "$out/model.log" 2>&1
+record model $?
+
+# specification, design and bench at every level, side by side
+for level in $levels; do
+  signoff run "signoff/$level.toml" --only lock,design,bench -j 4 --out "$out/spec-$level" \
+    > "$out/spec-$level.log" 2>&1 &
+  eval "spec_$level=$!"
+done
+
+# the flow at full size, partitions first
+make place THREADS=8 > "$out/flow.log" 2>&1
+record flow $?
+
+for level in $levels; do
+  pid_var="spec_$level"
+  wait "${!pid_var}"
+  record "spec-$level" $?
+done
+
+# early sign-off on each placed layout
+for level in $levels; do
+  signoff run "signoff/$level.toml" --early "build/$level/3_place.def" --out "$out/early-$level" \
+    > "$out/early-$level.log" 2>&1
+  record "early-$level" $?
+done
+
+# floorplan and scan targets, placed slack against the pending list
+for level in $levels; do
+  make "check-$level" > "$out/floorplan-$level.log" 2>&1
+  record "floorplan-$level" $?
+  python3 scripts/check_placed.py "$level" > "$out/placed-$level.log" 2>&1
+  record "placed-$level" $?
+done
+
+for name in "${failures[@]}"; do
+  echo "--- $name"
+  tail -n 20 "$out/$name.log"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,72 @@
+# Mweelrea-PMS
+
+Mweelrea-PMS is a 16-line VDSL2 superframe framer and tone mapper with online
+reconfiguration, for one vectored group of a line-card chip. Bytes for each
+line arrive on a tagged 64-bit bearer link, are cut into data frames and
+written into per-line frame buffers. At each symbol strobe the mapper lanes
+trellis-code and map every tone of every line and deliver one 512-bit tone
+vector a cycle to the precoder. A reconfiguration engine applies bitswap and
+seamless rate adaptation commands and commits page and frame length on the
+same symbol. It is built in ASAP7 at 1,413.12 MHz as a subsystem top
+(`pms_top`), a framer core partition (`pms_core`) and four instances of a
+table bank partition (`pms_bank`), with 98 SRAMs.
+
+![Placed top level](doc/images/pms_top_place.png)
+
+## Status
+
+Trial netlist stage: the specification, reference model, commit models, the
+whole RTL at full size, the testbench, constraints and the flow through
+placement exist at every level. Clock trees, routing and GDS are not built
+yet, so sign-off has not been run as a whole and nothing is signed off.
+
+| Target (specification) | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 707.6 ps | placed WNS: bank -6.5 ps, core 0.0 ps, top -47.1 ps (ideal clocks) | runs/005 |
+| Crossbar read, any port to any bank | 8 cycles | 8 (bench, RTL) | bench `workload` |
+| Tone vector alignment | one tone of all lines a cycle | checked on every vector (bench, RTL) | every bench run |
+| Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | bench `workload` |
+| Utilization, banks / core | 62% / 64% | 62.1% / 64.0% | runs/005 |
+| Channels between partitions | 12 um | 10.8 um between banks, 11.66 um core to banks | runs/001 |
+| SLVT share | 28% of cells | bank 5.5%, core 8.9%, top 5.0% | runs/005 |
+| Cells | about 270,000 | 216,772 placed (188,172 synthesized), 4 lanes | runs/005 |
+| Static IR drop | 3% per rail | not run | |
+| Flat sign-off | SIGNOFF PASS | not run | |
+
+Figures come from the commit that adds the run record named in the last
+column. Open items with their figures are listed in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/` | system testbench and the simulation models of the SRAMs and clock gate |
+| `model/` | reference model, case generator, and the Murphi models of the commit handshake |
+| `tests/cases/` | generated testbench cases (see their README) |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | floorplan, power grid, scan, placement and view scripts (OpenROAD commands) |
+| `tools/` | everything that names the installed synthesis, place-and-route, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | design descriptions read by the sign-off command |
+| `doc/` | plan (the specification), interface, timing budgets, design review, verification |
+| `runs/` | run table and records |
+| `scripts/` | the project's own checks |
+
+## Building and testing
+
+The test command, run by continuous integration on every landing, is
+
+    make ci
+
+It runs the model's self-test, the sign-off command's lock, design and bench
+checks at every level, the flow at full size through placement, early
+sign-off on each placed layout, the floorplan and scan target check, and the
+placed-slack check against `signoff/pending`. `make` alone builds every
+level through placement and the pictures; `make model` runs the commit models
+(needs the Debian package rumur).
+
+Required tools: the sign-off command `signoff`, OpenROAD, Yosys, Verilator,
+Python 3, and the synthesis, place-and-route, simulation and equivalence
+tools named in `tools/README.rst`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
