@@ -16,3 +16,8 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 005,pms_bank,place,31633,5325,62.1,-6.5,-16.3,-8.0,not run,not run,timing repair at placement; SLVT 5.5%; die 357.696 x 183.6 um
 005,pms_core,place,63708,11427,64.0,0.0,0.0,-5.8,not run,not run,timing repair at placement; SLVT 8.9%; die 79.488 x 272.16 um
 005,pms_top,place,26532,5052,,-47.1,-114.7,4.9,not run,not run,timing repair at placement; SLVT 5.0%; slice RTL in revision; die 483.84 x 774.144 um
+006,pms_bank,place,31633,5325,62.1,-6.5,-16.3,,not run,not run,clean checkout of 6a2c65f; same as 005
+006,pms_core,place,,,64.0,0.0,0.0,,not run,not run,clean checkout of 6a2c65f
+006,pms_top,place,,,,0.0,0.0,,not run,not run,clean checkout of 6a2c65f; slice RTL as committed
+006,pms_core,place,64046,11456,64.0,-17.4,-31.0,,not run,not run,trial: core pins ordered by bit across initiators; rejected
+006,pms_top,place,26320,5041,,-24.6,-127.7,,not run,not run,trial: slice with registered decode and the pin order above; rejected

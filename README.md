@@ -22,7 +22,7 @@ yet, so sign-off has not been run as a whole and nothing is signed off.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 707.6 ps | placed WNS: bank -6.5 ps, core 0.0 ps, top -47.1 ps (ideal clocks) | runs/005 |
+| Core clock, SS 0.63 V 100 C | 707.6 ps | placed WNS: bank -6.5 ps, core 0.0 ps, top 0.0 ps (ideal clocks) | runs/006 |
 | Crossbar read, any port to any bank | 8 cycles | 8 (bench, RTL) | bench `workload` |
 | Tone vector alignment | one tone of all lines a cycle | checked on every vector (bench, RTL) | every bench run |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | bench `workload` |
