@@ -547,12 +547,12 @@ module pms_engine
     end
   end
 
-  // ready: low in reset, with both staging memories in use, and during a read command
+  // ready: low in reset, with both staging memories holding a command, and during a read command
+  // a command still being received keeps ready high, because the free memory is its own
   logic [1:0] held_next;
   logic       in_use_next;
 
-  assign held_next   = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(stage) - 2'(build_done)
-                     + 2'(state_next == PARSE_PATCH && early_code_next == '0);
+  assign held_next   = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(stage) - 2'(build_done);
   assign in_use_next = held_next == 2'd2;
 
   always_ff @(posedge clk) begin
