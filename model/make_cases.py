@@ -155,7 +155,7 @@ class Case:
         self.name = name
         self.last_tone = last_tone
         self.strobes = strobes
-        self.setup = 20000
+        self.setup = 5000
         self.pilots = [0] * LINES
         self.commands = {}
         self.beat_changes = {}
@@ -218,6 +218,8 @@ class Case:
             line_bits += [pms.line_bits(line) for line in range(LINES)]
             schedule += [self.gaps[period], symbol_word, flags, len(builds)] + counts
 
+        check_reject_spacing(pms, table)
+
         table_words = []
         for first, length, command in table:
             codes = [o[1] for o in pms.outcomes if o[0] is command and o[1] != "commit"]
@@ -246,6 +248,26 @@ class Case:
         write_hex(folder, "crc.hex", crcs, 8)
         write_hex(folder, "vectors.hex", vectors, 128)
         return pms, table
+
+
+# a testbench checks CMD_STATUS after every reject event, so rejects must come in sending order
+# and far enough apart, although the model cannot time the page builds
+REJECT_APART = 8
+BUILD_REJECT_CLEAR = 64
+
+
+def check_reject_spacing(pms, table):
+    found = [o[0] for o in pms.outcomes if o[1] not in (0, "commit")]
+    sent = [command for _, _, command in table if command in found]
+    assert found == sent, "rejects out of sending order"
+    times = [event[0] for event in pms.events if event[1] == "reject"]
+    for n in range(1, len(found)):
+        at_build = found[n - 1].code == 0
+        if at_build and found[n].code == 0:
+            continue
+        need = BUILD_REJECT_CLEAR if at_build else REJECT_APART
+        assert times[n] - times[n - 1] >= need, \
+            "reject %d only %d periods after the one before" % (n, times[n] - times[n - 1])
 
 
 def write_hex(folder, name, words, digits):
@@ -286,17 +308,18 @@ def short_case():
         tone = next(t for t in range(last_tone + 1) if page.b[t] < 15)
         return command_beats(OP_BITSWAP, line, 1, [(tone, tone, step_up(page.b[tone]), 7)])
 
-    period = strobe_of(2, 45)
-    case.add_command(period, wider_bitswap)
-    case.add_command(period + 1, fixed(command_beats(OP_SRA, 6, 1, [(10, 20, 4, 9), (5, 8, 4, 9)])))
-    case.add_command(period + 2, fixed(command_beats(OP_SRA, 7, 0, [(10, 20, 4, 9)])))
-    case.add_command(period + 3, fixed(command_beats(OP_SRA, 8, 257, [(10, 20, 4, 9)])))
-    case.add_command(period + 4, fixed([(0xF << 60) | (9 << 56), patch_beat(0, 3, 2, 1), 0]))
+    # rejects found on receipt first, then the two found when the page is built
+    period = strobe_of(2, 10)
+    case.add_command(period, fixed(command_beats(OP_SRA, 7, 0, [(10, 20, 4, 9)])))
+    case.add_command(period + 8, fixed(command_beats(OP_SRA, 8, 257, [(10, 20, 4, 9)])))
+    case.add_command(period + 16, fixed([(0xF << 60) | (9 << 56), patch_beat(0, 3, 2, 1), 0]))
     late = command_beats(OP_SRA, 10, 1, [(0, 3, 2, 1)]) + [patch_beat(4, 7, 2, 1)]
-    case.add_command(period + 5, fixed(late))
+    case.add_command(period + 24, fixed(late))
     early = [header(OP_SRA, 11, 1, 3), patch_beat(0, 3, 2, 1)]
-    case.add_command(period + 6, fixed(early))
-    case.add_command(period + 7, fixed([read_header(12, 6, 0, 0)]))
+    case.add_command(period + 32, fixed(early))
+    case.add_command(period + 40, fixed([read_header(12, 6, 0, 0)]))
+    case.add_command(strobe_of(3, 20), wider_bitswap)
+    case.add_command(strobe_of(3, 84), fixed(command_beats(OP_SRA, 6, 1, [(10, 20, 4, 9), (5, 8, 4, 9)])))
 
     # second page of lines 0 to 11
     second = [(OP_BITSWAP, 1), (OP_SRA, 2), (OP_SRA, 5), (OP_SRA, 256), (OP_SRA, 3),

@@ -177,9 +177,10 @@ class Command:
         self.bank = (head >> 51) & 0x3
         self.address = (head >> 37) & 0x3FFF
         self.code = self._check()
+        self.order_fault = self._order_fault()
 
     def _check(self):
-        # lowest check that fails: opcode, framing, header field, patch order
+        # faults found on receipt, lowest code first: opcode, framing, port, count, patch count
         if self.opcode not in (OP_BITSWAP, OP_SRA, OP_READ):
             return REJECT_OPCODE
         if self.opcode == OP_READ:
@@ -194,13 +195,17 @@ class Command:
             return REJECT_COUNT
         if self.patch_count > 256:
             return REJECT_ORDER
+        return 0
+
+    def _order_fault(self):
+        # found only when the page is built
         previous_last = -1
         for beat in self.beats[1:]:
             first, last, _, _ = patch_fields(beat)
             if first > last or first <= previous_last:
-                return REJECT_ORDER
+                return True
             previous_last = last
-        return 0
+        return False
 
     def patches(self):
         return [patch_fields(beat) for beat in self.beats[1:]]
@@ -314,8 +319,8 @@ class Pms:
     def send_command(self, beats):
         command = Command(beats)
         if command.code:
-            # whether a reject waits behind a busy line is not specified
-            if self.queue or self._line_busy(command.line):
+            # a waiting command holds a staging memory, and with a build in progress the link can be closed
+            if self.queue:
                 raise TimingDependent("reject for line %d behind a waiting command"
                                       % command.line)
             self._reject(command, command.code)
@@ -342,6 +347,9 @@ class Pms:
 
     def _build(self, command):
         state = self.lines[command.line]
+        if command.order_fault:
+            self._reject(command, REJECT_ORDER)
+            return
         page = state.page.copy() if state.page is not None else Page()
         for first, last, b, gain in command.patches():
             for tone in range(first, last + 1):

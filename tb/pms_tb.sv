@@ -731,9 +731,15 @@ module pms_tb;
   endtask
 
   // APB transfer; cycles counts pclk edges from the access phase to pready
+  bit apb_owned = 1'b0;
+
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output int cycles,
                               input int limit = 8);
+    // processes share the bus one transfer at a time
+    while (apb_owned)
+      @(posedge pclk);
+    apb_owned = 1'b1;
     @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -755,6 +761,7 @@ module pms_tb;
     slverr = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    apb_owned = 1'b0;
     if (cycles > limit)
       fail($sformatf("APB %s of 0x%03h took %0d pclk cycles, limit %0d", write ? "write" : "read", address, cycles, limit));
   endtask
@@ -928,6 +935,40 @@ module pms_tb;
   logic [63:0] case_state [LINES];
   int case_next_cmd = 0;
 
+  // every reject event of a case: CMD_STATUS must name the next rejected command in sending order
+  int  case_reject_next = 0;
+  int  case_rejects_seen = 0;
+  bit  case_watch = 1'b0;
+
+  function automatic int case_rejects_total();
+    int total = 0;
+    for (int i = 0; i < case_params[2]; i++)
+      if (case_table[4 * i + 2][7:4] != 0)
+        total++;
+    return total;
+  endfunction
+
+  task automatic watch_rejects();
+    logic [31:0] value;
+    forever begin
+      @(posedge pclk);
+      if (case_watch && judge && apb_irq === 1'b1) begin
+        apb_read(REG_CMD_STATUS, value);
+        while (case_reject_next < case_params[2] && case_table[4 * case_reject_next + 2][7:4] == 0)
+          case_reject_next++;
+        if (case_reject_next >= case_params[2] || case_reject_next > case_next_cmd)
+          fail($sformatf("reject event with CMD_STATUS 0x%02h, but no rejected command was sent", value[7:0]));
+        else if (value !== {24'd0, case_table[4 * case_reject_next + 2][7:0]})
+          fail($sformatf("reject event %0d: CMD_STATUS 0x%02h, expected 0x%02h from command %0d",
+                         case_rejects_seen + 1, value[7:0], case_table[4 * case_reject_next + 2][7:0], case_reject_next));
+        case_reject_next++;
+        case_rejects_seen++;
+        apb_write(REG_IRQ_STATUS, 32'(1 << EV_REJECT));
+        repeat (6) @(posedge pclk);
+      end
+    end
+  endtask
+
   task automatic case_send_commands(int count);
     for (int i = 0; i < count; i++) begin
       int first = case_table[4 * case_next_cmd];
@@ -998,6 +1039,11 @@ module pms_tb;
     end
     for (int l = 0; l < LINES; l++)
       write_pilot(l, case_params[8 + l][15:0]);
+    apb_write(REG_IRQ_ENABLE, 32'(1 << EV_REJECT));
+    case_watch = 1'b1;
+    fork
+      watch_rejects();
+    join_none
     sb_mode = SB_CASE;
 
     // period 0
@@ -1061,6 +1107,14 @@ module pms_tb;
   endtask
 
   task automatic case_final_checks();
+    longint start = cyc;
+    while (case_rejects_seen < case_rejects_total() && cyc - start < 20000)
+      @(posedge clk);
+    repeat (8) @(posedge pclk);
+    case_watch = 1'b0;
+    if (case_rejects_seen != case_rejects_total())
+      fail($sformatf("case: %0d reject events seen, the command table holds %0d rejects", case_rejects_seen, case_rejects_total()));
+    $display("info: %0d reject events, each checked in CMD_STATUS", case_rejects_seen);
     for (int l = 0; l < LINES; l++) begin
       apb_expect(REG_LINE_BITS + 12'(4 * l), case_params[24 + l], $sformatf("LINE_BITS[%0d] at the end", l));
       apb_expect(REG_DROP_COUNT + 12'(4 * l), case_params[43 + l], $sformatf("DROP_COUNT[%0d] at the end", l));
@@ -1262,30 +1316,27 @@ module pms_tb;
     play_case("short");
   endtask
 
-  // cmd_ready rises: with both staging memories full, each rise marks the end of a build
-  longint ready_rises [$];
+  // cmd_ready rises after a long low: with both staging memories in use, each marks the end of a build
+  localparam int LONG_LOW = 32;
+  longint long_rises [$];
+  longint ready_fell = 0;
   bit     ready_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (cmd_ready === 1'b1 && !ready_seen)
-      ready_rises.push_back(cyc);
+    if (cmd_ready === 1'b1 && !ready_seen && cyc - ready_fell >= LONG_LOW)
+      long_rises.push_back(cyc);
+    if (cmd_ready !== 1'b1 && ready_seen)
+      ready_fell = cyc;
     ready_seen = (cmd_ready === 1'b1);
   end
 
-  task automatic next_rise(output longint at, input longint after, input int limit = 4000);
+  task automatic wait_rises(int count, int limit = 8000);
     longint start = cyc;
-    forever begin
-      while (ready_rises.size() > 0 && ready_rises[0] <= after)
-        void'(ready_rises.pop_front());
-      if (ready_rises.size() > 0) begin
-        at = ready_rises.pop_front();
-        return;
-      end
+    while (long_rises.size() < count) begin
       @(posedge clk);
       if (cyc - start > limit) begin
-        fail($sformatf("cmd_ready did not rise within %0d cycles", limit));
-        at = cyc;
-        return;
+        fail($sformatf("cmd_ready rise %0d of the sweep not seen within %0d cycles", count, limit));
+        finish_run();
       end
     end
   endtask
@@ -1343,8 +1394,6 @@ module pms_tb;
   endtask
 
   // every bench-model check that needs committed pages shares one first superframe
-  int sweep_id [LINES];
-  int sweep_offset [LINES];
 
   task automatic run_commands();
     int id;
@@ -1386,11 +1435,13 @@ module pms_tb;
     fork
       symbol_loop();
     join_none
+    // line 14's first still holds its staging memory while it is built, so line 15's second may wait
+    // for that build but no longer
     begin
       longint offered = cyc;
       page_command(OP_SRA, 15, 1, 12, id);
-      if (cyc - offered > 64)
-        fail($sformatf("line 15's second command waited %0d cycles for cmd_ready with one staging memory in use",
+      if (cyc - offered > ONE_BUILD)
+        fail($sformatf("line 15's second command waited %0d cycles for cmd_ready, longer than the build ahead of it",
                        cyc - offered));
     end
     apb_write(REG_LAST_TONE, 100, 1);
@@ -1411,11 +1462,13 @@ module pms_tb;
     // arms around each line's settling of frame 255, timed from cmd_ready
     sweep_r1(sf);
 
-    // line 15 once more: a second command while the first is being built
-    wait_symbol(sf + 1, 20);
-    page_command(OP_SRA, 15, 1, 30, id);
-    wait_cycles(150);
-    page_command(OP_SRA, 15, 1, 3, id);
+    // count 256: line 0's frame 255 of the commit superframe complete before its strobe, line 1's short
+    wait_symbol(sf + 1, 254);
+    hold_beat[1] = 1;
+    wait_symbol(sf + 1, 255);
+    hold_beat[1] = 0;
+    wait_symbol(sf + 2, 1);
+    check_second_page(0, "line 0's second command, built after its first committed in data symbol 255");
     wait_symbol(sf + 2, 2);
     stop_loop();
     wait_cycles(FIRST_VECTOR + 4096 * phases + 64);
@@ -1425,19 +1478,65 @@ module pms_tb;
     for (int l = 0; l < LINES; l++)
       value[l] = line_has_pending(l);
     apb_expect(REG_LINE_PENDING, value, "LINE_PENDING at the end");
+    apb_expect(REG_CMD_STATUS, {24'd0, 4'd6, 4'd11}, "CMD_STATUS after line 11's bitswap that changes L");
+    if (cmd_ready !== 1'b1)
+      fail("cmd_ready low at the end with one command waiting");
     final_reset_check();
+    frame_zero_after_reset();
     write_last_tone(70);
     apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
   endtask
 
-  // lines 0 and 1 settle long after their arms (count 256), lines 2 to 10 settle at offsets -10 to -2
-  // cycles from cmd_ready's rise at their arm (count 1), line 11 arms in the sync symbol
+  // bitswap that keeps L: a new gain on tone 0, and one b = 1 tone moved up
+  task automatic bitswap_command(int line, int commit, bit change_length, int expect_code, output int id);
+    int pf[$], pl[$], pb[$], pg[$];
+    int moved = -1;
+    int free = -1;
+    for (int t = 1; t < 80; t++) begin
+      if (m_b[line][t] && moved < 0)
+        moved = t;
+      if (!m_b[line][t] && moved >= 0 && free < 0)
+        free = t;
+    end
+    pf.push_back(0); pl.push_back(0); pb.push_back(1); pg.push_back((m_g[line][0] + 1500) % 4096 + 1);
+    if (!change_length) begin
+      pf.push_back(moved); pl.push_back(moved); pb.push_back(0); pg.push_back(rand_range(0, 4095));
+    end
+    pf.push_back(free); pl.push_back(free); pb.push_back(1); pg.push_back(rand_range(300, 4095));
+    model_command(OP_BITSWAP, line, commit, pf.size(), pf, pl, pb, pg, expect_code, id);
+  endtask
+
+  function automatic logic [127:0] head_page_word(int line, int word);
+    logic [127:0] value = '0;
+    for (int i = 0; i < 8; i++)
+      value[16*i +: 16] = {3'd0, h_b[line][8*word + i], h_g[line][8*word + i]};
+    return value;
+  endfunction
+
+  // the next page of a waiting command, read from the page it is built into
+  task automatic check_second_page(int line, string what);
+    if (hd_id[line] < 0) begin
+      fail($sformatf("%s: no command waiting for line %0d", what, line));
+      return;
+    end
+    wait_cycles(ONE_BUILD);
+    for (int word = 0; word <= 2; word += 2)
+      read_checked(line % 4, line / 4, xbar_address(REGION_PAGE, line % 4, 1 - m_phys[line], word),
+                   head_page_word(line, word), '1, $sformatf("%s, page word %0d", what, word));
+  endtask
+
+  // lines of the beat sweep complete frame 255 at offsets of -6 to +1 cycles from the rise of cmd_ready
+  // at their arm, and line 7's short frame 255 is closed by a strobe just after its rise.
+  // lines 0 and 1 (count 256) settle long after their arms, and line 11 arms after its settle.
+  // a beat is placed from the build time of the line before, which varies by a few cycles, so an
+  // offset that was missed is tried again on the next line
+  localparam int STROBE_LINE = 7;
+  int sweep_lines [9] = '{4, 8, 2, 5, 9, 3, 6, 10, STROBE_LINE};
+  int sweep_id [LINES];
+  int sweep_offset [LINES];
+  int reject_id;
+
   task automatic sweep_r1(int sf);
-    longint rise [LINES];
-    longint build;
-    logic [63:0] beats[$];
-    bit lasts[$];
-    longint at;
     int id;
     int frame255_id;
     wait_symbol(sf, 240);
@@ -1445,50 +1544,67 @@ module pms_tb;
     for (int l = 0; l <= 10; l++)
       hold_beat[l] = 1;
     hold_at(255);
-    // the lanes finish symbol 254 first, so every build sees the same port
+
+    // the lanes finish symbol 254 first, so every build sees an idle bank
     wait_cycles(FIRST_VECTOR + 4096 * phases + 32);
     frame255_id = fill_id;
-    page_command(OP_SRA, 0, 256, rand_range(2, 40), sweep_id[0]);
-    at = cyc;
-    page_command(OP_SRA, 1, 256, rand_range(2, 40), sweep_id[1]);
-    sweep_offset[0] = 100000;
-    sweep_offset[1] = 100000;
-    next_rise(rise[0], at);
-    page_command(OP_SRA, 2, 1, rand_range(2, 40), sweep_id[2]);
-    next_rise(rise[1], rise[0]);
-    build = rise[1] - rise[0];
-    $display("info: build to cmd_ready rise takes %0d cycles", build);
-    for (int l = 2; l <= 10; l++) begin
-      int offset = l - 12;
-      longint due;
-      if (l < 10)
-        page_command(OP_SRA, l + 1, 1, rand_range(2, 40), sweep_id[l + 1]);
-      else begin
-        beats = '{cmd_header(OP_SRA, 11, 1, 1), patch_beat(0, 4095, 15, 100)}; lasts = '{0, 1};
-        send_command(beats, lasts, at);
+    long_rises.delete();
+    fork
+      begin
+        bitswap_command(0, 256, 0, 0, sweep_id[0]);
+        bitswap_command(1, 256, 0, 0, sweep_id[1]);
+        foreach (sweep_lines[k])
+          page_command(OP_SRA, sweep_lines[k], 1, rand_range(2, 40), sweep_id[sweep_lines[k]]);
+        bitswap_command(11, 1, 1, 6, reject_id);
+        page_command(OP_SRA, 11, 1, 3, sweep_id[11]);
       end
-      due = rise[l - 1] + build + offset;
-      if (cyc >= due)
-        fail($sformatf("sweep line %0d: offset %0d already passed", l, offset));
-      wait_until(due - 1);
-      send_beat(l, beat_word(seed, l, fill_id, 0));
-      next_rise(rise[l], rise[l - 1]);
-      sweep_offset[l] = int'(last_beat - rise[l]);
-      $display("info: line %0d frame 255 complete at %0d, cmd_ready rose at %0d, offset %0d", l, last_beat, rise[l], sweep_offset[l]);
-    end
-    wait_cycles(40);
-    send_beat(0, beat_word(seed, 0, fill_id, 0));
-    send_beat(1, beat_word(seed, 1, fill_id, 0));
-    wait_event(EV_REJECT, "reject of the sweep's last filler (code 5)");
-    apb_expect(REG_CMD_STATUS, {24'd0, 4'd5, 4'd11}, "CMD_STATUS after the filler");
-    for (int l = 0; l <= 10; l++)
-      hold_beat[l] = 0;
-
-    // an arm in the sync symbol counts for the next superframe
-    hold_at(0);
-    page_command(OP_SRA, 11, 1, rand_range(2, 40), sweep_id[11]);
+      begin
+        longint build;
+        longint due;
+        int wanted [$] = '{-3, -2, -4, -1, -5, 0, -6, 1};
+        wait_rises(2);
+        send_beat(0, beat_word(seed, 0, frame255_id, 0));
+        send_beat(1, beat_word(seed, 1, frame255_id, 0));
+        hold_beat[0] = 0;
+        hold_beat[1] = 0;
+        sweep_offset[0] = 100000;
+        sweep_offset[1] = 100000;
+        foreach (sweep_lines[k]) begin
+          int l = sweep_lines[k];
+          wait_rises(k + 2);
+          if (l == STROBE_LINE) begin
+            wait_rises(k + 3);
+            strobe_pulse(1);
+            @(posedge clk);
+            sweep_offset[l] = int'(last_accept - long_rises[k + 2]);
+            loop_hold_before = SYNC_INDEX;
+          end else begin
+            build = long_rises[k + 1] - long_rises[k];
+            due = long_rises[k + 1] + build + ((wanted.size() > 0) ? wanted[0] : 0);
+            if (cyc >= due - 1)
+              fail($sformatf("sweep line %0d: its time %0d has passed", l, due));
+            wait_until(due - 1);
+            send_beat(l, beat_word(seed, l, frame255_id, 0));
+            wait_rises(k + 3);
+            sweep_offset[l] = int'(last_beat - long_rises[k + 2]);
+            foreach (wanted[i])
+              if (wanted[i] == sweep_offset[l]) begin
+                wanted.delete(i);
+                break;
+              end
+          end
+          hold_beat[l] = 0;
+          $display("info: sweep line %0d: %s at offset %0d from the rise of cmd_ready at %0d (build %0d cycles)",
+                   l, (l == STROBE_LINE) ? "strobe closing frame 255" : "frame 255 complete", sweep_offset[l],
+                   long_rises[k + 2], long_rises[k + 2] - long_rises[k + 1]);
+        end
+      end
+    join
     sweep_offset[11] = 100000;
-    wait_cycles(3 * build);
+
+    // line 5's next command after its settle and before the sync symbol
+    page_command(OP_SRA, 5, 1, rand_range(2, 40), id);
+    hold_at(0);
     wait_cycles(FIRST_VECTOR + 4096 * phases + 32);
 
     // frame 255 in frame buffer 1: descriptors carry the decision the sync symbol showed
@@ -1496,7 +1612,7 @@ module pms_tb;
       logic [127:0] expect_word = '0;
       logic [127:0] mask = 128'hF_FFFF;
       bit flagged = (hd_id[l] >= 0 && hd_state[l] == HD_FLAGGED);
-      expect_word[15:0] = 16'(m_len[l]);
+      expect_word[15:0] = (l == STROBE_LINE) ? 16'd0 : 16'(m_len[l]);
       expect_word[16] = m_phys[l];
       expect_word[17] = m_has[l];
       expect_word[18] = flagged;
@@ -1514,31 +1630,45 @@ module pms_tb;
       read_checked(2, 0, xbar_address(REGION_FRAME, 3, 1, 256), '0, '1, "frame word with bit 8 set");
       read_checked(1, 0, xbar_address(REGION_DESC, 3, 1, 5), '0, '1, "descriptor word 5");
     end
+
     // pages through every port
     for (int port = 0; port < 5; port++) begin
       int line = 4 * ((port + 1) % 4) + port % 4;
       read_checked(port, line / 4, xbar_address(REGION_PAGE, line % 4, m_phys[line], 0), page_word(line, 0), '1,
                    $sformatf("page word 0 of line %0d", line));
     end
+
+    // count 256 with the next command waiting from the flag on; it patches one tone outside page word 0,
+    // so word 0 shows which page it copied
     loop_hold_before = -1;
+    begin
+      int pf[$] = '{20};
+      int pg[$] = '{rand_range(300, 4095)};
+      model_command(OP_SRA, 0, 1, 1, pf, pf, '{1}, pg, 0, id);
+    end
   endtask
 
-  // outcomes in order of offset: flagged in this superframe up to a threshold, in the next after it
+  // outcomes in order of offset: flagged in the next superframe up to a threshold, in this one from it
   task automatic check_sweep(int sf);
     int order [$];
-    int threshold = 0;
+    int threshold = 100000;
     bit seen_now = 0;
     bit seen_next = 0;
-    for (int l = 0; l <= 10; l++)
-      order.push_back(l);
-    order.sort() with (sweep_offset[item]);
+    int strobe_flag;
+    for (int k = 0; k < 8; k++) begin
+      int at = 0;
+      while (at < order.size() && sweep_offset[order[at]] <= sweep_offset[sweep_lines[k]])
+        at++;
+      order.insert(at, sweep_lines[k]);
+    end
     foreach (order[k]) begin
       int l = order[k];
       int flag_sf = c_flag_sf[sweep_id[l]];
       $display("info: sweep line %0d offset %0d flagged in superframe %0d, committed in %0d",
                l, sweep_offset[l], flag_sf, c_done_sf[sweep_id[l]]);
-      if (c_done_sf[sweep_id[l]] < 0)
-        fail($sformatf("sweep line %0d (offset %0d) never committed", l, sweep_offset[l]));
+      if (c_done_sf[sweep_id[l]] != flag_sf + 1)
+        fail($sformatf("sweep line %0d (offset %0d): flagged in superframe %0d, committed in %0d",
+                       l, sweep_offset[l], flag_sf, c_done_sf[sweep_id[l]]));
       if (flag_sf == sf + 1) begin
         if (seen_now)
           fail($sformatf("sweep line %0d: frame 255 complete %0d cycles from the arm counts for superframe %0d, a smaller offset counted for %0d",
@@ -1552,12 +1682,80 @@ module pms_tb;
         fail($sformatf("sweep line %0d flagged in superframe %0d, expected %0d or %0d", l, flag_sf, sf, sf + 1));
       end
     end
-    if (c_flag_sf[sweep_id[11]] != sf + 1)
-      fail("the arm in the sync symbol did not count for the next superframe");
-    if (c_flag_sf[sweep_id[2]] != sf + 1 || c_flag_sf[sweep_id[10]] != sf)
-      fail($sformatf("offsets %0d to %0d did not cross the decision", sweep_offset[2], sweep_offset[10]));
+    if (!seen_now || !seen_next)
+      fail($sformatf("offsets %0d to %0d did not reach both sides of the settle", sweep_offset[order[0]], sweep_offset[order[$]]));
     else
-      $display("info: smallest offset whose arm counts for this superframe: %0d", threshold);
+      $display("info: smallest offset of the frame's last beat from the rise whose arm counts for this superframe: %0d", threshold);
+
+    // a strobe reaches the framing port 5 cycles after it is given and a beat 1 to 8 cycles after it is
+    // taken, so a strobe 4 or more cycles behind the beat threshold settles after the arm, and one 5 or
+    // more ahead of it settles before the arm
+    strobe_flag = c_flag_sf[sweep_id[STROBE_LINE]];
+    $display("info: strobe closing line %0d's frame 255 at offset %0d: flagged in superframe %0d",
+             STROBE_LINE, sweep_offset[STROBE_LINE], strobe_flag);
+    if (!seen_now || !seen_next || (sweep_offset[STROBE_LINE] < threshold + 4 && sweep_offset[STROBE_LINE] > threshold - 5))
+      fail($sformatf("strobe trial at offset %0d is not clear of the beat threshold %0d, so the rule does not decide it",
+                     sweep_offset[STROBE_LINE], threshold));
+    else if (sweep_offset[STROBE_LINE] >= threshold + 4 && (strobe_flag != sf || c_done_sf[sweep_id[STROBE_LINE]] != sf + 1))
+      fail($sformatf("line %0d: arm before the settle at the strobe that closed frame 255 flagged in superframe %0d and committed in %0d, expected %0d and %0d",
+                     STROBE_LINE, strobe_flag, c_done_sf[sweep_id[STROBE_LINE]], sf, sf + 1));
+    else if (sweep_offset[STROBE_LINE] <= threshold - 5 && (strobe_flag != sf + 1 || c_done_sf[sweep_id[STROBE_LINE]] != sf + 2))
+      fail($sformatf("line %0d: arm after the settle at the strobe that closed frame 255 flagged in superframe %0d and committed in %0d, expected %0d and %0d",
+                     STROBE_LINE, strobe_flag, c_done_sf[sweep_id[STROBE_LINE]], sf + 1, sf + 2));
+
+    // count 256: flagged in this superframe, committed at the strobe of data symbol 255 in the next
+    for (int l = 0; l <= 1; l++)
+      if (c_flag_sf[sweep_id[l]] != sf || c_done_sf[sweep_id[l]] != sf + 1 || commit_seen_index[l] != 255)
+        fail($sformatf("line %0d count 256: flagged in superframe %0d, committed in %0d, expected %0d and %0d at symbol 255",
+                       l, c_flag_sf[sweep_id[l]], c_done_sf[sweep_id[l]], sf, sf + 1));
+
+    // an arm after the line's settle counts for the next superframe
+    if (c_flag_sf[sweep_id[11]] != sf + 1 || c_done_sf[sweep_id[11]] != sf + 2)
+      fail($sformatf("line 11 armed after its settle: flagged in superframe %0d, committed in %0d, expected %0d and %0d",
+                     c_flag_sf[sweep_id[11]], c_done_sf[sweep_id[11]], sf + 1, sf + 2));
+  endtask
+
+  // frames 0 and 1 after rst_n, first strobe as soon as the link is up
+  task automatic frame_zero_after_reset();
+    int drops [LINES];
+    longint at;
+    for (int l = 0; l < LINES; l++)
+      drops[l] = 0;
+    stop_loop();
+    for (int strobe = 1; strobe <= 2; strobe++) begin
+      if (strobe == 1) begin
+        clk_reset_early_strobe(at);
+      end else begin
+        wait_until(at + STROBE_GAP + 8);
+        strobe_now(at);
+      end
+      wait_until(at + 20);
+      for (int l = 0; l < LINES; l++) begin
+        send_beat(l, {$urandom, $urandom});
+        drops[l]++;
+      end
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 2; i++) begin
+          int line = 15 * i;
+          read_checked(3 * i, line / 4, xbar_address(REGION_DESC, line % 4, k, 0), '0, 128'h2_FFFF,
+                       $sformatf("descriptor of line %0d frame %0d after strobe %0d following rst_n", line, k, strobe));
+        end
+    end
+    for (int l = 0; l < LINES; l++)
+      apb_expect(REG_DROP_COUNT + 12'(4 * l), drops[l], $sformatf("DROP_COUNT[%0d] after rst_n", l));
+  endtask
+
+  task automatic clk_reset_early_strobe(output longint at);
+    judge = 0;
+    rst_n <= 1'b0;
+    wait_cycles(64);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    while (bearer_ready !== 1'b1)
+      @(posedge clk);
+    model_reset();
+    judge = 1;
+    strobe_now(at);
   endtask
 
   task automatic expect_reject(int line, int code, logic [63:0] beats[$], bit lasts[$]);

@@ -44,6 +44,9 @@ package pms_tb_pkg;
   localparam int READ_CYCLES  = 8;
   localparam int BEAT_CLEAR   = 20;
 
+  // longest page build the bench waits for: 512 page words at 2 cycles and 256 patches at 3, with margin
+  localparam int ONE_BUILD    = 2500;
+
   function automatic logic [63:0] mix64(logic [63:0] x);
     x = x + 64'h9E3779B97F4A7C15;
     x = (x ^ (x >> 30)) * 64'hBF58476D1CE4E5B9;
