@@ -28,9 +28,9 @@ levels="pms_bank pms_core pms_top"
 python3 model/test_pms_model.py > "$out/model.log" 2>&1
 record model $?
 
-# specification, design and bench at every level, side by side
+# specification, design, bench and mutants at every level, side by side
 for level in $levels; do
-  signoff run "signoff/$level.toml" --only lock,design,bench -j 4 --out "$out/spec-$level" \
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 4 --out "$out/spec-$level" \
     > "$out/spec-$level.log" 2>&1 &
   eval "spec_$level=$!"
 done

@@ -17,8 +17,10 @@ table bank partition (`pms_bank`), with 98 SRAMs.
 
 Trial netlist stage: the specification, reference model, commit models, the
 whole RTL at full size, the testbench, constraints and the flow through
-placement exist at every level. Clock trees, routing and GDS are not built
-yet, so sign-off has not been run as a whole and nothing is signed off.
+placement exist at every level. All five testbench runs pass on the RTL, and
+every level meets placed timing within 5% of the period. Clock trees, routing
+and GDS are not built yet, so sign-off has not been run as a whole and
+nothing is signed off.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
@@ -59,8 +61,8 @@ The test command, run by continuous integration on every landing, is
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design and bench
-checks at every level, the flow at full size through placement, early
+It runs the model's self-test, the sign-off command's lock, design, bench and
+mutant checks at every level, the flow at full size through placement, early
 sign-off on each placed layout, the floorplan and scan target check, and the
 placed-slack check against `signoff/pending`. `make` alone builds every
 level through placement and the pictures; `make model` runs the commit models
