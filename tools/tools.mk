@@ -21,8 +21,8 @@ endef
 # $(call run_stage,LEVEL,STAGE SCRIPT,LOG NAME,ENVIRONMENT)
 define run_stage
 	@echo "$(3) $(1)"
-	@$(4) $(FLOW_ENV) LEVEL=$(1) $(PNR_TOOL) -exit -no_splash -threads $(THREADS) \
-	  -log $(B)/$(1)/logs/$(3).log $(2) > /dev/null
+	@$(4) $(FLOW_ENV) LEVEL=$(1) /usr/bin/time -f "%e s wall, %M kB peak" -o $(B)/$(1)/logs/$(3).time \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(B)/$(1)/logs/$(3).log $(2) > /dev/null
 endef
 
 # the checker refuses paths through links and inputs in its own folder: it runs in the
