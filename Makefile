@@ -29,6 +29,10 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
 
 # SRAMs and hardened partitions of each level
 MACROS_pms_bank := fakeram_256x128
@@ -37,6 +41,8 @@ MACROS_pms_top  :=
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)
 block_libs = $(if $(filter pms_top,$(1)),$(foreach p,$(PARTITIONS),$(B)/$(p)/$(p)_SS.lib))
+block_libs_ff = $(if $(filter pms_top,$(1)),$(foreach p,$(PARTITIONS),$(B)/$(p)/$(p)_FF.lib))
+block_gds = $(if $(filter pms_top,$(1)),$(foreach p,$(PARTITIONS),$(B)/$(p)/6_final.gds))
 block_lefs = $(if $(filter pms_top,$(1)),$(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef))
 
 RTL_FILES = $(RTL_DIR)/pms_pkg.sv $(filter-out $(RTL_DIR)/pms_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -44,10 +50,11 @@ sdc = $(SDC_DIR)/$(1)_func.sdc
 blackboxes = $(if $(filter pms_top,$(1)),$(PARTITIONS))
 
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(B) PLATFORM_DIR=$(PLATFORM_DIR) PACKAGE_FILE=$(RTL_DIR)/pms_pkg.sv \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS_SS="$(LIBS_SS)" THREADS=$(THREADS)
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" THREADS=$(THREADS)
 corner_env = $(call stage_env,$(1)) CORNER=$(2) CORNER_LIBS="$(LIBS_$(2))"
 stage_env = MACRO_LEFS="$(call macro_lefs,$(1)) $(call block_lefs,$(1))" \
-  MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1))
+  MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1)) \
+  MACRO_LIBS_FF="$(call macro_libs,$(1)) $(call block_libs_ff,$(1))"
 
 # inputs of each stage, by content
 inputs_synth     = $(RTL_FILES) $(call sdc,$(1)) tools/synth.tcl $(call block_libs,$(1))
@@ -56,7 +63,13 @@ inputs_floorplan = $(B)/$(1)/synth.v $(call sdc,$(1)) $(call block_lefs,$(1)) \
 inputs_pdn       = $(B)/$(1)/1_floorplan.odb flow/common.tcl flow/$(1).tcl flow/pdn.tcl flow/pdn_$(if $(filter pms_top,$(1)),top,partition).tcl
 inputs_place     = $(B)/$(1)/2_pdn.odb $(call sdc,$(1)) $(call block_libs,$(1)) flow/common.tcl flow/$(1).tcl flow/place.tcl \
                    flow/scan_stitch.tcl $(RTL_DIR)/pms_pkg.sv
-inputs_abstract  = $(B)/$(1)/3_place.odb $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl
+inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call block_libs,$(1)) $(call block_libs_ff,$(1)) \
+                   flow/common.tcl flow/$(1).tcl flow/cts.tcl flow/scan_enable_tree.tcl
+inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl
+inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl
+inputs_final     = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
+inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
+inputs_abstract  = $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl
 inputs_picture   = $(B)/$(1)/3_place.def $(call block_lefs,$(1)) flow/picture.tcl
 inputs_equiv_synth = $(B)/$(1)/synth.v $(RTL_FILES) tools/tools.mk
 inputs_equiv_place = $(B)/$(1)/3_place.v $(B)/$(1)/synth.v $(B)/$(1)/equiv_synth/passed tools/tools.mk \
@@ -66,7 +79,7 @@ inputs_check     = $(B)/$(1)/3_place.def $(call block_lefs,$(1)) $(RTL_DIR)/pms_
 
 level_of = $(word 1,$(subst /, ,$(1)))
 
-.PHONY: all place synth floorplan pdn pictures check equiv equiv-synth check-stage FORCE clean
+.PHONY: all place cts grt route final gds synth floorplan pdn pictures check equiv equiv-synth check-stage FORCE clean
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -77,6 +90,11 @@ synth:     $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
 pdn:       $(foreach l,$(LEVELS),pdn-$(l))
 place:     $(foreach l,$(LEVELS),place-$(l))
+cts:       $(foreach l,$(LEVELS),cts-$(l))
+grt:       $(foreach l,$(LEVELS),grt-$(l))
+route:     $(foreach l,$(LEVELS),route-$(l))
+final:     $(foreach l,$(LEVELS),final-$(l))
+gds:       $(foreach l,$(LEVELS),gds-$(l))
 pictures:  $(foreach l,$(LEVELS),picture-$(l))
 check:     $(foreach l,$(LEVELS),check-$(l))
 equiv:     $(foreach l,$(LEVELS),equiv-$(l))
@@ -86,12 +104,17 @@ $(foreach l,$(LEVELS),$(eval synth-$(l): $(B)/$(l)/synth.v))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(B)/$(l)/1_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval pdn-$(l): $(B)/$(l)/2_pdn.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(B)/$(l)/3_place.odb))
+$(foreach l,$(LEVELS),$(eval cts-$(l): $(B)/$(l)/4_cts.odb))
+$(foreach l,$(LEVELS),$(eval grt-$(l): $(B)/$(l)/5_grt.odb))
+$(foreach l,$(LEVELS),$(eval route-$(l): $(B)/$(l)/5_drt.odb))
+$(foreach l,$(LEVELS),$(eval final-$(l): $(B)/$(l)/6_final.odb))
+$(foreach l,$(LEVELS),$(eval gds-$(l): $(B)/$(l)/6_final.gds))
 $(foreach l,$(LEVELS),$(eval picture-$(l): doc/images/$(l)_place.png))
 $(foreach l,$(LEVELS),$(eval check-$(l): $(B)/$(l)/reports/check_floorplan.rpt))
 $(foreach l,$(PARTITIONS),$(eval abstract-$(l): $(B)/$(l)/$(l).lef))
 $(foreach l,$(LEVELS),$(eval equiv-synth-$(l): $(B)/$(l)/equiv_synth/passed))
 $(foreach l,$(LEVELS),$(eval equiv-$(l): $(B)/$(l)/equiv_place/passed))
-.PHONY: $(foreach s,synth floorplan pdn place picture check abstract equiv equiv-synth,$(foreach l,$(LEVELS),$(s)-$(l)))
+.PHONY: $(foreach s,synth floorplan pdn place cts grt route final gds picture check abstract equiv equiv-synth,$(foreach l,$(LEVELS),$(s)-$(l)))
 
 # a stamp holds the checksums of a stage's inputs and changes only with their content
 define stamp_rule
@@ -100,7 +123,7 @@ $(B)/$(1)/$(2).inputs: $$(call inputs_$(2),$(1)) FORCE
 	@sha256sum $$(call inputs_$(2),$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach l,$(LEVELS),$(foreach s,synth floorplan pdn place abstract picture check equiv_synth equiv_place,$(eval $(call stamp_rule,$(l),$(s)))))
+$(foreach l,$(LEVELS),$(foreach s,synth floorplan pdn place cts grt drt final gds abstract picture check equiv_synth equiv_place,$(eval $(call stamp_rule,$(l),$(s)))))
 
 $(B)/%/synth.v: $(B)/%/synth.inputs
 	$(call synthesize,$*,$(RTL_FILES),$(call sdc,$*),$(call blackboxes,$*),$(call macro_libs,$*) $(call block_libs,$*))
@@ -114,11 +137,32 @@ $(B)/%/2_pdn.odb: $(B)/%/pdn.inputs
 $(B)/%/3_place.odb $(B)/%/3_place.def $(B)/%/3_place.v: $(B)/%/place.inputs
 	$(call run_stage,$*,flow/place.tcl,3_place,$(call stage_env,$*))
 
-# the abstract and a timing view for each corner
+$(B)/%/4_cts.odb: $(B)/%/cts.inputs
+	$(call run_stage,$*,flow/cts.tcl,4_cts,$(call stage_env,$*))
+
+$(B)/%/5_grt.odb: $(B)/%/grt.inputs
+	$(call run_stage,$*,flow/global_route.tcl,5_grt,$(call stage_env,$*))
+
+$(B)/%/5_drt.odb: $(B)/%/drt.inputs
+	$(call run_stage,$*,flow/detail_route.tcl,5_drt,$(call stage_env,$*))
+
+$(B)/%/6_final.odb $(B)/%/6_final.def $(B)/%/6_final.v $(B)/%/6_final.spef: $(B)/%/final.inputs
+	$(call run_stage,$*,flow/final.tcl,6_final,$(call stage_env,$*))
+
+# the layout streamed with the kit's cell layouts and layer map, partitions merged at the top
+$(B)/%/6_final.gds: $(B)/%/gds.inputs
+	@echo "6_gds $*"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(B)/$*/6_final.def --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*) $(call block_lefs,$*) \
+	  --gds $(CELL_GDS) $(call block_gds,$*) --blocks $(call blackboxes,$*) \
+	  --out $@.tmp > $(B)/$*/logs/6_gds.log 2>&1
+	@mv $@.tmp $@
+
+# the abstract and a timing view for each corner, from the routed layout
 $(B)/%.lef $(B)/%_SS.lib $(B)/%_TT.lib $(B)/%_FF.lib: $(B)/$$(call level_of,$$*)/abstract.inputs
-	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,4_abstract_SS,$(call corner_env,$(call level_of,$*),SS))
-	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,4_abstract_TT,$(call corner_env,$(call level_of,$*),TT))
-	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,4_abstract_FF,$(call corner_env,$(call level_of,$*),FF))
+	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_SS,$(call corner_env,$(call level_of,$*),SS))
+	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_TT,$(call corner_env,$(call level_of,$*),TT))
+	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_FF,$(call corner_env,$(call level_of,$*),FF))
 
 doc/images/%_place.png: $(B)/%/picture.inputs
 	@mkdir -p $(@D)

@@ -5,12 +5,12 @@ set corner $::env(CORNER)
 foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 
 # the view leaves the driver of each input to the level above
 set ::sdc_for_views 1
 read_constraints
-estimate_parasitics -placement
+read_constraints_after_tree [list read_spef $build_dir/6_final.spef]
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

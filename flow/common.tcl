@@ -23,6 +23,17 @@ proc read_libraries {} {
   }
 }
 
+# libraries at the slow and fast corners, for setup at the first and hold at both
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc read_layouts {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -35,6 +46,17 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# port budgets count from the mean register clock arrival once the tree stands, so the SDC is read again,
+# after the parasitics that the arrivals need, and they are set again for the loads that it sets
+proc read_constraints_after_tree {parasitics} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  {*}$parasitics
+  read_constraints
+  set_propagated_clock [all_clocks]
+  {*}$parasitics
 }
 
 proc set_layers {} {
@@ -61,6 +83,8 @@ proc report_stage {name} {
       incr macros
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
@@ -81,5 +105,21 @@ proc report_stage {name} {
   sta::redirect_file_end
 }
 
+# slack at each corner and the clock tree, once clocks are propagated
+proc report_corners {name} {
+  sta::redirect_file_begin $::build_dir/reports/${name}_corners.txt
+  report_tns -min
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_clock_latency
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner
+    report_checks -path_delay min -corner $corner
+  }
+  sta::redirect_file_end
+}
+
 # cells the placer and repair must not add: the platform's weak cells and scan cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+# fillers of every threshold voltage, since the filler beside a cell must match its implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -41,3 +41,20 @@ set place_density 0.60
 set scan_max_length 1000
 set scan_chains_constant TOP_CHAINS
 set sync_first_stage_pattern {\.stage1(\[\d+\])?\$}
+
+# clock tree; skew and slew in ps at the slow corner
+# LVT buffers keep the tree short, so less of it is exposed to on-chip variation
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set scan_enable_fanout 24
+
+# global route
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# detailed route; wall time in seconds after which the router stops and leaves its violations
+set route_time_limit 1500

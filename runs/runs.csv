@@ -21,3 +21,11 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 006,pms_top,place,,,,0.0,0.0,,not run,not run,clean checkout of 6a2c65f; slice RTL as committed
 006,pms_core,place,64046,11456,64.0,-17.4,-31.0,,not run,not run,trial: core pins ordered by bit across initiators; rejected
 006,pms_top,place,26320,5041,,-24.6,-127.7,,not run,not run,trial: slice with registered decode and the pin order above; rejected
+007,pms_bank,cts,35447,5662,63,-65.7,-777.7,-7.4,not run,not run,LVT clock buffers; SRAMs on the register tree; 3054 hold buffers
+007,pms_bank,grt,40376,6004,63,-60.2,-6753.4,3.6,0,not run,59 gcell edges over the adjusted capacity; M5 and M6 adjusted 0.15
+007,pms_bank,final,40376,6004,63,-60.3,-6220.3,1.2,0,0,extracted; misses on treq_wdata and the entry gates
+007,pms_core,cts,69998,11958,67,-39.0,-19271.3,4.4,not run,not run,LVT clock buffers; 4921 hold buffers
+007,pms_core,grt,72913,12154,68,-37.9,-20382.7,2.3,0,not run,
+007,pms_core,final,72913,12154,68,-31.9,-7566.1,4.8,0,0,extracted; misses on xreq_wdata and xreq_addr outputs
+007,pms_top,cts,34316,5735,,-75.6,-2643.8,-1.4,not run,not run,placed on the placed partition views and timed with the routed ones; 7120 hold buffers
+007,pms_top,grt,,,,,,,GRT-0116,not run,1949 nets across 1366 tracks between the core and banks 1 and 2

@@ -60,6 +60,12 @@ for level in $levels; do
   record "placed-$level" $?
 done
 
+# reset from an unknown state, and a shift through every scan chain of the placed levels
+make xcheck > "$out/xcheck.log" 2>&1
+record xcheck $?
+make scan-sim > "$out/scan-sim.log" 2>&1
+record scan-sim $?
+
 for name in "${failures[@]}"; do
   echo "--- $name"
   tail -n 20 "$out/$name.log"

@@ -21,7 +21,7 @@ PERIOD_NS = 10
 
 # cells that may stand between two scan flops
 PASS_CELLS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERT_CELLS = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERT_CELLS = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_CELLS = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 
 level = "scan-sim"

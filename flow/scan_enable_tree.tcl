@@ -1,0 +1,97 @@
+# scan enable as a shallow tree of buffers over clusters of its pins, in place of the chains that design repair left
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+
+# the old buffers and inverters go, and every pin comes back to the port's net
+set sinks {}
+set old_cells {}
+set queue [list [list $scan_enable 0]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x} $master -> kind]} {
+      lappend old_cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+        }
+      }
+    } elseif {$inverted} {
+      error "scan enable tree: [$inst getName] takes scan_en inverted"
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach inst $old_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach iterm $sinks {
+  $iterm connect $scan_enable
+}
+
+# halves along the longer side until a group fits one buffer
+proc split_groups {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]]
+}
+
+# levels of buffers from the pins up, each buffer on the pin nearest its group's centre
+set points {}
+foreach iterm $sinks {
+  set box [$iterm getBBox]
+  lappend points [list $iterm [$box xCenter] [$box yCenter]]
+}
+set level 0
+set buffer_count 0
+while {[llength $points] > $scan_enable_fanout} {
+  set master [[ord::get_db] findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+  set next_points {}
+  set index 0
+  foreach group [split_groups $points $scan_enable_fanout] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    set nearest [lindex [lsort -real -index 0 [lmap point $group {
+      list [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}] [lindex $point 1] [lindex $point 2]
+    }]] 0]
+    set inst [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $inst setPlacementStatus PLACED
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm Y] connect $net
+    set input [$inst findITerm A]
+    $input connect $scan_enable
+    lappend next_points [list $input [lindex $nearest 1] [lindex $nearest 2]]
+    incr index
+    incr buffer_count
+  }
+  set points $next_points
+  incr level
+}
+global_connect
+puts "scan enable tree: [llength $sinks] pins, [llength $old_cells] old cells removed, $buffer_count buffers in $level levels"
