@@ -35,9 +35,10 @@ for level in $levels; do
   eval "spec_$level=$!"
 done
 
-# the flow at full size, partitions first
-make place THREADS=8 > "$out/flow.log" 2>&1
-record flow $?
+# the flow at full size, partitions first, as far as each level goes; check_flow judges where each stopped
+make -k final THREADS=8 > "$out/flow.log" 2>&1
+make -k equiv THREADS=8 > "$out/equiv.log" 2>&1
+record equiv $?
 
 for level in $levels; do
   pid_var="spec_$level"
@@ -52,12 +53,12 @@ for level in $levels; do
   record "early-$level" $?
 done
 
-# floorplan and scan targets, placed slack against the pending list
+# floorplan and scan targets, and each level's furthest stage against the pending list
 for level in $levels; do
   make "check-$level" > "$out/floorplan-$level.log" 2>&1
   record "floorplan-$level" $?
-  python3 scripts/check_placed.py "$level" > "$out/placed-$level.log" 2>&1
-  record "placed-$level" $?
+  python3 scripts/check_flow.py "$level" > "$out/flow-$level.log" 2>&1
+  record "flow-$level" $?
 done
 
 # reset from an unknown state, and a shift through every scan chain of the placed levels
