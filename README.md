@@ -15,28 +15,34 @@ table bank partition (`pms_bank`), with 98 SRAMs.
 
 ## Status
 
-Trial netlist stage: the specification, reference model, commit models, the
-whole RTL at full size, the testbench, constraints and the flow through
-placement exist at every level. All five testbench runs pass on the RTL, and
-every level meets placed timing within 5% of the period. Clock trees, routing
-and GDS are not built yet, so sign-off has not been run as a whole and
-nothing is signed off.
+Trial netlist stage. The specification, reference model, commit models, the
+whole RTL at full size, the testbench, constraints and the flow exist at every
+level. All five testbench runs pass on the RTL, and every level meets placed
+timing within 5% of the period. Both partitions go on through clock tree,
+routing, fill and extraction with no router violations, but miss timing on
+their port paths; the top's global route overflows in the channel beside the
+core. Sign-off has not been run as a whole, and nothing is signed off. Open
+items stand with their figures in `signoff/pending`.
 
-| Target (specification) | Limit | Measured | Where |
+| Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 707.6 ps | placed WNS: bank -6.5 ps, core 0.0 ps, top 0.0 ps (ideal clocks) | runs/006 |
-| Crossbar read, any port to any bank | 8 cycles | 8 (bench, RTL) | bench `workload` |
-| Tone vector alignment | one tone of all lines a cycle | checked on every vector (bench, RTL) | every bench run |
-| Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | bench `workload` |
-| Utilization, banks / core | 62% / 64% | 62.1% / 64.0% | runs/005 |
+| Core clock, SS 0.63 V 100 C, placed (ideal clocks) | 707.6 ps | WNS bank -6.5 ps, core 0.0 ps, top 0.0 ps | runs/006 |
+| Core clock, routed and extracted | 707.6 ps | WNS bank -60.2 ps, core -31.9 ps; top not routed | runs/007 |
+| Crossbar read, any port to any bank | 8 cycles | 8 (testbench on RTL) | testbench `workload` |
+| Tone vector alignment | one tone of all lines a cycle | checked on every vector (testbench on RTL) | every testbench run |
+| Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
+| Utilization, banks / core | 62% / 64% | 62.1% / 64.0% placed | runs/005 |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.66 um core to banks | runs/001 |
-| SLVT share | 28% of cells | bank 5.5%, core 8.9%, top 5.0% | runs/005 |
-| Cells | about 270,000 | 216,772 placed (188,172 synthesized), 4 lanes | runs/005 |
+| SLVT share | 28% of cells | placed: bank 5.5%, core 8.9%, top 5.0% | runs/005 |
+| Cells | about 270,000 | 216,772 placed (188,172 synthesized) at 4 lanes | runs/005 |
+| Router violations | none | bank 0, core 0; top not routed | runs/007 |
 | Static IR drop | 3% per rail | not run | |
 | Flat sign-off | SIGNOFF PASS | not run | |
 
-Figures come from the commit that adds the run record named in the last
-column. Open items with their figures are listed in `signoff/pending`.
+The testbench figures come from the commit that adds the run record or
+testbench named in the last column; runs/runs.csv gives every run. Four
+lanes per bank is the largest accepted value of the sizing parameter, so
+the subsystem stays below the planned 270,000 cells.
 
 ## Layout of the repository
 
