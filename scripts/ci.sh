@@ -46,10 +46,15 @@ for level in $levels; do
   record "spec-$level" $?
 done
 
-# early sign-off on each placed layout
+# early sign-off on each placed layout, side by side
 for level in $levels; do
-  signoff run "signoff/$level.toml" --early "build/$level/3_place.def" --out "$out/early-$level" \
-    > "$out/early-$level.log" 2>&1
+  signoff run "signoff/$level.toml" --early "build/$level/3_place.def" -j 4 --out "$out/early-$level" \
+    > "$out/early-$level.log" 2>&1 &
+  eval "early_$level=$!"
+done
+for level in $levels; do
+  pid_var="early_$level"
+  wait "${!pid_var}"
   record "early-$level" $?
 done
 
