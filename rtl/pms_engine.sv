@@ -73,7 +73,8 @@ module pms_engine
 
   pms_fifo #(
     .WIDTH (65),
-    .DEPTH (2)
+    .DEPTH (2),
+    .GATED (1'b0)
   ) u_skid (
     .clk         (clk),
     .rst         (rst),

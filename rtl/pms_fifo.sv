@@ -1,6 +1,7 @@
 module pms_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit GATED = 1'b1
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -23,24 +24,33 @@ module pms_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            occupied;
 
-  // storage, one gated bank per entry
+  // storage, one bank per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic gclk;
-    logic load;
+    logic             load;
+    logic [WIDTH-1:0] data;
 
     assign load = push && write_ptr == PTR_W'(i);
 
-    pms_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load || rst),
-      .test_enable (scan_en),
-      .gclk        (gclk)
-    );
+    if (GATED) begin : g_gated
+      logic gclk;
 
-    logic [WIDTH-1:0] data;
+      pms_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load || rst),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
 
-    always_ff @(posedge gclk) begin
-      data <= push_data;
+      always_ff @(posedge gclk) begin
+        data <= push_data;
+      end
+    end else begin : g_enabled
+      // a buffer that takes a top-level input is clocked by clk with an enable, because behind
+      // a clock gate a flattened netlist in simulation can capture the input's value after the edge
+      always_ff @(posedge clk) begin
+        if (load || rst)
+          data <= push_data;
+      end
     end
 
     assign entry[i] = data;

@@ -36,7 +36,8 @@ module pms_ingress
 
   pms_fifo #(
     .WIDTH (68),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH),
+    .GATED (1'b0)
   ) u_skid (
     .clk         (clk),
     .rst         (rst),
