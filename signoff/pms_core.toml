@@ -105,3 +105,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# scan interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer for test_mode to bypass; the port keeps every partition's scan interface alike, and the top's reset bypass already acts on the reset it sends"
