@@ -21,8 +21,10 @@ level. All five testbench runs pass on the RTL, and every level meets placed
 timing within 5% of the period. Both partitions go on through clock tree,
 routing, fill and extraction with no router violations, but miss timing on
 their port paths; the top's global route overflows in the channel beside the
-core. Sign-off has not been run as a whole, and nothing is signed off. Open
-items stand with their figures in `signoff/pending`.
+core. The bank's first whole sign-off run passes 19 checks, DRC and LVS
+among them, and fails on slack, port skew, port buffers and slew, and
+gate-level simulation from a random start (runs/009). Nothing is signed off.
+Open items stand with their figures in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,11 +38,12 @@ items stand with their figures in `signoff/pending`.
 | SLVT share | 28% of cells | placed: bank 5.5%, core 8.9%, top 5.0% | runs/005 |
 | Cells | about 270,000 | 216,772 placed (188,172 synthesized) at 4 lanes | runs/005 |
 | Router violations | none | bank 0, core 0; top not routed | runs/007 |
-| Static IR drop | 3% per rail | not run | |
+| DRC and LVS (sign-off) | pass | bank pass; core and top not run | runs/009 |
+| Static IR drop | 1% in each partition, 2% at the top | bank passes; core and top not run | runs/009 |
 | Flat sign-off | SIGNOFF PASS | not run | |
 
-The testbench figures come from the commit that adds the run record or
-testbench named in the last column; runs/runs.csv gives every run. Four
+Each figure comes from the run record or testbench run named in the last
+column, which gives its commit; runs/runs.csv lists every run. Four
 lanes per bank is the largest accepted value of the sizing parameter, so
 the subsystem stays below the planned 270,000 cells.
 
