@@ -62,13 +62,16 @@
       "tb/pms_tb_pkg.sv",
       "tb/pms_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=pilots",
       "+test=commands",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=registers_and_commands"
     ],
     "data": [
       "tests/cases"

@@ -55,14 +55,23 @@ Testbench runs
        words through every port. ``LAST_TONE`` writes with and without
        pages, and two ``rst_n`` at the end, the second with the first strobe
        as soon as the link is up and descriptors of frames 0 and 1 read back.
+       Line 2 has L = 201, and its frame 254 of one beat is mapped in full,
+       reading zeros beyond the valid bits. Before the last reset, line 1
+       gets a command whose build copies the page that its lane is mapping,
+       with reads of that page through port 1 during the build and of the
+       built page through port 4 after it.
      - R1, R4, R5, R11, P2, P4, P5
-     - 194,000
+     - 199,000
    * - ``resets``
      - ``presetn`` alone with beats offered throughout, ``rst_n`` alone at 64
        cycles with every line sending, both together, a beat, a command and an
-       APB read in the first cycle after each reset.
+       APB read in the first cycle after each reset. Then, with ``LAST_TONE``
+       at 64, strobes that rise 127, 128 and 129 cycles after the last
+       accepted one, and strobes held high for 6 and for 200 cycles, with
+       every symbol checked at the precoder port and ``SYMBOL`` read at the
+       end.
      - R8, R9, R10
-     - 7,000
+     - 8,500
    * - ``apb``
      - Register access rules, ``LAST_TONE`` limits, interrupts against
        status and enable, a ``read_done`` event against its W1C write,
@@ -70,6 +79,24 @@ Testbench runs
        each ``clk`` cycle of a transfer, and transfers during ``rst_n``.
      - R10
      - 35,000
+   * - ``registers_and_commands``
+     - Every register address read after reset, with the aliases of each
+       register that differ in one of address bits 8 to 11, and writes to
+       three aliases refused. ``apb_irq`` in every ``pclk`` cycle of
+       ``presetn`` and after it. 256 + 13l dropped beats on line l. A command
+       of 257 patches rejected with code 3 within 3,000 cycles, once with
+       nothing held and once behind a command that waits for the same line.
+       Descriptors of frames without a page on every line. Then, with
+       ``LAST_TONE`` at 64, two superframes of commits with counts 1, 2 and
+       3 on every line: the first with frame 255 complete, the second with
+       frame 255 short on the even lines and line 1 emptied to L = 0 after a
+       short frame. The ``commit`` event is read at the strobes of data
+       symbols 0 to 3. Read commands of page words 0, 511 and each power of
+       two of a built page, descriptors after short and full frames, the
+       counters of every line, and reads of both halves of both pages of
+       every line.
+     - R1, R8, R10, R11
+     - 106,000
 
 Run times
 ---------
@@ -80,7 +107,8 @@ a factor of two within the hour in which they were measured. The table gives
 wall times of the Verilator build (``--binary --timing``, the project's
 sources and the kit's cell models), each run alone, in two rounds during the
 faster period. Earlier in the same hour the same runs took 61 to 77 seconds
-together.
+together. Round 3 was measured later, once, after the strobe rule checks,
+line 2's short frame and the build under mapping were added.
 
 .. list-table::
    :header-rows: 1
@@ -88,24 +116,31 @@ together.
    * - Run
      - Round 1 (s)
      - Round 2 (s)
+     - Round 3 (s)
    * - ``workload``
      - 6.2
      - 6.9
+     - 6.7
    * - ``pilots``
      - 8.7
      - 11.0
+     - 9.5
    * - ``commands``
      - 12.4
      - 12.4
+     - 11.6
    * - ``resets``
+     - 0.5
      - 0.5
      - 0.5
    * - ``apb``
      - 2.1
      - 2.8
+     - 2.4
    * - Total
      - 29.9
      - 33.6
+     - 30.6
 
 The Verilator build takes about 5 minutes with four compile jobs.
 
@@ -131,7 +166,8 @@ armed. The ``commands`` run keeps the engine full with equal commands (three
 patches each, every line with a page, the lanes idle) for lines in banks that
 change from one command to the next, and counts each rise of ``cmd_ready``
 after at least 32 low cycles as the end of the next build in sending order.
-Each line's frame 255 is held back to a single beat. The beat is placed from
+Each line's frame 255 is held back to its last beat (line 2, with L = 201,
+gets its first three beats during the hold). The beat is placed from
 the previous rise and the previous build time at a wanted offset from the
 line's own rise, which is then measured. Build times vary by up to 4 cycles,
 and two builds took 150 to 170 cycles longer for no reason seen at the pins, so an
@@ -216,6 +252,148 @@ Counterexamples and changes to the specification) has a testbench case.
      - Line 11 gets a bitswap that changes L (code 6) and at once an SRA.
        The SRA's page sets b = 0 on the tone that the rejected bitswap set
        to 1, and the committed page is compared tone by tone.
+
+Bank faults that the runs do not show
+=====================================
+
+The mutants check of the table bank draws single faults in its logic. With
+the checks above it catches 30 of 30 faults drawn over all modules and 16 of
+20 in control logic. The four below survive every run. For the first three, reasoning from the
+specification and the RTL finds no input sequence at the subsystem's ports
+that changes an output. This has not been proved. The fourth does change
+behaviour, and no run reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Reason
+   * - Bit 4 of the bank's symbol index inverted at its increment
+       (``pms_bank_sequencer``)
+     - The faulty index visits the data symbol numbers in another order. At
+       every strobe its bit 0 equals that of the right index, and it reaches
+       256 after exactly 256 increments, as a count over three superframes
+       from the reset value shows. Only bit 0 (frame buffer) and bit 8 (sync
+       symbol) leave the sequencer, so the lanes read the same buffers and
+       the sync symbol falls on the same strobe.
+   * - The push term of a frame queue entry's load held high
+       (``pms_word_queue`` in a lane's frame fetch)
+     - The first empty entry then loads the read data in every cycle, not
+       only at a push. The lane masks every window bit past the frame's
+       valid bits, and the prefetch has loaded each word that holds a valid
+       bit before the lane reaches it, so an empty entry never reaches the
+       mapped data. Line 2's short frame 254 in the ``commands`` run reads
+       past its valid bits and passes with this fault.
+   * - The request valid term of the request queue's entry load held high
+       (``pms_bank_target``)
+     - The tail entry then also loads the port's write data in cycles
+       without a request. The crossbar slice sends a request only against a
+       bank credit, so the bank holds at most four requests (the head and
+       three entries) and the tail entry is always empty. A request that is
+       later pushed into it loads it again.
+   * - Entry 3 of the request queue taken as the tail in every cycle
+       (``pms_bank_target``)
+     - A request waiting in entry 3 is overwritten when another arrives. This
+       needs two requests waiting behind the head, or one waiting through two
+       blocked cycles, so requests must reach the bank faster than one a
+       cycle while a lane holds the head's memory. The ``commands`` run
+       builds line 1's page while its lane maps the page that the build
+       copies, and reads that page through port 1 meanwhile, but the build
+       slows down as its reads wait and the queue does not fill. Traffic
+       that would fill it, the copy together with full-rate frame writes of
+       long frames to the same bank, is not run.
+
+Top and core faults that the runs do not show
+=============================================
+
+The ``registers_and_commands`` run was added for faults that the mutants
+check of the top and of the core drew and that survived the other five
+runs. With it the mutants check of the top catches 24 of 30 faults drawn
+over all modules, against a bar of 26, and 15 of 20 in control logic,
+against a bar of 14. Before it the counts were 20 and 14. The new catches
+are a ``LAST_TONE`` decode that ignores address bit 10, bit 6 of a read
+command's address held at 0, bit 60 of the last beat's mask held at 0
+(line 11 at L = 62), a page memory channel's reset inverted, and a patch
+count above 256 that is not refused on receipt. Run alone against the
+core's faults, it also catches the ``commit`` event held low and bit 8 of
+line 2's ``DROP_COUNT`` held at 0 in the status read. The mutants check of
+the core was not run again.
+
+The faults below still survive. For those marked as reasoned, reasoning from
+the specification and the RTL finds no input sequence at the subsystem's
+ports that changes an output outside what the specification allows. This
+has not been proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Fault
+     - Status
+     - Reason
+   * - The ``presetn`` reset of the first stage of the interrupt synchronizer
+       lost
+     - reasoned
+     - The second stage is still reset, so ``apb_irq`` is low during
+       ``presetn``. After ``presetn`` rises, ``apb_irq`` follows the
+       interrupt state one ``pclk`` cycle earlier, which the 4-cycle limit
+       allows.
+   * - A framing port's low half of a frame word loaded on every beat
+     - reasoned
+     - The low half is read only at an odd chunk or at the close of a frame
+       with an odd chunk count, and an even chunk has always loaded it just
+       before.
+   * - Port 1's rule that reads go to one bank at a time weakened
+       (outstanding bank bit 1, outstanding count bit 0)
+     - reasoned
+     - Ports 0 to 3 read only for read commands, and the engine sends the
+       next one after the last has answered, so no port 0 to 3 has two
+       reads in flight.
+   * - A framing port's descriptor count compared as if it could reach 3
+     - reasoned
+     - The descriptor queue holds two entries.
+   * - A clock gate's test enable held high in a frame word queue
+     - not reached
+     - An entry then loads in every cycle. This shows only when three words
+       of one line wait for the crossbar, which no run produces.
+   * - The close word's data loaded at every short frame
+     - not reached
+     - It shows only when a close word still waits for the crossbar at the
+       next strobe, at least 128 cycles later.
+   * - A framing port's descriptor pop ignored in the count left, and the
+       count after two descriptors in one cycle
+     - not caught
+     - Line 1 is emptied to L = 0 after a short frame, so two descriptors
+       are pushed in one cycle, and descriptors after short and full frames
+       are read, but both faults survive. Why the descriptors of line 1's
+       frames 0 and 1 are not read back was not resolved.
+   * - ``count_one`` of line 13 inverted, and the stored count less one of
+       line 8 with bit 2 inverted
+     - not caught
+     - Line 13 commits with count 1 and line 8 with count 3 after a short
+       frame 255, and the bench model checks the commit symbol, but both
+       faults survive. The cause was not found.
+   * - Has page of a descriptor held high while it waits (line 11)
+     - not caught
+     - The descriptors of frames without a page are read on every line and
+       must show no page, but this fault survives.
+   * - Slice 3's buffer count bit 1, port 1's credit return, a bank's head
+       load and entry gate enable, a lane's prefix adder carry, and a lane
+       fetch's has page held high
+     - not caught
+     - These need traffic that the runs do not produce: two requests of
+       one port buffered in a slice, a bank request queue that fills, or
+       wide pages with long frames. Line 6's page fetch with no page shows
+       only as a longer round trip for a crossbar read of the same memory
+       in the first cycles of a symbol.
+
+The run takes about 106,000 cycles. In the mutants check of the top, the
+six runs without a fault took 45.8 seconds together (``registers_and_commands``
+7.4 seconds), over the 40-second limit. The runs were not timed in the
+testbench's own build. Most of the new run is its second superframe, which
+is needed for the short frame 255 and the emptied line, and catches no fault
+that the first does not.
 
 Open failures
 =============

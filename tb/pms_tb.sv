@@ -615,8 +615,14 @@ module pms_tb;
   longint c;
   longint sched;
 
+  longint strobe_rise = 0;
+  bit     strobe_high = 1'b0;
+
   always @(posedge clk) begin
     c = cyc;
+    if (sym_strobe === 1'b1 && !strobe_high)
+      strobe_rise = c;
+    strobe_high = (sym_strobe === 1'b1);
     if (!rst_n) begin
       if (!in_reset)
         rst_fall = c;
@@ -1318,6 +1324,7 @@ module pms_tb;
 
   // cmd_ready rises after a long low: with both staging memories in use, each marks the end of a build
   localparam int LONG_LOW = 32;
+  localparam int LONG_ONES = 200;
   longint long_rises [$];
   longint ready_fell = 0;
   bit     ready_seen = 1'b0;
@@ -1427,8 +1434,13 @@ module pms_tb;
     // line 15's once its first is armed
     for (int l = 0; l < LINES; l++)
       write_pilot(l, 16'($urandom));
-    for (int l = 0; l < 14; l++)
-      page_command(OP_SRA, l, (l == 13) ? 80 : (l == 12) ? 120 : 1, rand_range(2, 40), id);
+    // line 2's page runs past two frame words, so its short frame 254 reads beyond the valid bits
+    for (int l = 0; l < 14; l++) begin
+      int ones = rand_range(2, 40);
+      if (l == 2)
+        ones = LONG_ONES;
+      page_command(OP_SRA, l, (l == 13) ? 80 : (l == 12) ? 120 : 1, ones, id);
+    end
     page_command(OP_SRA, 15, 1, 6, id);
     page_command(OP_SRA, 14, 1, 5, id);
     page_command(OP_SRA, 14, 1, 9, id);
@@ -1481,10 +1493,34 @@ module pms_tb;
     apb_expect(REG_CMD_STATUS, {24'd0, 4'd6, 4'd11}, "CMD_STATUS after line 11's bitswap that changes L");
     if (cmd_ready !== 1'b1)
       fail("cmd_ready low at the end with one command waiting");
+    build_while_mapped(1);
     final_reset_check();
     frame_zero_after_reset();
     write_last_tone(70);
     apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
+  endtask
+
+  // a build that copies the page that the lanes are mapping, with reads of that page through a framing port
+  // while it runs; the build's patch leaves page words 0 to 2 as copied
+  task automatic build_while_mapped(int line);
+    longint at;
+    int id;
+    int pf[$] = '{30};
+    int pg[$] = '{rand_range(300, 4095)};
+    logic [127:0] active [4];
+    if (line_has_pending(line))
+      fail($sformatf("line %0d still has a command before the build under mapping", line));
+    for (int w = 0; w < 4; w++)
+      active[w] = page_word(line, w);
+    strobe_now(at);
+    model_command(OP_SRA, line, 1, 1, pf, pf, '{1}, pg, 0, id);
+    for (int w = 0; w < 4; w++)
+      read_checked(line % 4, line / 4, xbar_address(REGION_PAGE, line % 4, m_phys[line], w), active[w], '1,
+                   $sformatf("active page word %0d of line %0d during a build under mapping", w, line));
+    for (int w = 0; w < 4; w++)
+      read_checked(4, line / 4, xbar_address(REGION_PAGE, line % 4, 1 - m_phys[line], w), head_page_word(line, w), '1,
+                   $sformatf("page word %0d of line %0d built under mapping", w, line));
+    wait_until(at + FIRST_VECTOR + 4096 * phases + 32);
   endtask
 
   // bitswap that keeps L: a new gain on tone 0, and one b = 1 tone moved up
@@ -1540,6 +1576,10 @@ module pms_tb;
     int id;
     int frame255_id;
     wait_symbol(sf, 240);
+    wait_symbol(sf, 252);
+    inject[2] = 1 - beats_for(m_len[2]);
+    wait_symbol(sf, 253);
+    inject[2] = 0;
     hold_at(254);
     for (int l = 0; l <= 10; l++)
       hold_beat[l] = 1;
@@ -1548,6 +1588,11 @@ module pms_tb;
     // the lanes finish symbol 254 first, so every build sees an idle bank
     wait_cycles(FIRST_VECTOR + 4096 * phases + 32);
     frame255_id = fill_id;
+
+    // all but the last beat of frame 255 for lines longer than one beat
+    for (int l = 0; l <= 10; l++)
+      for (int k = 0; k < beats_for(m_len[l]) - 1; k++)
+        send_beat(l, beat_word(seed, l, frame255_id, k));
     long_rises.delete();
     fork
       begin
@@ -1563,8 +1608,8 @@ module pms_tb;
         longint due;
         int wanted [$] = '{-3, -2, -4, -1, -5, 0, -6, 1};
         wait_rises(2);
-        send_beat(0, beat_word(seed, 0, frame255_id, 0));
-        send_beat(1, beat_word(seed, 1, frame255_id, 0));
+        send_beat(0, beat_word(seed, 0, frame255_id, beats_for(m_len[0]) - 1));
+        send_beat(1, beat_word(seed, 1, frame255_id, beats_for(m_len[1]) - 1));
         hold_beat[0] = 0;
         hold_beat[1] = 0;
         sweep_offset[0] = 100000;
@@ -1584,7 +1629,7 @@ module pms_tb;
             if (cyc >= due - 1)
               fail($sformatf("sweep line %0d: its time %0d has passed", l, due));
             wait_until(due - 1);
-            send_beat(l, beat_word(seed, l, frame255_id, 0));
+            send_beat(l, beat_word(seed, l, frame255_id, beats_for(m_len[l]) - 1));
             wait_rises(k + 3);
             sweep_offset[l] = int'(last_beat - long_rises[k + 2]);
             foreach (wanted[i])
@@ -1933,6 +1978,45 @@ module pms_tb;
     first_apb_after_clk_reset();
     apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after both resets");
     quiet_read(0, 0, xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
+    strobe_rule();
+  endtask
+
+  // sym_strobe rising exactly gap cycles after the last accepted strobe
+  task automatic strobe_at_gap(int gap, int length, int accepted);
+    longint previous = last_accept;
+    int count_before = strobe_count;
+    wait_until(previous + gap - 2);
+    strobe_pulse(length);
+    @(posedge clk);
+    if (strobe_rise - previous != gap)
+      fail($sformatf("bench: strobe rose %0d cycles after the last accepted one, wanted %0d", strobe_rise - previous, gap));
+    if (strobe_count != count_before + accepted)
+      fail($sformatf("bench: strobe at %0d cycles counted %0d times, expected %0d", gap, strobe_count - count_before, accepted));
+  endtask
+
+  // strobes 127, 128 and 129 cycles apart and held high, on short symbols that end before the next
+  // accepted strobe could cut them; a strobe taken early would start a symbol that pre_valid shows
+  task automatic strobe_rule();
+    longint at;
+    int count_before;
+    write_last_tone(64);
+    count_before = strobe_count;
+    strobe_now(at);
+    strobe_at_gap(127, 1, 0);
+    strobe_at_gap(131, 1, 1);
+    strobe_at_gap(128, 1, 1);
+    strobe_at_gap(129, 1, 1);
+    strobe_at_gap(127, 2, 1);
+    if (last_accept != strobe_rise + 1)
+      fail($sformatf("bench: strobe high from 127 cycles was accepted %0d cycles after it rose", last_accept - strobe_rise));
+    strobe_at_gap(128, 6, 1);
+    strobe_at_gap(130, 200, 2);
+    if (last_accept != strobe_rise + STROBE_GAP)
+      fail($sformatf("bench: strobe held for 200 cycles was last accepted %0d cycles after it rose", last_accept - strobe_rise));
+    wait_cycles(FIRST_VECTOR + 65 * phases + 200);
+    apb_expect(REG_SYMBOL, 32'(sym_index), "SYMBOL after strobes 127 to 200 cycles apart", 32'h1FF);
+    if (strobe_count - count_before != 8)
+      fail($sformatf("bench: %0d strobes accepted in the strobe rule check, expected 8", strobe_count - count_before));
   endtask
 
   // APB: registers, interrupts, and resets in each cycle of a transfer
@@ -2118,6 +2202,8 @@ module pms_tb;
     apb_expect(REG_PILOT_SEQ, 0, "PILOT_SEQ[0] after a write during rst_n");
   endtask
 
+`include "pms_tb_extra.svh"
+
   initial begin
     #1;
     void'($urandom(seed));
@@ -2133,6 +2219,7 @@ module pms_tb;
       "commands":   run_commands();
       "resets":     run_resets();
       "apb":        run_apb();
+      "registers_and_commands": run_registers_and_commands();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(10);
