@@ -28,16 +28,16 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, placed (ideal clocks) | 707.6 ps | WNS bank -6.5 ps, core 0.0 ps, top 0.0 ps | runs/006 |
-| Core clock, routed and extracted | 707.6 ps | WNS bank -60.2 ps, core -31.9 ps; top not routed | runs/007 |
+| Core clock, SS 0.63 V 100 C, placed (ideal clocks) | 707.6 ps | WNS bank -6.5 ps, core -1.2 ps, top 0.0 ps | runs/010 |
+| Core clock, routed and extracted | 707.6 ps | WNS bank -60.2 ps, core -42.4 ps; top -58.2 ps after its clock tree, not routed | runs/010 |
 | Crossbar read, any port to any bank | 8 cycles | 8 (testbench on RTL) | testbench `workload` |
 | Tone vector alignment | one tone of all lines a cycle | checked on every vector (testbench on RTL) | every testbench run |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
 | Utilization, banks / core | 62% / 64% | 62.1% / 64.0% placed | runs/005 |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.66 um core to banks | runs/001 |
 | SLVT share | 28% of cells | placed: bank 5.5%, core 8.9%, top 5.0% | runs/005 |
-| Cells | about 270,000 | 216,772 placed (188,172 synthesized) at 4 lanes | runs/005 |
-| Router violations | none | bank 0, core 0; top not routed | runs/007 |
+| Cells | about 270,000 | 216,671 placed (188,817 synthesized) at 4 lanes | runs/010 |
+| Router violations | none | bank 0, core 0; top not routed | runs/010 |
 | DRC and LVS (sign-off) | pass | bank pass; core and top not run | runs/009 |
 | Static IR drop | 1% in each partition, 2% at the top | bank passes; core and top not run | runs/009 |
 | Flat sign-off | SIGNOFF PASS | not run | |
