@@ -141,9 +141,17 @@ module pms_aligner
     end
   end
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // checks
   for (genvar b = 1; b < BANKS; b++) begin : g_check
-    banks_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    banks_agree: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
       map_valid[b] == map_valid[0] &&
       (!map_valid[0] ||
        (map_tone[b*12 +: 12] == map_tone[11:0] &&
@@ -153,7 +161,7 @@ module pms_aligner
                   map_valid[b], map_tone[b*12 +: 12], map_phase[b*2 +: 2], map_sync[b]);
   end
 
-  phase_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  phase_in_range: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !(map_valid[0] && map_phase[1:0] > 2'(PHASES - 1)))
     else $error("phase %0d with %0d lanes", map_phase[1:0], LANES);
 

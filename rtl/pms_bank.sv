@@ -300,8 +300,16 @@ module pms_bank
     end
   end
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (local_reset === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // the crossbar has at most one read in the channel read registers
-  one_read_held: assert property (@(posedge clk) disable iff (local_reset !== 1'b0) $onehot0(channel_read_held));
+  one_read_held: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || local_reset !== 1'b0) $onehot0(channel_read_held));
 
   // mapper lanes: lane k maps slot j*LANES+k in phase j
   for (genvar k = 0; k < LANES; k++) begin : g_lane

@@ -272,8 +272,16 @@ module pms_bank_target
     end
   end
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // the slice holds at most BANK_CREDITS requests in the bank, the head and the rest behind it
-  queue_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == 2'(BANK_CREDITS - 1)));
-  queue_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) !waiting || head_valid);
+  queue_kept: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(push && !pop && count == 2'(BANK_CREDITS - 1)));
+  queue_order: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !waiting || head_valid);
 
 endmodule

@@ -371,6 +371,14 @@ module pms_engine
     .commit_count   (build_count)
   );
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // staging memories
   logic [1:0][63:0] stage_rdata;
 
@@ -390,7 +398,7 @@ module pms_engine
       .rdata (stage_rdata[m])
     );
 
-    staging_port: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_here && read_here));
+    staging_port: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(write_here && read_here));
   end
 
   assign fetch_data = stage_rdata[build_slot][39:0];
@@ -495,7 +503,7 @@ module pms_engine
       assign probe_valid[p] = probe_here[p];
     end
 
-    probe_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0) probe_here[p] == (probe_active && probe_port == 3'(p)));
+    probe_copy: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) probe_here[p] == (probe_active && probe_port == 3'(p)));
   end
 
   always_comb begin
@@ -564,9 +572,9 @@ module pms_engine
 
   assign probe_finish = probe_done & probe_valid;
 
-  read_one_port: assert property (@(posedge clk) disable iff (rst !== 1'b0) (probe_finish & (probe_finish - 1'b1)) == '0);
-  staged_fields: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_one_port: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) (probe_finish & (probe_finish - 1'b1)) == '0);
+  staged_fields: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !stage || (slot_count_next != '0 && slot_count_next <= 9'd256 && slot_patches_next <= 9'd256));
-  stage_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stage && slot_valid[stage_slot] && !(build_done && stage_slot == head_slot)));
+  stage_free: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(stage && slot_valid[stage_slot] && !(build_done && stage_slot == head_slot)));
 
 endmodule

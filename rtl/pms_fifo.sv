@@ -91,7 +91,15 @@ module pms_fifo #(
   assign entry_valid = occupied;
   assign entry_data  = entry;
 
-  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == ($clog2(DEPTH)+1)'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !valid));
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(push && !pop && count == ($clog2(DEPTH)+1)'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(pop && !valid));
 
 endmodule

@@ -55,6 +55,14 @@ module pms_framing_port
   logic [SLOTS-1:0] line_underrun;
   logic [SLOTS-1:0] line_overrun;
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_line
 
     // line registers
@@ -451,10 +459,10 @@ module pms_framing_port
     assign line_underrun[s]           = underrun;
     assign line_overrun[s]            = beat_here && !closing && done_q && !bits_zero;
 
-    desc_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) desc_left + 2'(desc_push_close) + 2'(desc_push_done) <= 2'd2);
-    close_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(underrun && chunk_q[0] && close_valid_q));
-    chunks_left: assert property (@(posedge clk) disable iff (rst !== 1'b0) chunks_left_q == bits_q[15:6] - chunk_q);
-    arm_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arm_here && (armed_q || flagged_q || commit_close_q)));
+    desc_room: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) desc_left + 2'(desc_push_close) + 2'(desc_push_done) <= 2'd2);
+    close_room: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(underrun && chunk_q[0] && close_valid_q));
+    chunks_left: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) chunks_left_q == bits_q[15:6] - chunk_q);
+    arm_idle: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(arm_here && (armed_q || flagged_q || commit_close_q)));
   end
 
   assign space_ok       = &line_space;

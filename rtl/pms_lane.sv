@@ -433,7 +433,15 @@ module pms_lane
     lane_data[31:16] <= {high_q[9:0], s8_low_q};
   end
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // a line with a page always has its current page word when its tone is taken
-  page_word_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) !take || (page_ready[slot]));
+  page_word_ready: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !take || (page_ready[slot]));
 
 endmodule

@@ -139,9 +139,17 @@ module pms_lane_fetch (
 
   assign frame_window = frame_words[140:0];
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // prefetch keeps ahead of the lane, which never waits
-  start_quiet: assert property (@(posedge clk) disable iff (rst !== 1'b0) !start || (page_pending == 2'd0 && frame_pending == 2'd0));
-  page_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) !page_advance || (page_count == 2'd2 || (page_count != 2'd0 && page_pending == 2'd0 && !page_more)));
-  frame_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) !frame_slide || (frame_count == 2'd3 || (frame_pending == 2'd0 && !frame_more)));
+  start_quiet: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !start || (page_pending == 2'd0 && frame_pending == 2'd0));
+  page_ahead: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !page_advance || (page_count == 2'd2 || (page_count != 2'd0 && page_pending == 2'd0 && !page_more)));
+  frame_ahead: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !frame_slide || (frame_count == 2'd3 || (frame_pending == 2'd0 && !frame_more)));
 
 endmodule

@@ -348,7 +348,15 @@ module pms_page_builder
     end
   end
 
-  start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start && busy));
-  window_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rsp_valid && busy && window == '0));
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
+  start_idle: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(start && busy));
+  window_room: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(rsp_valid && busy && window == '0));
 
 endmodule

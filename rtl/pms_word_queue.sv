@@ -57,6 +57,14 @@ module pms_word_queue #(
     assign words[i*WIDTH +: WIDTH] = data;
   end
 
-  queue_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !shift && count == 2'(DEPTH)));
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
+  queue_kept: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(push && !shift && count == 2'(DEPTH)));
 
 endmodule

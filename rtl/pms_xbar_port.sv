@@ -64,6 +64,14 @@ module pms_xbar_port
     end
   end
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   // request registers, edge 0
   for (genvar b = 0; b < BANKS; b++) begin : g_bus
     logic              gclk;
@@ -107,7 +115,7 @@ module pms_xbar_port
         credit[b] <= credit_more;
     end
 
-    credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(xreq_credit[b] && !issue[b] && credit[b] == CREDIT_W'(SLICE_CREDITS)));
+    credit_bound: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(xreq_credit[b] && !issue[b] && credit[b] == CREDIT_W'(SLICE_CREDITS)));
 
     assign xreq_write[b]                    = write_q;
     assign xreq_addr[b*ADDR_W +: ADDR_W]    = addr_q;
@@ -173,9 +181,9 @@ module pms_xbar_port
   assign probe_done    = probe_sent && rsp_valid;
   assign probe_latency = round_trip;
 
-  one_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0) (rsp_hit & (rsp_hit - 1'b1)) == '0);
-  one_read_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0) (issue_read & (issue_read - 1'b1)) == '0);
-  read_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_read != '0) && outstanding != '0 && !issue_read[outstanding_bank]));
-  expected_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(response && outstanding == '0));
+  one_answer: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) (rsp_hit & (rsp_hit - 1'b1)) == '0);
+  one_read_bank: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) (issue_read & (issue_read - 1'b1)) == '0);
+  read_rule: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !((issue_read != '0) && outstanding != '0 && !issue_read[outstanding_bank]));
+  expected_answer: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(response && outstanding == '0));
 
 endmodule

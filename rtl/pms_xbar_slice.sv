@@ -271,35 +271,43 @@ module pms_xbar_slice
     end
   end
 
+  // checks wait until a reset of 16 cycles has ended, because the reset pipelines start with random bits
+  logic [4:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 5'd16)
+      reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    input_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(in_valid[p] && buffer_full[p]))
+    input_kept: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(in_valid[p] && buffer_full[p]))
       else $error("request lost: initiator %0d sent to a full buffer", p);
   end
 
-  bank_credits_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  bank_credits_kept: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !(treq_credit && !send && bank_credits == CREDIT_W'(BANK_CREDITS)))
     else $error("bank returned a credit that the slice did not spend");
 
-  response_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(track_pop && track_count == '0))
+  response_expected: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(track_pop && track_count == '0))
     else $error("response without an outstanding read");
 
-  response_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  response_in_order: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !(track_pop && track_count != '0 && rsp_tag != oldest_tag))
     else $error("response tag %0d, oldest read was from initiator %0d", $sampled(rsp_tag), $sampled(oldest_tag));
 
-  response_not_early: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  response_not_early: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !(track_pop && track_count != '0 && read_age < 8'(SLICE_TO_SLICE)))
     else $error("read answered after %0d cycles at the slice", $sampled(read_age));
 
-  uncontended_read_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  uncontended_read_latency: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !(track_pop && track_count != '0 && oldest_clean && read_age != 8'(SLICE_TO_SLICE)))
     else $error("uncontended read took %0d cycles from the core's request register", $sampled(read_age) + 8'd2);
 
-  read_returns: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_returns: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !(track_count != '0 && read_age >= 8'(READ_TIMEOUT)))
     else $error("read from initiator %0d not answered", $sampled(oldest_tag));
 
-  tracker_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(track_push && track_count == 5'(TRACK)))
+  tracker_kept: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(track_push && track_count == 5'(TRACK)))
     else $error("more reads outstanding than the check tracks");
 
 endmodule
