@@ -125,7 +125,6 @@ module pms_bank
   ) u_target (
     .clk            (clk),
     .rst            (target_reset),
-    .scan_en        (scan_en),
     .treq_valid     (treq_valid),
     .treq_write     (treq_write),
     .treq_addr      (treq_addr),

@@ -7,7 +7,6 @@ module pms_bank_target
 ) (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic                       scan_en,
 
   // crossbar port
   input  logic                       treq_valid,
@@ -62,7 +61,6 @@ module pms_bank_target
   logic              head_desc;
   logic              head_valid;
   logic [DATA_W-1:0] head_wdata;
-  logic              head_clock;
   logic              head_blocked;
   logic              head_free;
   logic              head_load;
@@ -70,7 +68,6 @@ module pms_bank_target
 
   request_t          entry [DEPTH];
   logic [DEPTH*DATA_W-1:0] entry_wdata;
-  logic [DEPTH-1:0]  entry_clock;
   logic [DEPTH-1:0]  entry_tail;
   logic [DEPTH-1:0]  entry_load;
   logic [1:0]        read_index;
@@ -84,7 +81,6 @@ module pms_bank_target
 
   response_t         response [3];
   logic [DATA_W-1:0] response_data;
-  logic              output_clock;
 
   assign incoming.write = treq_write;
   assign incoming.tag = treq_tag;
@@ -138,15 +134,12 @@ module pms_bank_target
     end
   end
 
-  pms_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load | rst),
-    .test_enable (scan_en),
-    .gclk        (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_wdata <= waiting ? entry_wdata[read_index*DATA_W +: DATA_W] : treq_wdata;
+  // port registers take the tree's clock, not a gate's, so that they stay near its mean arrival and
+  // the port's valid reaches no gate enable
+  always_ff @(posedge clk) begin
+    if (head_load || rst) begin
+      head_wdata <= waiting ? entry_wdata[read_index*DATA_W +: DATA_W] : treq_wdata;
+    end
   end
 
   // the queue's next count for a free and for a held head, chosen by the late grant
@@ -181,17 +174,12 @@ module pms_bank_target
       end
     end
 
-    pms_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load[i] | rst),
-      .test_enable (scan_en),
-      .gclk        (entry_clock[i])
-    );
-
     logic [DATA_W-1:0] wdata;
 
-    always_ff @(posedge entry_clock[i]) begin
-      wdata <= treq_wdata;
+    always_ff @(posedge clk) begin
+      if (entry_load[i] || rst) begin
+        wdata <= treq_wdata;
+      end
     end
 
     assign entry_wdata[i*DATA_W +: DATA_W] = wdata;
@@ -255,18 +243,11 @@ module pms_bank_target
     end
   end
 
-  pms_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (response[2].valid | rst),
-    .test_enable (scan_en),
-    .gclk        (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       trsp_tag <= '0;
       trsp_data <= '0;
-    end else begin
+    end else if (response[2].valid) begin
       trsp_tag <= response[2].tag;
       trsp_data <= response_data;
     end

@@ -201,7 +201,6 @@ module pms_core
     ) u_xbar (
       .clk           (clk),
       .rst           (rst_q),
-      .scan_en       (scan_en),
       .req_valid     (client_valid[p]),
       .req_ready     (client_ready[p]),
       .req_write     (client_write[p]),

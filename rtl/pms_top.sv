@@ -183,7 +183,6 @@ module pms_top
   pms_xbar_slice u_slice0 (
     .clk            (clk),
     .rst            (slice_rst[0]),
-    .scan_en        (scan_en),
     .in_valid       (slice_valid[0]),
     .in_write       (slice_write[0]),
     .in_addr        (slice_addr[0]),
@@ -208,7 +207,6 @@ module pms_top
   pms_xbar_slice u_slice1 (
     .clk            (clk),
     .rst            (slice_rst[1]),
-    .scan_en        (scan_en),
     .in_valid       (slice_valid[1]),
     .in_write       (slice_write[1]),
     .in_addr        (slice_addr[1]),
@@ -233,7 +231,6 @@ module pms_top
   pms_xbar_slice u_slice2 (
     .clk            (clk),
     .rst            (slice_rst[2]),
-    .scan_en        (scan_en),
     .in_valid       (slice_valid[2]),
     .in_write       (slice_write[2]),
     .in_addr        (slice_addr[2]),
@@ -258,7 +255,6 @@ module pms_top
   pms_xbar_slice u_slice3 (
     .clk            (clk),
     .rst            (slice_rst[3]),
-    .scan_en        (scan_en),
     .in_valid       (slice_valid[3]),
     .in_write       (slice_write[3]),
     .in_addr        (slice_addr[3]),

@@ -5,7 +5,6 @@ module pms_xbar_port
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    scan_en,
 
   // client requests, one stream per bank
   input  logic [BANKS-1:0]        req_valid,
@@ -72,24 +71,19 @@ module pms_xbar_port
       reset_cycles <= (rst === 1'b1) ? reset_cycles + 5'd1 : 5'd0;
   end
 
-  // request registers, edge 0
+  // request registers, edge 0. They take the tree's clock, not a gate's, so that as port registers they
+  // stay near its mean arrival.
   for (genvar b = 0; b < BANKS; b++) begin : g_bus
-    logic              gclk;
     logic              write_q;
     logic [ADDR_W-1:0] addr_q;
     logic [DATA_W-1:0] wdata_q;
 
-    pms_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (issue[b] || rst),
-      .test_enable (scan_en),
-      .gclk        (gclk)
-    );
-
-    always_ff @(posedge gclk) begin
-      write_q <= !probe_go[b] && req_write[b];
-      addr_q  <= probe_go[b] ? probe_addr : req_addr[b*ADDR_W +: ADDR_W];
-      wdata_q <= req_wdata[b*DATA_W +: DATA_W];
+    always_ff @(posedge clk) begin
+      if (issue[b] || rst) begin
+        write_q <= !probe_go[b] && req_write[b];
+        addr_q  <= probe_go[b] ? probe_addr : req_addr[b*ADDR_W +: ADDR_W];
+        wdata_q <= req_wdata[b*DATA_W +: DATA_W];
+      end
     end
 
     always_ff @(posedge clk) begin

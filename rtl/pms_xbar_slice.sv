@@ -3,7 +3,6 @@ module pms_xbar_slice
 (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    scan_en,
 
   // request buses of the five initiators
   input  logic [PORTS-1:0]        in_valid,
@@ -40,7 +39,6 @@ module pms_xbar_slice
   logic [REQ_W-1:0] incoming [PORTS];
   logic [REQ_W-1:0] entry    [PORTS][ENTRIES];
   logic [REQ_W-1:0] head     [PORTS];
-  logic             entry_clk [PORTS][ENTRIES];
 
   logic [PORTS-1:0] write_ptr;
   logic [PORTS-1:0] read_ptr;
@@ -63,8 +61,6 @@ module pms_xbar_slice
   logic [REQ_W-1:0] winner;
   logic [TAG_W-1:0] winner_tag;
 
-  logic rsp_clk;
-
   // input buffers
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -74,20 +70,17 @@ module pms_xbar_slice
     end
   end
 
-  // every arriving request is written at the tail, which advances only if the request was not taken at once
+  // every arriving request is written at the tail, which advances only if the request was not taken at once.
+  // The entries and the response register take the tree's clock, not a gate's, because their enables
+  // come from a partition's port late in the cycle.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      pms_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      ((in_valid[p] & (write_ptr[p] == 1'(e))) | rst),
-        .test_enable (scan_en),
-        .gclk        (entry_clk[p][e])
-      );
-
       logic [REQ_W-1:0] stored;
 
-      always_ff @(posedge entry_clk[p][e]) begin
-        stored <= incoming[p];
+      always_ff @(posedge clk) begin
+        if ((in_valid[p] && write_ptr[p] == 1'(e)) || rst) begin
+          stored <= incoming[p];
+        end
       end
 
       assign entry[p][e] = stored;
@@ -186,13 +179,6 @@ module pms_xbar_slice
   end
 
   // slice response register
-  pms_clock_gate u_rsp_gate (
-    .clk         (clk),
-    .enable      (trsp_valid | rst),
-    .test_enable (scan_en),
-    .gclk        (rsp_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_valid <= 1'b0;
@@ -201,9 +187,11 @@ module pms_xbar_slice
     end
   end
 
-  always_ff @(posedge rsp_clk) begin
-    rsp_tag <= trsp_tag;
-    rsp_data <= trsp_data;
+  always_ff @(posedge clk) begin
+    if (trsp_valid || rst) begin
+      rsp_tag <= trsp_tag;
+      rsp_data <= trsp_data;
+    end
   end
 
   // checks
