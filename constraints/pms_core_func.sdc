@@ -40,7 +40,8 @@ set_output_delay {*}$outside -max 388 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # crossbar requests
-set_output_delay {*}$outside -max 550 [get_ports {xreq_valid[*] xreq_write[*] xreq_addr[*] xreq_wdata[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {xreq_valid[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {xreq_write[*] xreq_addr[*] xreq_wdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {xreq_valid[*] xreq_write[*] xreq_addr[*] xreq_wdata[*]}]
 set_input_delay {*}$outside -max 265 [get_ports {xreq_credit[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {xreq_credit[*]}]

@@ -249,13 +249,20 @@ equal split.
      - 130
      - 388
      - 298.6
-   * - ``xreq_valid``, ``xreq_write``, ``xreq_addr``, ``xreq_wdata``
+   * - ``xreq_valid``
      - out
      - slice arbitration into its request register (edge 1)
      - 539
      - 130
      - 550
      - 136.6
+   * - ``xreq_write``, ``xreq_addr``, ``xreq_wdata``
+     - out
+     - slice entry and winner multiplexers into its request register (edge 1), 30 um
+     - 220
+     - 130
+     - 450
+     - 236.6
    * - ``xreq_credit``
      - in
      - slice credit register, 30 um
@@ -313,6 +320,14 @@ With the derate, 28 ps of setup and 30 um of wire it is 539 ps, which leaves
 17.6 ps of the leg for both sides' margins. This is the tightest leg that
 crosses a partition edge.
 
+The request's write flag, address and data take the grant only as a
+multiplexer select, so in the slice they pass the entry and winner
+multiplexers alone (three levels, 220 ps with wire and setup). Their budget
+therefore gives the core 100 ps more than the valid's. The core's request
+registers sit about 400 ps down a clock tree, where the 5% derates open 40 ps
+between launch and capture that the common path returns only in part, and the
+data leaves through a buffered wire to its pin (runs/011).
+
 Table bank
 ==========
 
@@ -324,6 +339,10 @@ arbitration, derated, with setup), so a port register that drifted more than
 about 230 um from the edge would break it. The crossbar ports therefore follow the edge-register rule,
 and so do the lane outputs, which are registered at the east edge beside the
 aligner registers in the top's east strip.
+
+The request inputs have a minimum delay of 0 ps, so at FF each needs about
+30 ps of hold buffers ahead of its port register, which take 100 to 140 ps at
+SS and are not in the inside estimate (runs/011).
 
 .. list-table::
    :header-rows: 1

@@ -59,6 +59,123 @@ proc read_constraints_after_tree {parasitics} {
   {*}$parasitics
 }
 
+# a module's cells in a flat netlist: its named cells (mostly registers), and the unnamed gates that
+# synthesis left between them, found by walking from the named cells through unnamed gates on nets of
+# small fanout, up to a depth. A gate reached from two modules joins neither.
+proc module_cells {prefix {depth 24} {max_fanout 16}} {
+  set block [ord::get_db_block]
+  set seeds {}
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]]} {
+      lappend seeds $inst
+    }
+  }
+  set owner [dict create]
+  foreach inst $seeds {
+    dict set owner [$inst getName] $prefix
+  }
+  set frontier $seeds
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $max_fanout} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          set name [$cell getName]
+          if {[dict exists $owner $name]} {
+            continue
+          }
+          set master [$cell getMaster]
+          if {[$master isBlock] || [$master isSequential] || [regexp {^u_} $name] || [regexp {\.} $name]} {
+            continue
+          }
+          dict set owner $name $prefix
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  set cells {}
+  dict for {name module} $owner {
+    lappend cells [$block findInst $name]
+  }
+  return $cells
+}
+
+# cells of a module held to a channel: each entry names the instance prefix, the partition on the
+# channel's west side, the half of its edge (north or south) and the partition on the east side. The box
+# runs from the west partition's middle to the far end of the east one, and is inclusive, so that clock,
+# repair and hold buffers on the same nets can join the cells there.
+proc create_placement_regions {} {
+  if {![info exists ::placement_regions]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set seen [dict create]
+  foreach {prefix west half east} $::placement_regions {
+    set members($prefix) [module_cells $prefix]
+    foreach inst $members($prefix) {
+      dict incr seen [$inst getName]
+    }
+  }
+  foreach {prefix west half east} $::placement_regions {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set halo [expr {int(round($::macro_halo * $dbu))}]
+    set x0 [expr {[$west_box xMax] + $halo}]
+    set x1 [expr {[$east_box xMin] - $halo}]
+    set middle [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+    if {$half eq "north"} {
+      set y0 $middle
+      set y1 [expr {max([$west_box yMax], [$east_box yMax])}]
+    } else {
+      set y0 [expr {min([$west_box yMin], [$east_box yMin])}]
+      set y1 $middle
+    }
+    set region [odb::dbRegion_create $block ${prefix}_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${prefix}_group]
+    set count 0
+    set shared 0
+    foreach inst $members($prefix) {
+      if {[dict get $seen [$inst getName]] == 1} {
+        $group addInst $inst
+        incr count
+      } else {
+        incr shared
+      }
+    }
+    if {$count == 0} {
+      error "placement regions: no cells under $prefix"
+    }
+    puts [format "placement regions: %d cells of %s (%d shared and left free) in x %.2f to %.2f, y %.2f to %.2f um" \
+      $count $prefix $shared \
+      [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+}
+
+# the regions hold cells only through global placement: the tree builder and repair keep their new cells
+# out of any region, and these must stand beside the cells in the channel
+proc release_placement_regions {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer

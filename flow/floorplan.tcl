@@ -45,8 +45,13 @@ source $flow_dir/floorplan_$level.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
-# pins: groups the level script placed by region first, then whole edges
+# pins: those the level script placed stay, its regions come next, then whole edges
 set placed_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+    lappend placed_pins [$bterm getName]
+  }
+}
 foreach {region names} $pin_regions {
   set_io_pin_constraint -region $region -pin_names $names
   lappend placed_pins {*}$names

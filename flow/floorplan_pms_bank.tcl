@@ -71,3 +71,22 @@ foreach channel $channels {
   place_macro -macro_name $bottom_east -location [list $east_x $bottom_y] -orientation R0
   set x [expr {$x + $pair_width + $pair_gap}]
 }
+
+# crossbar pins in bit order on the west edge, each request bit beside its response bit, with the bit
+# pitch of the core's pins for banks 1 and 2, so that the slices between them route across the channel
+set ordered {}
+foreach pattern {treq_valid treq_write treq_tag* treq_credit trsp_valid trsp_tag* treq_addr*} {
+  lappend ordered {*}[lsort -dictionary [port_names $pattern]]
+}
+set data_w [package_value DATA_W]
+set y [expr {$crossbar_first_bit - [llength $ordered] * $crossbar_bit_pitch / 2.0}]
+foreach name $ordered {
+  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + $crossbar_bit_pitch / 2.0}]
+}
+for {set b 0} {$b < $data_w} {incr b} {
+  set y [expr {$crossbar_first_bit + $b * $crossbar_bit_pitch}]
+  place_pin -pin_name "treq_wdata\[$b\]" -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "trsp_data\[$b\]" -layer $pin_layer_horizontal \
+    -location [list 0 [expr {$y + $crossbar_bit_pitch / 2.0}]] -force_to_die_boundary
+}

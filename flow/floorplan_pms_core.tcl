@@ -52,12 +52,60 @@ foreach {pattern width} [list xrsp_valid 1 xrsp_tag [package_value TAG_W] xrsp_d
     dict lappend slice_pins [expr {$bit / $width}] [get_full_name $port]
   }
 }
-set middle [expr {$die_height / 2.0}]
+# The east edge carries the slices in the channel, which route across it and not along it: there
+# each slice's pins stand in bit order, the five initiators' copies of a request bit side by side with
+# the response bit of the same number, so that each bit of the slice's selection is local
+proc east_order {slice} {
+  set ports [package_value PORTS]
+  set banks [package_value BANKS]
+  set addr_w [package_value ADDR_W]
+  set data_w [package_value DATA_W]
+  set tag_w [package_value TAG_W]
+  set names {}
+  foreach pattern {xreq_valid xreq_write xreq_credit} {
+    for {set p 0} {$p < $ports} {incr p} {
+      lappend names "$pattern\[[expr {$p * $banks + $slice}]\]"
+    }
+  }
+  lappend names "xrsp_valid\[$slice\]"
+  for {set b 0} {$b < $tag_w} {incr b} {
+    lappend names "xrsp_tag\[[expr {$slice * $tag_w + $b}]\]"
+  }
+  for {set b 0} {$b < $addr_w} {incr b} {
+    for {set p 0} {$p < $ports} {incr p} {
+      lappend names "xreq_addr\[[expr {($p * $banks + $slice) * $addr_w + $b}]\]"
+    }
+  }
+  for {set b 0} {$b < $data_w} {incr b} {
+    for {set p 0} {$p < $ports} {incr p} {
+      lappend names "xreq_wdata\[[expr {($p * $banks + $slice) * $data_w + $b}]\]"
+    }
+    lappend names "xrsp_data\[[expr {$slice * $data_w + $b}]\]"
+  }
+  return $names
+}
+
+# slice 1's pins end at the north corner of the east edge and slice 2's start at the south corner, so
+# that in the top both face the same span of their bank's west edge
+set pin_pitch [expr {2 * $pin_track_pitch}]
 dict for {slice names} $slice_pins {
   switch [lindex $slice_edges $slice] {
-    top {set region top:*}
-    bottom {set region bottom:*}
-    right {set region [expr {$slice == 1 ? "right:$middle-$die_height" : "right:0-$middle"}]}
+    top {lappend pin_regions top:* $names}
+    bottom {lappend pin_regions bottom:* $names}
+    right {
+      set ordered [east_order $slice]
+      if {[lsort $ordered] ne [lsort $names]} {
+        error "floorplan: the bit order of slice $slice does not hold its [llength $names] pins"
+      }
+      if {$slice == 1} {
+        set y [expr {$die_height - $margin - [llength $ordered] * $pin_pitch}]
+      } else {
+        set y $margin
+      }
+      foreach name $ordered {
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
+        set y [expr {$y + $pin_pitch}]
+      }
+    }
   }
-  lappend pin_regions $region $names
 }

@@ -5,12 +5,17 @@ read_constraints
 set_layers
 set_dont_use $dont_use
 
+create_placement_regions
+
 # a first placement gives the flops their places for chain order
 global_placement -density $place_density -routability_driven
 source $flow_dir/scan_stitch.tcl
 
 global_placement -density $place_density -routability_driven -timing_driven -incremental
+release_placement_regions
 
+# a buffer at every port that switches, so that each port sees one known pin
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

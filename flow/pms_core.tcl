@@ -16,6 +16,7 @@ set pins_north {clk rst strobe cfg_* stat_* event_*}
 set pins_east {}
 set pins_south {scan_* test_mode}
 set pin_layer_horizontal M4
+set pin_track_pitch 0.048
 set pin_layer_vertical {M3 M5}
 
 # routing

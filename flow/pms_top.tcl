@@ -34,8 +34,9 @@ set grid_style top
 set strap_pitch 5.4
 set top_strap_pitch 5.376
 
-# placement
+# placement; slices 1 and 2 in the channel beside the core's east-edge pins for them
 set place_density 0.60
+set placement_regions {u_slice1 u_core north u_bank1 u_slice2 u_core south u_bank2}
 
 # scan
 set scan_max_length 1000
@@ -54,7 +55,7 @@ set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set scan_enable_fanout 24
 
 # global route
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
 # detailed route; wall time in seconds after which the router stops and leaves its violations
 set route_time_limit 1500

@@ -36,9 +36,14 @@ modes = ["func"]
 output_ns = [0.0, 0.388]
 
 [[timing.port]]
-name = ["xreq_valid", "xreq_write", "xreq_addr", "xreq_wdata"]
+name = "xreq_valid"
 modes = ["func"]
 output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["xreq_write", "xreq_addr", "xreq_wdata"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "xreq_credit"
