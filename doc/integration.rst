@@ -143,9 +143,10 @@ its ``pre_*`` registers, and a clock-path slew limit of 1 ps added to mode
 
 The core's final layout misses the utilization band, although its placed
 layout meets it. The cells that the clock tree and the timing and hold
-repair add after placement take it more than 2 points over 64%. The top has
-no final layout yet, so its check fails on the missing DEF, and the
-``pre_*`` arrival of design review row P3 is still unmeasured.
+repair add after placement take it more than 2 points over 64%. On the top's
+first final layout every ``pre_*`` register is clocked more than 30 ps away
+from the mean ``clk`` arrival, so the check of design review row P3 fails
+there.
 
 ``make signoff`` builds every level, runs the sign-off command on the
 partitions and then on the top, one run at a time, and then the final layout
