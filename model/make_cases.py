@@ -389,7 +389,8 @@ def long_case():
     targets = [32768, 32768, 32767, 32704, 32000, 31000, 30000, 28672,
                27000, 25000, 22000, 20000, 16384, 12000, 8000, 64]
     for line in range(LINES):
-        patches = page_patches(rng, targets[line], last_tone, rng.integer(8, 24))
+        # many patches, so that every line maps many gains at each constellation size
+        patches = page_patches(rng, targets[line], last_tone, rng.integer(48, 128))
         case.add_command(0, lambda pms, b=command_beats(OP_SRA, line, 1 + line % 4, patches): b)
 
     period = strobe_of(2, 4)
