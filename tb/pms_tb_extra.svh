@@ -1,5 +1,5 @@
   // register map, interrupt across presetn, per-line counters, read command addresses,
-  // descriptors and commit counts 1 to 3
+  // descriptors, commit counts 1 to 3, short frames on two banks at once and reads across the strobes
 
   int extra_counts [LINES] = '{1, 2, 3, 1, 2, 3, 1, 2, 3, 3, 2, 1, 3, 1, 2, 3};
   localparam int MAP_LINE = 6;
@@ -261,6 +261,65 @@
     end
   endtask
 
+  // frames 6 to 8 short on every line of banks 2 and 3, so at each of their strobes every framing port
+  // writes a descriptor to both banks at once, lines 9 and 14 (L = 65, one beat of two) after a close word
+  task automatic short_frame_burst();
+    wait_symbol(superframe, 4);
+    for (int l = 8; l < LINES; l++)
+      inject[l] = -1;
+    wait_symbol(superframe, 7);
+    for (int l = 8; l < LINES; l++)
+      inject[l] = 0;
+  endtask
+
+  // after rst_n no line has a page but the memories keep the old ones: reads of line 6's page 0 across the
+  // start of mapping must take 8 cycles, and reads through port 3 to bank 2 across the descriptor writes
+  // of the close may wait behind them, while every line maps 0
+  localparam int SWEEP_GAP = 128;
+
+  task automatic reads_across_symbols();
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    longint sent;
+    logic [31:0] value;
+    clk_reset(64);
+    lasts = '{1};
+
+    // line 6's page 0 from 16 to 79 cycles after each strobe
+    strobe_now(at);
+    for (int offset = 0; offset < 64; offset++) begin
+      wait_until(at + 16 + offset);
+      beats = '{read_header(0, 1, 1, xbar_address(REGION_PAGE, 2, 0, offset))};
+      send_command(beats, lasts, sent);
+      wait_until(at + SWEEP_GAP - 1);
+      strobe_now(at);
+    end
+    wait_cycles(80);
+    apb_read(REG_READ_LATENCY, value);
+    if (value[15:8] !== 8'(READ_CYCLES))
+      fail($sformatf("largest READ_LATENCY %0d over reads of line 6's page 0 without a page, expected %0d",
+                     value[15:8], READ_CYCLES));
+
+    // port 3 to bank 2 from 40 cycles before to 7 after each strobe
+    for (int offset = 0; offset < 48; offset++) begin
+      longint next = at + SWEEP_GAP;
+      beats = '{read_header(0, 3, 2, xbar_address(REGION_PAGE, 3, 0, offset))};
+      if (offset < 40) begin
+        wait_until(next - 40 + offset);
+        send_command(beats, lasts, sent);
+        wait_until(next - 1);
+        strobe_now(at);
+      end else begin
+        wait_until(next - 1);
+        strobe_now(at);
+        wait_until(at + offset - 40);
+        send_command(beats, lasts, sent);
+      end
+    end
+    wait_cycles(FIRST_VECTOR + 64);
+  endtask
+
   task automatic run_registers_and_commands();
     int id;
     logic [31:0] value;
@@ -292,6 +351,7 @@
     read_address_bits(MAP_LINE);
     check_commit_events(superframe);
     loop_hold_before = -1;
+    short_frame_burst();
 
     // second pages; frame 255 short on even lines, one beat of two where L = 65
     wait_symbol(superframe, 8);
@@ -329,4 +389,5 @@
     check_model_counters();
     read_every_page_memory();
     apb_expect(REG_LINE_PENDING, 32'h10, "LINE_PENDING with line 4's third command waiting");
+    reads_across_symbols();
   endtask
