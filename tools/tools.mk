@@ -18,6 +18,9 @@ define synthesize
 	@mv $(B)/$(1)/synth.v.tmp $(B)/$(1)/synth.v
 endef
 
+# the routed layout's repair, sourced by the flow's ECO stage
+ECO_HOOK := tools/hooks/eco_repair.tcl
+
 # $(call run_stage,LEVEL,STAGE SCRIPT,LOG NAME,ENVIRONMENT)
 define run_stage
 	@echo "$(3) $(1)"
@@ -57,17 +60,17 @@ define equivalence
 	@touch $(B)/$(1)/equiv_synth/passed
 endef
 
-# $(call equivalence_step,LEVEL,MACRO LIBS,CLOCKS): the placed netlist against the synthesized one,
-# register by register with scan_en held low and the scan outputs taken off both. The control rule
+# $(call equivalence_step,LEVEL,MACRO LIBS,CLOCKS,NETLIST,FOLDER): a layout netlist against the synthesized
+# one, register by register with scan_en held low and the scan outputs taken off both. The control rule
 # is left to the step above: here it flags the scan flops' data pins, which the plain flops lack.
 define equivalence_step
-	@echo "equivalence $(1) placement"
-	@rm -rf $(B)/$(1)/equiv_place && mkdir -p $(B)/$(1)/equiv_place
-	@python3 scripts/drop_outputs.py $(B)/$(1)/synth.v $(B)/$(1)/equiv_place/golden.v scan_out
-	@python3 scripts/drop_outputs.py $(B)/$(1)/3_place.v $(B)/$(1)/equiv_place/net.v scan_out
+	@echo "equivalence $(1) $(notdir $(4))"
+	@rm -rf $(B)/$(1)/$(5) && mkdir -p $(B)/$(1)/$(5)
+	@python3 scripts/drop_outputs.py $(B)/$(1)/synth.v $(B)/$(1)/$(5)/golden.v scan_out
+	@python3 scripts/drop_outputs.py $(4) $(B)/$(1)/$(5)/net.v scan_out
 	@( echo "input_paths:"; \
-	   echo "  - ['equiv_place/golden.v']"; \
-	   echo "  - ['equiv_place/net.v']"; \
+	   echo "  - ['$(5)/golden.v']"; \
+	   echo "  - ['$(5)/net.v']"; \
 	   echo "verilog_design1_top: '$(1)'"; \
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: $(call equiv_libs,$(2))"; \
@@ -77,10 +80,10 @@ define equivalence_step
 	   echo "constants: {scan_en: 0}"; \
 	   echo "control_rule: off"; \
 	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: 1800" ) > $(B)/$(1)/equiv_place/job.yaml
-	@cd $(realpath $(B))/$(1) && $(EQUIV_TOOL) --config equiv_place/job.yaml > logs/equiv_place.log 2>&1
-	@grep -h "Verdict" $(B)/$(1)/logs/equiv_place.log | tail -1 | cut -c1-120
-	@touch $(B)/$(1)/equiv_place/passed
+	   echo "budget_wall_s: 1800" ) > $(B)/$(1)/$(5)/job.yaml
+	@cd $(realpath $(B))/$(1) && $(EQUIV_TOOL) --config $(5)/job.yaml > logs/$(5).log 2>&1
+	@grep -h "Verdict" $(B)/$(1)/logs/$(5).log | tail -1 | cut -c1-120
+	@touch $(B)/$(1)/$(5)/passed
 endef
 
 # $(call simulate,FILE LIST,TOP,SEED,NETLIST): four-state simulation; a netlist runs without its specify blocks

@@ -1,0 +1,3 @@
+repair_routed_timing -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -droute_time_limit $route_time_limit]
