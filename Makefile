@@ -67,19 +67,20 @@ inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call block_libs,$(1)
                    flow/common.tcl flow/$(1).tcl flow/cts.tcl flow/scan_enable_tree.tcl
 inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl
 inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl
-inputs_final     = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
+inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl $(ECO_HOOK)
+inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
 inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
 inputs_abstract  = $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl
 inputs_picture   = $(B)/$(1)/3_place.def $(call block_lefs,$(1)) flow/picture.tcl
 inputs_equiv_synth = $(B)/$(1)/synth.v $(RTL_FILES) tools/tools.mk
-inputs_equiv_place = $(B)/$(1)/3_place.v $(B)/$(1)/synth.v $(B)/$(1)/equiv_synth/passed tools/tools.mk \
+inputs_equiv_final = $(B)/$(1)/6_final.v $(B)/$(1)/synth.v $(B)/$(1)/equiv_synth/passed tools/tools.mk \
                      scripts/drop_outputs.py
 inputs_check     = $(B)/$(1)/3_place.def $(call block_lefs,$(1)) $(RTL_DIR)/pms_pkg.sv flow/$(1).tcl \
                    scripts/check_floorplan.tcl
 
 level_of = $(word 1,$(subst /, ,$(1)))
 
-.PHONY: all place cts grt route final gds synth floorplan pdn pictures check equiv equiv-synth check-stage FORCE clean
+.PHONY: all place cts grt route eco final gds synth floorplan pdn pictures check equiv equiv-synth check-stage FORCE clean
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -93,6 +94,7 @@ place:     $(foreach l,$(LEVELS),place-$(l))
 cts:       $(foreach l,$(LEVELS),cts-$(l))
 grt:       $(foreach l,$(LEVELS),grt-$(l))
 route:     $(foreach l,$(LEVELS),route-$(l))
+eco:       $(foreach l,$(LEVELS),eco-$(l))
 final:     $(foreach l,$(LEVELS),final-$(l))
 gds:       $(foreach l,$(LEVELS),gds-$(l))
 pictures:  $(foreach l,$(LEVELS),picture-$(l))
@@ -107,14 +109,15 @@ $(foreach l,$(LEVELS),$(eval place-$(l): $(B)/$(l)/3_place.odb))
 $(foreach l,$(LEVELS),$(eval cts-$(l): $(B)/$(l)/4_cts.odb))
 $(foreach l,$(LEVELS),$(eval grt-$(l): $(B)/$(l)/5_grt.odb))
 $(foreach l,$(LEVELS),$(eval route-$(l): $(B)/$(l)/5_drt.odb))
+$(foreach l,$(LEVELS),$(eval eco-$(l): $(B)/$(l)/5_eco.odb))
 $(foreach l,$(LEVELS),$(eval final-$(l): $(B)/$(l)/6_final.odb))
 $(foreach l,$(LEVELS),$(eval gds-$(l): $(B)/$(l)/6_final.gds))
 $(foreach l,$(LEVELS),$(eval picture-$(l): doc/images/$(l)_place.png))
 $(foreach l,$(LEVELS),$(eval check-$(l): $(B)/$(l)/reports/check_floorplan.rpt))
 $(foreach l,$(PARTITIONS),$(eval abstract-$(l): $(B)/$(l)/$(l).lef))
 $(foreach l,$(LEVELS),$(eval equiv-synth-$(l): $(B)/$(l)/equiv_synth/passed))
-$(foreach l,$(LEVELS),$(eval equiv-$(l): $(B)/$(l)/equiv_place/passed))
-.PHONY: $(foreach s,synth floorplan pdn place cts grt route final gds picture check abstract equiv equiv-synth,$(foreach l,$(LEVELS),$(s)-$(l)))
+$(foreach l,$(LEVELS),$(eval equiv-$(l): $(B)/$(l)/equiv_final/passed))
+.PHONY: $(foreach s,synth floorplan pdn place cts grt route eco final gds picture check abstract equiv equiv-synth,$(foreach l,$(LEVELS),$(s)-$(l)))
 
 # a stamp holds the checksums of a stage's inputs and changes only with their content
 define stamp_rule
@@ -123,7 +126,7 @@ $(B)/$(1)/$(2).inputs: $$(call inputs_$(2),$(1)) FORCE
 	@sha256sum $$(call inputs_$(2),$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach l,$(LEVELS),$(foreach s,synth floorplan pdn place cts grt drt final gds abstract picture check equiv_synth equiv_place,$(eval $(call stamp_rule,$(l),$(s)))))
+$(foreach l,$(LEVELS),$(foreach s,synth floorplan pdn place cts grt drt eco final gds abstract picture check equiv_synth equiv_final,$(eval $(call stamp_rule,$(l),$(s)))))
 
 $(B)/%/synth.v: $(B)/%/synth.inputs
 	$(call synthesize,$*,$(RTL_FILES),$(call sdc,$*),$(call blackboxes,$*),$(call macro_libs,$*) $(call block_libs,$*))
@@ -145,6 +148,9 @@ $(B)/%/5_grt.odb: $(B)/%/grt.inputs
 
 $(B)/%/5_drt.odb: $(B)/%/drt.inputs
 	$(call run_stage,$*,flow/detail_route.tcl,5_drt,$(call stage_env,$*))
+
+$(B)/%/5_eco.odb: $(B)/%/eco.inputs
+	$(call run_stage,$*,flow/eco.tcl,5_eco,$(call stage_env,$*) ECO_HOOK=$(ECO_HOOK))
 
 $(B)/%/6_final.odb $(B)/%/6_final.def $(B)/%/6_final.v $(B)/%/6_final.spef: $(B)/%/final.inputs
 	$(call run_stage,$*,flow/final.tcl,6_final,$(call stage_env,$*))
@@ -170,13 +176,13 @@ doc/images/%_place.png: $(B)/%/picture.inputs
 	@$(FLOW_ENV) LEVEL=$* $(call stage_env,$*) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) -log $(B)/$*/logs/picture.log flow/picture.tcl > /dev/null
 
-# the synthesized netlist against the RTL, and the placed netlist against the synthesized one
+# the synthesized netlist against the RTL, and the final netlist against the synthesized one
 clocks = clk $(if $(filter pms_top,$(1)),pclk)
 $(B)/%/equiv_synth/passed: $(B)/%/equiv_synth.inputs
 	$(call equivalence,$*,$(RTL_FILES),$(call blackboxes,$*),$(call macro_libs,$*),$(call clocks,$*))
 
-$(B)/%/equiv_place/passed: $(B)/%/equiv_place.inputs
-	$(call equivalence_step,$*,$(call macro_libs,$*) $(call block_libs,$*),$(call clocks,$*))
+$(B)/%/equiv_final/passed: $(B)/%/equiv_final.inputs
+	$(call equivalence_step,$*,$(call macro_libs,$*) $(call block_libs,$*),$(call clocks,$*),$(B)/$*/6_final.v,equiv_final)
 
 $(B)/%/reports/check_floorplan.rpt: $(B)/%/check.inputs
 	@echo "check_floorplan $*"
@@ -199,3 +205,4 @@ include model/murphi/Makefile
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+include signoff.mk

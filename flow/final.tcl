@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 read_corner_libraries
-read_db $build_dir/5_drt.odb
+read_db $build_dir/5_eco.odb
 read_constraints
 
 # every row filled, so that the wells and rails run through; decaps could break spacing to the wires

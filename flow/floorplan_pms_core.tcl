@@ -85,8 +85,8 @@ proc east_order {slice} {
   return $names
 }
 
-# slice 1's pins end at the north corner of the east edge and slice 2's start at the south corner, so
-# that in the top both face the same span of their bank's west edge
+# slice 1's pins end near the north corner of the east edge and slice 2's start near the south corner,
+# so that in the top both face the same span of their bank's west edge
 set pin_pitch [expr {2 * $pin_track_pitch}]
 dict for {slice names} $slice_pins {
   switch [lindex $slice_edges $slice] {
@@ -98,9 +98,9 @@ dict for {slice names} $slice_pins {
         error "floorplan: the bit order of slice $slice does not hold its [llength $names] pins"
       }
       if {$slice == 1} {
-        set y [expr {$die_height - $margin - [llength $ordered] * $pin_pitch}]
+        set y [expr {$die_height - $slice_pin_inset - [llength $ordered] * $pin_pitch}]
       } else {
-        set y $margin
+        set y $slice_pin_inset
       }
       foreach name $ordered {
         place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary

@@ -17,6 +17,9 @@ set pins_east {}
 set pins_south {scan_* test_mode}
 set pin_layer_horizontal M4
 set pin_track_pitch 0.048
+# the east edge's slice pins keep clear of the corners, where the top's routes from the north and
+# south edges turn into the channel
+set slice_pin_inset 8.64
 set pin_layer_vertical {M3 M5}
 
 # routing

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/common.tcl
+read_corner_libraries
+read_db $build_dir/5_drt.odb
+read_constraints
+set_layers
+set_dont_use $dont_use
+
+# timing on the routed layout's own parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_drt.spef
+read_constraints_after_tree [list read_spef $build_dir/5_drt.spef]
+report_stage 5_drt
+
+# the last misses are repaired on the routed layout: each round sizes and buffers, adds hold cells,
+# routes what changed and extracts again, and a round that loses is undone
+unset_dont_use $hold_cells
+source $::env(ECO_HOOK)
+set_dont_use $hold_cells
+
+set antenna_violations [check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt]
+puts "eco: $antenna_violations antenna violations"
+if {![design_is_routed]} {
+  puts "eco: unrouted nets remain"
+}
+report_stage 5_eco
+report_corners 5_eco
+checkpoint 5_eco
