@@ -206,3 +206,4 @@ include model/murphi/Makefile
 ci:
 	bash scripts/ci.sh
 include signoff.mk
+include timing.mk
