@@ -178,3 +178,216 @@ Gate-level simulation has no delays, and each level's run holds only that
 level's netlist. At the top the partitions run as RTL, and at a partition the
 rest of the subsystem does, so no simulation yet holds the routed netlists of
 all levels together.
+
+Flat timing
+===========
+
+The subsystem is timed flat across both levels with extracted parasitics.
+The top's final netlist is linked with the final netlists of the framer core
+and the table bank, which take the place of their timing views, so that the
+core, the four banks and the top are timed as one design of about 300,000
+cells. Each partition's SPEF is read once for each of its instances, after
+the top's, and the two parts of every net that crosses a partition edge are
+joined into one network.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Input
+     - Files
+   * - Cell timing
+     - The kit's RVT, LVT and SLVT Liberty of one corner, SS or FF
+   * - SRAM timing
+     - ``fakeram_256x128`` and ``fakeram_256x64``, typical views only
+   * - Netlists
+     - ``6_final.v`` of ``pms_top``, ``pms_core`` and ``pms_bank``
+   * - Parasitics
+     - ``6_final.spef`` of ``pms_top``, then that of ``pms_core`` for
+       ``u_core`` and that of ``pms_bank`` for each of ``u_bank0`` to
+       ``u_bank3``
+   * - Constraints
+     - ``pms_top_func.sdc`` or ``pms_top_shift.sdc``
+
+The constraints are read as the flow reads them once the clock tree is
+built: after the parasitics, with ``::clock_tree_built`` set and every clock
+propagated, so that the port budgets count from the mean register clock
+arrival of the flat design. The top's constraints see no SRAM, so the SRAMs
+take the partitions' own cell derate of 10% each way.
+
+Running
+-------
+
+``make flat-timing`` copies the six netlists and SPEF files to
+``build/flat/inputs`` and times that copy, so that every session reads the
+same layouts while the levels are rebuilt. It runs one session for each mode
+and corner, because clock latencies mix when several corners are loaded:
+``func`` and ``shift`` at SS for setup and hold, and at FF for hold. At most
+three sessions run at once (``FLAT_JOBS``), and every session runs even when
+another fails. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name the top's
+netlist and SPEF. With ``FLAT_TOP_SPEF`` empty, the top's nets are timed
+without wires, which serves only while the top has no final layout.
+
+The sessions run in OpenSTA (``sta``). OpenROAD finds a partition instance
+for ``read_spef -path`` only with its hierarchical link, and that link leaves
+the nets of the partitions' output ports without their partition's part of
+the network. ``FLAT_TIMER=openroad`` runs the same script in OpenROAD, where
+the annotation check below stops it on those nets. On the inputs of the run
+under Results it found 297 loaded drivers without parasitics in each bank
+and 2,944 in the core, one for every output port bit, and 1,722 top drivers
+whose networks missed their loads inside a partition.
+
+A session stops with ``FAIL`` and a non-zero exit when any of the following
+holds. Negative slack does not stop it, and its figures are printed and
+tabled.
+
+* An input is missing.
+* A SPEF is older than its netlist, which the same final stage writes just
+  before it.
+* A listed instance does not exist, is of another module or is linked as a
+  leaf cell (a timing view read in place of its netlist), or an instance of
+  a partition module has no SPEF listed.
+* A leaf cell with pins has no timing model.
+* A SPEF names another design than the module of its instance.
+* In the top or in any partition instance, more drivers than the limit have
+  loads but no parasitics, or, once the top's SPEF is read, parasitics that
+  reach only part of their loads.
+* The parasitic annotation report has a line that is not understood.
+* A report section is empty: no path in a path report, or no path through a
+  partition edge.
+
+The limit is 0 in every region (``FLAT_UNANNOTATED_LIMIT``). A routed and
+extracted level leaves no loaded driver without parasitics, as the run below
+shows. The only drivers without parasitics are outputs with no load, such as
+unused full-adder carry outputs, which need no wire and are counted apart. A
+SPEF that misses nets of its netlist, from an extraction older than an ECO,
+or one read at the wrong instance, leaves from one net to every net of an
+instance without its wire, and such a net is timed early.
+
+``make flat-timing-fault`` runs mode ``func`` at SS on two bad inputs and
+passes only when each stops the session for its own reason: a bank SPEF with
+every 50th net left out, and the instance path ``u_bank4`` in place of
+``u_bank3``.
+
+Reports
+-------
+
+Each session writes to ``build/flat/MODE_CORNER/``, and ``make flat-timing``
+collects one row of each in ``build/flat/summary.txt``, after the commit and
+the dates of the copied inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Report
+     - Contents
+   * - ``annotation.rpt``
+     - For the top and each partition instance, loaded drivers without
+       parasitics, drivers with parasitics to part of their loads, and
+       drivers without loads
+   * - ``setup_paths.rpt``, ``hold_paths.rpt``
+     - The five worst paths of each path group
+   * - ``setup_crossing.rpt``, ``hold_crossing.rpt``
+     - Paths through a partition edge by the regions where they start and
+       end, with their endpoints, failing endpoints, worst slack and the
+       partition ports that the worst path passes; then the ten worst such
+       paths of each path group in full
+   * - ``session.log``
+     - The timer's log, with the time of each step
+
+A region is a partition instance, or the top with the subsystem's ports. A
+path through a partition edge passes a port of ``u_core`` or of a bank, and
+every endpoint is counted once, with its worst such path. A path that leaves
+a partition and returns to it is counted under that partition at both ends.
+The crossbar requests, for example, appear as ``u_core > top`` into the
+top's slices and as ``top > u_bank2`` from the slices into a bank.
+
+Results
+-------
+
+The run below timed the final layouts copied at 17:32 on 2026-12-25, with
+commit 6935ecd checked out: bank netlist and SPEF of 17:23, core of 17:25
+and top of 17:32. The stage checksums in the build folders show that the
+working copy that built them differed from that commit in the final stage
+script, and for the top also in its settings. The figures rest on the
+typical-only SRAM views and are estimates on every SRAM path.
+
+.. list-table:: Flat timing, worst slack, total negative slack and failing endpoints (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Setup fails
+     - Hold WNS
+     - Hold TNS
+     - Hold fails
+     - Worst edge path, setup
+     - Worst edge path, hold
+   * - func
+     - SS
+     - -78.3
+     - -2,545.7
+     - 126
+     - 21.6
+     - 0
+     - 0
+     - -78.3 (``u_core > top``)
+     - 33.4 (``top > u_core``)
+   * - func
+     - FF
+     - not timed
+     - not timed
+     - not timed
+     - 10.0
+     - 0
+     - 0
+     - not timed
+     - 10.2 (``top > u_core``)
+   * - shift
+     - SS
+     - 4,786.3
+     - 0
+     - 0
+     - -13.1
+     - -22.7
+     - 3
+     - 4,786.3 (``u_bank0 > top``)
+     - 36.3 (``top > u_core``)
+   * - shift
+     - FF
+     - not timed
+     - not timed
+     - not timed
+     - -22.8
+     - -123.2
+     - 13
+     - not timed
+     - 12.7 (``top > u_core``)
+
+Every loaded driver in the top and in each partition instance had
+parasitics, and none reached only part of its loads. Drivers without a load
+numbered 15 in the top, 76 in the core and 27 in each bank.
+
+In mode ``func`` at SS, 90 of the 126 failing setup endpoints fail on a path
+through a partition edge, 89 of them in the top's slices on paths from the
+core (``u_core > top``) and one from bank 2 (``trsp_valid``, -8.9 ps). The
+worst runs from the core's crossbar request register
+``g_xbar[1].u_xbar.xreq_valid[1]`` out through ``u_core/xreq_valid[5]`` to
+the entry registers of slice 1, and passes two hold buffers of 84 ps each
+that the top's hold repair placed on it. Hold is met in mode ``func`` at
+both corners.
+
+In mode ``shift``, hold fails at SS and FF from the scan inputs
+``scan_in[104]`` to ``scan_in[109]`` into slice 3's registers. Their input
+delay counts from the mean ``clk`` arrival, which the flat design takes over
+the partitions' registers too. At SS it lies at a bank register, 110 ps
+ahead of the clock at those slice registers, while the top timed alone
+takes the mean of its own registers only.
+
+Each session took 10 to 18 minutes and about 8 GB, and the four took 25
+minutes with three at once. ``make flat-timing-fault`` passed (4.5 minutes):
+the bank SPEF without every 50th net left 929 loaded drivers without
+parasitics in each bank, and ``u_bank4`` stopped the session at the link.
