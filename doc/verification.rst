@@ -23,13 +23,15 @@ Testbench runs
    * - ``workload``
      - Reads from every initiator port to every bank with no contention, which
        must take 8 cycles. The reference model's long case: full-band pages
-       on all 16 lines with L from 64 to 32,768, their first commits, the
+       of 48 to 128 patches on all 16 lines with L from 64 to 32,768, so that
+       every line maps many gains at each constellation size, their first
+       commits, the
        flagged sync symbol without a page, five full 4,096-tone data symbols
        compared by CRC (two also tone by tone), rejects of codes 5 and 6
        with ``CMD_STATUS`` read after each, and the counters at the end.
        Prints ``FIGURE symbol_cycles``, ``lanes`` and ``read_cycles``.
      - R7, R4 (lanes against crossbar traffic), P1
-     - 112,000
+     - 116,000
    * - ``pilots``
      - The reference model's short case with a 65-tone band over three
        superframes at the shortest legal strobe gap: every symbol compared by
@@ -90,18 +92,20 @@ Testbench runs
        ``LAST_TONE`` at 64, two superframes of commits with counts 1, 2 and
        3 on every line: the first with frame 255 complete, the second with
        frame 255 short on the even lines and line 1 emptied to L = 0 after a
-       short frame. The ``commit`` event is read at the strobes of data
-       symbols 0 to 3. Read commands of page words 0, 511 and each power of
-       two of a built page, descriptors after short and full frames, the
+       short frame. Between them, frames 6 to 8 are short on every line of
+       banks 2 and 3 at once. The ``commit`` event is read at the strobes of
+       data symbols 0 to 3. Read commands of page words 0, 511 and each power
+       of two of a built page, descriptors after short and full frames, the
        counters of every line, and reads of both halves of both pages of
-       every line.
-     - R1, R8, R10, R11
-     - 106,000
+       every line. Then ``rst_n``, and read commands swept across the strobes
+       (see below) while every line must map 0.
+     - R1, R4, R7, R8, R10, R11
+     - 120,000
 
 Run times
 ---------
 
-The five runs must stay under 40 seconds together. Their cycle counts above
+The six runs must stay under 40 seconds together. Their cycle counts above
 do not depend on the machine, but the shared build machine's speed changed by
 a factor of two within the hour in which they were measured. The table gives
 wall times of the Verilator build (``--binary --timing``, the project's
@@ -143,6 +147,16 @@ line 2's short frame and the build under mapping were added.
      - 30.6
 
 The Verilator build takes about 5 minutes with four compile jobs.
+
+The short frames on banks 2 and 3 and the read sweeps after the last
+``rst_n`` lengthen ``registers_and_commands`` from 106,000 to 120,000 cycles
+(75 to 85 us of simulated time), and the patches of the long case lengthen
+``workload`` from 79 to 82 us. At the machine's usual 13 us/s that is about
+1 second more. In the mutants check of the top that gives the figures below,
+the six runs without a fault took 41.2 seconds together in its first round
+and 45.3 seconds in its second, at 7 to 13 us/s on the shared machine. The
+check before these changes took 45.8 seconds. The runs stay over the
+40-second limit.
 
 Rejects in the reference model's cases
 ======================================
@@ -258,7 +272,11 @@ Bank faults that the runs do not show
 
 The mutants check of the table bank draws single faults in its logic. With
 the checks above it catches 30 of 30 faults drawn over all modules and 16 of
-20 in control logic. The four below survive every run. For the first three, reasoning from the
+20 in control logic. With the short frames on banks 2 and 3 and the read
+sweeps of ``registers_and_commands``, ``signoff run signoff/pms_bank.toml
+--only mutants`` on the RTL before the crossbar's port registers were
+clocked from the tree gave the same 30 of 30 and 16 of 20. The four below
+survive every run. For the first three, reasoning from the
 specification and the RTL finds no input sequence at the subsystem's ports
 that changes an output. This has not been proved. The fourth does change
 behaviour, and no run reaches it.
@@ -307,23 +325,78 @@ behaviour, and no run reaches it.
 Top and core faults that the runs do not show
 =============================================
 
-The ``registers_and_commands`` run was added for faults that the mutants
-check of the top and of the core drew and that survived the other five
-runs. With it the mutants check of the top catches 24 of 30 faults drawn
-over all modules, against a bar of 26, and 15 of 20 in control logic,
-against a bar of 14. Before it the counts were 20 and 14. The new catches
-are a ``LAST_TONE`` decode that ignores address bit 10, bit 6 of a read
-command's address held at 0, bit 60 of the last beat's mask held at 0
-(line 11 at L = 62), a page memory channel's reset inverted, and a patch
-count above 256 that is not refused on receipt. Run alone against the
-core's faults, it also catches the ``commit`` event held low and bit 8 of
-line 2's ``DROP_COUNT`` held at 0 in the status read. The mutants check of
-the core was not run again.
+The ``registers_and_commands`` run was first added for faults that the
+mutants check of the top and of the core drew and that survived the other
+five runs. Three stimuli were then added for the top's survivors, each from
+what the specification lets the pins show:
 
-The faults below still survive. For those marked as reasoned, reasoning from
-the specification and the RTL finds no input sequence at the subsystem's
-ports that changes an output outside what the specification allows. This
-has not been proved.
+* Frames 6 to 8 of the second superframe are short on every line of banks 2
+  and 3. At each of their strobes the four framing ports write a descriptor
+  to both banks in the same cycles, lines 9 and 14 (L = 65, one beat of two)
+  after a close word, so framing port 2 has two requests waiting in slice 3.
+  A slice that then ignores the second of them stops the port's writes to
+  bank 3, and line 14 maps the wrong frames.
+* After a last ``rst_n`` no line has a page. Reads of line 6's page 0 are
+  swept from 16 to 79 cycles after a strobe, across the start of mapping,
+  and nothing else uses that memory, so the largest ``READ_LATENCY`` must be
+  8. A lane that fetches the page of a line without one delays such a read
+  to 10 cycles.
+* The long case's pages have 48 to 128 patches in place of 8 to 24. Before,
+  line 13's page held no gain whose products carry into bit 2 of the upper
+  half of the lane's final adder, so a carry lost there changed no CRC.
+
+Reads through port 3 to bank 2 are then swept from 40 cycles before to 7
+after a strobe. One of them takes the port's bus to bank 2 in the cycle in
+which line 11's descriptor of a frame without a page would leave, so the
+descriptor waits a cycle. A descriptor that gains its has-page bit while it
+waits makes the lane map line 11's old page 0, where 0 is expected. These
+reads may wait behind the descriptor writes, so their latency is not checked.
+
+The figures below come from ``signoff run signoff/pms_top.toml --only
+mutants`` and ``signoff run signoff/pms_core.toml --only mutants`` with this
+testbench, on the RTL before the crossbar's port registers were clocked from
+the tree (see Open failures for the RTL after it). Both draws are those of
+the checks before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Bar
+   * - Top
+     - all modules
+     - 24 of 30
+     - 27 of 30
+     - 26
+   * - Top
+     - control logic
+     - 15 of 20
+     - 15 of 20
+     - 14
+   * - Core
+     - all modules
+     - 24 of 30
+     - 25 of 30
+     - 26
+   * - Core
+     - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+The top's new catches are slice 3's buffer count of port 2 with bit 1 held
+at 0, line 6's page fetch with has page held high, and the carry term of bit
+2 of line 13's prefix adder held at 0. The core's new catch is the has-page
+bit of line 11's waiting descriptor held high. The core still misses its bar
+by one fault.
+
+The faults below survive. For those marked as reasoned, reasoning from the
+specification and the RTL finds no input sequence at the subsystem's ports
+that changes an output outside what the specification allows. This has not
+been proved.
 
 .. list-table::
    :header-rows: 1
@@ -333,72 +406,94 @@ has not been proved.
      - Status
      - Reason
    * - The ``presetn`` reset of the first stage of the interrupt synchronizer
-       lost
+       lost (top)
      - reasoned
      - The second stage is still reset, so ``apb_irq`` is low during
        ``presetn``. After ``presetn`` rises, ``apb_irq`` follows the
        interrupt state one ``pclk`` cycle earlier, which the 4-cycle limit
        allows.
-   * - A framing port's low half of a frame word loaded on every beat
+   * - A framing port's low half of a frame word loaded on every beat (top)
      - reasoned
      - The low half is read only at an odd chunk or at the close of a frame
        with an odd chunk count, and an even chunk has always loaded it just
        before.
+   * - Bank 2's head write data loaded whenever the head is free (top)
+     - reasoned
+     - The head's write data is used only while the head holds a request. A
+       free head with no request loads data that no write uses, and the next
+       request loads it again before it is issued.
    * - Port 1's rule that reads go to one bank at a time weakened
-       (outstanding bank bit 1, outstanding count bit 0)
+       (outstanding bank bit 1 at the top, outstanding count bit 0 at the
+       core)
      - reasoned
      - Ports 0 to 3 read only for read commands, and the engine sends the
        next one after the last has answered, so no port 0 to 3 has two
        reads in flight.
    * - A framing port's descriptor count compared as if it could reach 3
+       (core)
      - reasoned
      - The descriptor queue holds two entries.
-   * - A clock gate's test enable held high in a frame word queue
+   * - Line 8's stored count less one with bit 2 inverted at the register
+       output (core)
+     - not caught
+     - The register's own hold path reads the inverted bit, so the bit
+       toggles in every cycle after the arm. The count taken when a short
+       frame 255 settles is right or wrong by the parity of the cycles from
+       the arm to the settle. Line 8 commits with count 3 after a short
+       frame 255 once, and in this run the parity gives the right count. A
+       second trial needs another superframe, about 33,000 cycles.
+   * - A framing port's descriptor pop ignored in the count left (line 11,
+       core)
      - not reached
-     - An entry then loads in every cycle. This shows only when three words
-       of one line wait for the crossbar, which no run produces.
+     - It shows only when a descriptor is pushed in the cycle in which the
+       one before it leaves. Descriptors are pushed at a strobe or by a beat
+       that completes a frame, at least 16 cycles apart, and a descriptor
+       leaves within a few cycles of its push unless its port's bus to the
+       bank is held that long, which no legal traffic does.
+   * - A clock gate's test enable held high in a frame word queue (line 9,
+       core)
+     - not reached
+     - The entry then loads in every cycle. This shows only when a word
+       waits in the queue, which needs port 1's two requests to bank 2
+       held in slice 2 while line 9's words arrive. The short frames on
+       bank 2 hold them only after the last beat.
    * - The close word's data loaded at every short frame
      - not reached
      - It shows only when a close word still waits for the crossbar at the
        next strobe, at least 128 cycles later.
-   * - A framing port's descriptor pop ignored in the count left, and the
-       count after two descriptors in one cycle
+   * - The descriptor count after two descriptors in one cycle (line 1,
+       core control logic)
      - not caught
      - Line 1 is emptied to L = 0 after a short frame, so two descriptors
        are pushed in one cycle, and descriptors after short and full frames
-       are read, but both faults survive. Why the descriptors of line 1's
+       are read, but the fault survives. Why the descriptors of line 1's
        frames 0 and 1 are not read back was not resolved.
-   * - ``count_one`` of line 13 inverted, and the stored count less one of
-       line 8 with bit 2 inverted
+   * - ``count_one`` of line 13 inverted, the descriptor queue's blocking
+       and close selection of lines 5 and 15, a bank's entry gate enable
+       (top), and port 1's credit return (core), all in control logic
      - not caught
-     - Line 13 commits with count 1 and line 8 with count 3 after a short
-       frame 255, and the bench model checks the commit symbol, but both
-       faults survive. The cause was not found.
-   * - Has page of a descriptor held high while it waits (line 11)
-     - not caught
-     - The descriptors of frames without a page are read on every line and
-       must show no page, but this fault survives.
-   * - Slice 3's buffer count bit 1, port 1's credit return, a bank's head
-       load and entry gate enable, a lane's prefix adder carry, and a lane
-       fetch's has page held high
-     - not caught
-     - These need traffic that the runs do not produce: two requests of
-       one port buffered in a slice, a bank request queue that fills, or
-       wide pages with long frames. Line 6's page fetch with no page shows
-       only as a longer round trip for a crossbar read of the same memory
-       in the first cycles of a symbol.
-
-The run takes about 106,000 cycles. In the mutants check of the top, the
-six runs without a fault took 45.8 seconds together (``registers_and_commands``
-7.4 seconds), over the 40-second limit. The runs were not timed in the
-testbench's own build. Most of the new run is its second superframe, which
-is needed for the short frame 255 and the emptied line, and catches no fault
-that the first does not.
+     - Not looked into further, because both control draws pass their bar.
 
 Open failures
 =============
 
-None of the five runs fails. Before the engine kept ``cmd_ready`` high while
+On the RTL after the crossbar's port registers were clocked from the tree,
+the ``commands`` run fails with no fault in the mutants check of the top, so
+that check gives no figure there. The sweep of arms around frame 255 placed
+the frame's last beat at -7, -3 and +1 cycles from the rise of
+``cmd_ready`` but at none of -2 and -1, so it finds the beat threshold only
+between -3 and +1, and the strobe that closes line 7's short frame 255 at +2
+is not clear of it::
+
+    info: smallest offset of the frame's last beat from the rise whose arm counts for this superframe: 1
+    ERROR cycle 177242: strobe trial at offset 2 is not clear of the beat threshold 1, so the rule does not decide it
+
+On the RTL before that change the same run passed in the same check, with
+offsets of -7, -4, -3, -2, -1 and +3. The other five runs passed on both.
+The sweep's placement of beats from the build times of the lines before is
+the weak point, see Arms around frame 255.
+
+None of the six runs fails on the RTL before that change. Before the engine kept ``cmd_ready`` high while
 one staging memory is free, the ``commands`` run failed: a command's header
 took the second staging memory before its patch beats had arrived, so
 ``cmd_ready`` fell and the patches waited until the other memory was freed.
