@@ -85,7 +85,7 @@ level_of = $(word 1,$(subst /, ,$(1)))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: place pictures check equiv
+all: gds $(foreach p,$(PARTITIONS),abstract-$(p)) pictures check equiv
 
 synth:     $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
@@ -97,7 +97,7 @@ route:     $(foreach l,$(LEVELS),route-$(l))
 eco:       $(foreach l,$(LEVELS),eco-$(l))
 final:     $(foreach l,$(LEVELS),final-$(l))
 gds:       $(foreach l,$(LEVELS),gds-$(l))
-pictures:  $(foreach l,$(LEVELS),picture-$(l))
+pictures:  $(foreach l,$(LEVELS),picture-$(l) picture-routed-$(l))
 check:     $(foreach l,$(LEVELS),check-$(l))
 equiv:     $(foreach l,$(LEVELS),equiv-$(l))
 equiv-synth: $(foreach l,$(LEVELS),equiv-synth-$(l))
@@ -113,11 +113,12 @@ $(foreach l,$(LEVELS),$(eval eco-$(l): $(B)/$(l)/5_eco.odb))
 $(foreach l,$(LEVELS),$(eval final-$(l): $(B)/$(l)/6_final.odb))
 $(foreach l,$(LEVELS),$(eval gds-$(l): $(B)/$(l)/6_final.gds))
 $(foreach l,$(LEVELS),$(eval picture-$(l): doc/images/$(l)_place.png))
+$(foreach l,$(LEVELS),$(eval picture-routed-$(l): doc/images/$(l)_routed.png))
 $(foreach l,$(LEVELS),$(eval check-$(l): $(B)/$(l)/reports/check_floorplan.rpt))
 $(foreach l,$(PARTITIONS),$(eval abstract-$(l): $(B)/$(l)/$(l).lef))
 $(foreach l,$(LEVELS),$(eval equiv-synth-$(l): $(B)/$(l)/equiv_synth/passed))
 $(foreach l,$(LEVELS),$(eval equiv-$(l): $(B)/$(l)/equiv_final/passed))
-.PHONY: $(foreach s,synth floorplan pdn place cts grt route eco final gds picture check abstract equiv equiv-synth,$(foreach l,$(LEVELS),$(s)-$(l)))
+.PHONY: $(foreach s,synth floorplan pdn place cts grt route eco final gds picture picture-routed check abstract equiv equiv-synth,$(foreach l,$(LEVELS),$(s)-$(l)))
 
 # a stamp holds the checksums of a stage's inputs and changes only with their content
 define stamp_rule
@@ -149,7 +150,7 @@ $(B)/%/5_grt.odb: $(B)/%/grt.inputs
 $(B)/%/5_drt.odb: $(B)/%/drt.inputs
 	$(call run_stage,$*,flow/detail_route.tcl,5_drt,$(call stage_env,$*))
 
-$(B)/%/5_eco.odb: $(B)/%/eco.inputs
+$(B)/%/5_eco.odb $(B)/%/5_eco.def: $(B)/%/eco.inputs
 	$(call run_stage,$*,flow/eco.tcl,5_eco,$(call stage_env,$*) ECO_HOOK=$(ECO_HOOK))
 
 $(B)/%/6_final.odb $(B)/%/6_final.def $(B)/%/6_final.v $(B)/%/6_final.spef: $(B)/%/final.inputs
@@ -175,6 +176,13 @@ doc/images/%_place.png: $(B)/%/picture.inputs
 	@echo "picture $*"
 	@$(FLOW_ENV) LEVEL=$* $(call stage_env,$*) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) -log $(B)/$*/logs/picture.log flow/picture.tcl > /dev/null
+
+# the routed layout after the ECO stage, before fill, whose cells would cover the view
+doc/images/%_routed.png: $(B)/%/5_eco.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@echo "picture $* routed"
+	@$(FLOW_ENV) LEVEL=$* $(call stage_env,$*) PICTURE_STAGE=5_eco PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) -log $(B)/$*/logs/picture_routed.log flow/picture.tcl > /dev/null
 
 # the synthesized netlist against the RTL, and the final netlist against the synthesized one
 clocks = clk $(if $(filter pms_top,$(1)),pclk)

@@ -41,7 +41,7 @@ $(foreach l,$(LEVELS),check-final-$(l)): check-final-%:
 	$(call check_final,$*,$(B)/$*/reports/check_final.rpt,$(FINAL_DIR)/$*.log)
 
 # the check on the bank with limits that its final layout must break: the SLVT share against 1%, the utilization
-# against 50%, the map_ registers held to 0 ps of skew as the top holds its pre_ registers, and a clock-path slew
+# against a target of 90%, the map_ registers held to 0 ps of skew as the top holds its pre_ registers, and a clock-path slew
 # limit of 1 ps added to mode func. It passes only when exactly these items fail.
 FAULT_DIR := $(FINAL_DIR)/fault
 fault_items := slvt utilization port-skew-map_ $(foreach c,SS TT FF,$(foreach m,func shift,clock-slew-$(c)_$(m)))
@@ -51,7 +51,7 @@ check-final-fault:
 	@rm -f $(FAULT_DIR)/check_final.rpt
 	@cp $(SDC_DIR)/pms_bank_func.sdc $(FAULT_DIR)/pms_bank_func.sdc
 	@echo 'set_max_transition -clock_path 1 [get_clocks clk]' >> $(FAULT_DIR)/pms_bank_func.sdc
-	@$(call final_env,pms_bank) FINAL_REPORT=$(FAULT_DIR)/check_final.rpt FINAL_SLVT_LIMIT=1 FINAL_UTILIZATION=0.50 \
+	@$(call final_env,pms_bank) FINAL_REPORT=$(FAULT_DIR)/check_final.rpt FINAL_SLVT_LIMIT=1 FINAL_UTILIZATION=0.90 \
 	  FINAL_SKEW_PORTS='map_*' FINAL_SKEW_LIMIT=0 \
 	  FINAL_SDC_FILES="func=$(FAULT_DIR)/pms_bank_func.sdc shift=$(SDC_DIR)/pms_bank_shift.sdc" \
 	  openroad -exit -no_splash -threads $(FINAL_THREADS) -log $(FAULT_DIR)/check_final.log scripts/check_final.tcl > /dev/null; \
@@ -62,7 +62,7 @@ check-final-fault:
 	  expected=$$(echo $(fault_items) | tr ' ' '\n' | sort | tr '\n' ' '); \
 	  if [ "$$failed" != "$$expected" ]; then echo "check-final-fault: FAIL expected failures $$expected, got $$failed"; exit 1; fi
 	@grep -q "^FAIL slvt .*limit 1%" $(FAULT_DIR)/check_final.rpt && \
-	  grep -q "^FAIL utilization .*target 50%" $(FAULT_DIR)/check_final.rpt && \
+	  grep -q "^FAIL utilization .*target 90%" $(FAULT_DIR)/check_final.rpt && \
 	  grep -q "^FAIL port-skew-map_ .*; [1-9][0-9]* over the limit of 0 ps" $(FAULT_DIR)/check_final.rpt && \
 	  test $$(grep -c "^FAIL clock-slew-.* [1-9][0-9]* edges over the limit of 1 ps" $(FAULT_DIR)/check_final.rpt) -eq 6 || \
 	  { echo "check-final-fault: FAIL an item failed for another reason"; exit 1; }

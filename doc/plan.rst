@@ -341,9 +341,37 @@ address, data and result held steady across it. Registers that the core
 holds are read through the status read port. The ``clk`` domain's reset state
 and the interrupt level reach ``pclk`` through ``pms_sync``.
 
-Design sizes
-============
+Design sizes and outline
+========================
 
-Cell counts, areas and the outline are taken from the first synthesis and
+Cell counts, areas and the outline are taken from the synthesis and
 placement runs and are recorded in runs/. The plan's estimates are 30,000
 cells for the top, 60,000 for the core and 45,000 for each bank.
+
+The RTL is frozen at commit 21aebdc. Later RTL changes are ECOs. The outline
+is fixed with it and derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sized from
+     - Die (um)
+   * - ``pms_bank``
+     - 24 SRAMs (33,708 um2) and 1.2 times the synthesized cell area
+       (4,447 um2) at 62%, two SRAM rows high
+     - 358.992 x 183.600
+   * - ``pms_core``
+     - 2 SRAMs (1,404 um2) and 1.2 times the synthesized cell area
+       (9,935 um2) at 64%, 75.17 um wide to fit the west column
+     - 79.488 x 282.960
+   * - ``pms_top``
+     - four banks stacked 10.8 um apart with 2.16 um margins, the width at
+       1.6:1 on a 2.16 um step; the core 11.664 um west of the banks at
+       mid-height
+     - 483.840 x 774.144
+
+The top's core area is inset 2.16 um on every side. The placed
+utilization is 62.1% in the bank and 64.2% in the core. The channels
+between partitions are 10.8 um between banks and 11.664 um from the core to
+banks 1 and 2, within the 12 um target.

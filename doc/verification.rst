@@ -474,6 +474,25 @@ been proved.
      - not caught
      - Not looked into further, because both control draws pass their bar.
 
+Gate-level runs
+===============
+
+The sign-off command runs the testbench on each level's synthesized and
+final netlists, with the other levels as RTL, from three two-state random
+start states and from all ones. The RTL assertions stay off until their
+domain's reset has been high for 16 cycles and has fallen, because the reset
+synchronizer and pipeline start with random bits that can give short reset
+pulses in the first seven cycles. In the bank's whole sign-off run of
+runs/012 all runs passed on both netlists. The netlists are simulated
+without delays, and no run yet holds all the routed netlists together.
+
+The testbench relies on Verilator's order of processes at a clock edge: it
+drives inputs from processes resumed at the edge, and the design samples
+them at that edge. Under the four-state simulator, which samples them one
+edge later, ``resets`` fails 10 strobe-gap checks and ``commands`` 5 sweep
+offset checks by one cycle each, with no assertion firing. Inputs driven
+away from the clock edge would remove this dependence; it is not done yet.
+
 Open failures
 =============
 

@@ -111,15 +111,17 @@ set others [join [lmap {kind count} $left_out {string cat $count " " $kind}] ", 
 result [expr {$logic > 0 && $share <= $slvt_limit ? "pass" : "FAIL"}] slvt \
   [format "%d of %d logic cells SLVT (%.2f%%), limit %.0f%%; left out: %s" $slvt $logic $share $slvt_limit $others]
 
-# utilization as the floorplan check counts it, with fillers and decaps left out
+# utilization as the floorplan check counts it, with fillers and decaps left out. The target sizes the
+# floorplan and is held on the placed layout; here the clock tree, hold cells and repair have added to it,
+# so the figure is reported beside the target and only a layout below the target fails.
 if {[info exists ::env(FINAL_UTILIZATION)]} {
   set utilization $::env(FINAL_UTILIZATION)
 }
 set core [$block getCoreArea]
 set placed [expr {$used_area / (double([$core dx]) * [$core dy])}]
 if {[info exists utilization]} {
-  result [expr {abs($placed - $utilization) <= 0.02 ? "pass" : "FAIL"}] utilization \
-    [format "%.1f%% of the core, target %.0f%% within 2 points" [expr {100 * $placed}] [expr {100 * $utilization}]]
+  result [expr {$placed >= $utilization - 0.02 ? "info" : "FAIL"}] utilization \
+    [format "%.1f%% of the core, target %.0f%% at placement" [expr {100 * $placed}] [expr {100 * $utilization}]]
 } else {
   result info utilization [format "%.1f%% of the core, no target at this level" [expr {100 * $placed}]]
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# landing checks: specification, bench, the flow at full size, early sign-off and floorplan targets
+# landing checks: specification, bench, coverage, the flow at full size, early sign-off and floorplan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,15 +28,17 @@ levels="pms_bank pms_core pms_top"
 python3 model/test_pms_model.py > "$out/model.log" 2>&1
 record model $?
 
-# specification, design, bench and mutants at every level, side by side
+# specification, design, bench, coverage and mutants at every level, side by side
 for level in $levels; do
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 4 --out "$out/spec-$level" \
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 --out "$out/spec-$level" \
     > "$out/spec-$level.log" 2>&1 &
   eval "spec_$level=$!"
 done
 
-# the flow at full size, partitions first, as far as each level goes; check_flow judges where each stopped
-make -k final THREADS=8 > "$out/flow.log" 2>&1
+# the flow at full size through the ECO stage and fill, the two partitions side by side and then the top,
+# as far as each level goes; check_flow judges where each stopped. Equivalence takes each final netlist.
+make -k -j 2 final-pms_bank final-pms_core THREADS=8 > "$out/flow.log" 2>&1
+make -k final THREADS=8 >> "$out/flow.log" 2>&1
 make -k equiv THREADS=8 > "$out/equiv.log" 2>&1
 record equiv $?
 
