@@ -340,12 +340,11 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 Results
 -------
 
-The run below timed the final layouts copied at 17:32 on 2026-12-25, with
-commit 6935ecd checked out: bank netlist and SPEF of 17:23, core of 17:25
-and top of 17:32. The stage checksums in the build folders show that the
-working copy that built them differed from that commit in the final stage
-script, and for the top also in its settings. The figures rest on the
-typical-only SRAM views and are estimates on every SRAM path.
+The run below timed the final layouts copied at 18:20 on 2026-12-25 with
+commit 469c22d checked out: bank netlist and SPEF of 17:24, core of 17:47
+and top of 17:54, the layouts that commit 0e1af24 builds (runs/011). The
+figures rest on the typical-only SRAM views and are estimates on every SRAM
+path.
 
 .. list-table:: Flat timing, worst slack, total negative slack and failing endpoints (ps)
    :header-rows: 1
@@ -362,66 +361,62 @@ typical-only SRAM views and are estimates on every SRAM path.
      - Worst edge path, hold
    * - func
      - SS
-     - -78.3
-     - -2,545.7
-     - 126
-     - 21.6
+     - -3.2
+     - -23.0
+     - 8
+     - 24.1
      - 0
      - 0
-     - -78.3 (``u_core > top``)
-     - 33.4 (``top > u_core``)
+     - 0.1 (``top > u_core``)
+     - 26.9 (``top > u_core``)
    * - func
      - FF
      - not timed
      - not timed
      - not timed
-     - 10.0
+     - 5.2
      - 0
      - 0
      - not timed
-     - 10.2 (``top > u_core``)
+     - 5.2 (``top > u_core``)
    * - shift
      - SS
-     - 4,786.3
+     - 4,608.4
      - 0
      - 0
-     - -13.1
-     - -22.7
-     - 3
-     - 4,786.3 (``u_bank0 > top``)
-     - 36.3 (``top > u_core``)
+     - -22.6
+     - -133.0
+     - 10
+     - 4,608.4 (``u_bank0 > top``)
+     - 27.6 (``top > u_core``)
    * - shift
      - FF
      - not timed
      - not timed
      - not timed
-     - -22.8
-     - -123.2
-     - 13
+     - -27.4
+     - -195.3
+     - 10
      - not timed
-     - 12.7 (``top > u_core``)
+     - 7.5 (``top > u_core``)
 
 Every loaded driver in the top and in each partition instance had
-parasitics, and none reached only part of its loads. Drivers without a load
-numbered 15 in the top, 76 in the core and 27 in each bank.
-
-In mode ``func`` at SS, 90 of the 126 failing setup endpoints fail on a path
-through a partition edge, 89 of them in the top's slices on paths from the
-core (``u_core > top``) and one from bank 2 (``trsp_valid``, -8.9 ps). The
-worst runs from the core's crossbar request register
-``g_xbar[1].u_xbar.xreq_valid[1]`` out through ``u_core/xreq_valid[5]`` to
-the entry registers of slice 1, and passes two hold buffers of 84 ps each
-that the top's hold repair placed on it. Hold is met in mode ``func`` at
-both corners.
+parasitics. In mode ``func`` at SS no path through a partition edge fails.
+The eight failing endpoints lie inside the banks, in the lane adder
+(``g_lane[3].u_lane.s6_level_q[5]`` to ``s7_sum_q[12]``, -3.2 ps in each
+bank). Hold is met in mode ``func`` at both corners.
 
 In mode ``shift``, hold fails at SS and FF from the scan inputs
 ``scan_in[104]`` to ``scan_in[109]`` into slice 3's registers. Their input
 delay counts from the mean ``clk`` arrival, which the flat design takes over
-the partitions' registers too. At SS it lies at a bank register, 110 ps
-ahead of the clock at those slice registers, while the top timed alone
-takes the mean of its own registers only.
+the partitions' registers too, so it lies ahead of the clock at those slice
+registers, while the top timed alone takes the mean of its own registers
+only. The flow repairs hold in mode ``func`` only.
 
-Each session took 10 to 18 minutes and about 8 GB, and the four took 25
-minutes with three at once. ``make flat-timing-fault`` passed (4.5 minutes):
-the bank SPEF without every 50th net left 929 loaded drivers without
-parasitics in each bank, and ``u_bank4`` stopped the session at the link.
+The first run of the script, on the top's first final layout (commit
+6935ecd), read -78.3 ps in mode ``func`` at SS, on paths from the core's
+request valids into slice 1 through two hold buffers of 84 ps each. Each
+session took 10 to 18 minutes and about 8 GB. ``make flat-timing-fault``
+passed (4.5 minutes): the bank SPEF without every 50th net left 929 loaded
+drivers without parasitics in each bank, and ``u_bank4`` stopped the session
+at the link.
