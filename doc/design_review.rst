@@ -116,7 +116,7 @@ test or run that covers it. Bench runs are those of the system testbench
      - The ``clk`` pin lies far from the ``pre_`` registers, and the output budget cannot absorb the insertion delay.
      - serious
      - The port budgets count from the mean clock arrival at the registers, so the insertion delay is common to the subsystem. The ``pre_`` registers must lie within 30 ps of the mean, which the clock tree and sign-off's clock check hold.
-     - Clock tree and routed timing of the top (not yet run, so still open)
+     - ``make check-final-pms_top`` on the top's final layout (runs/011) fails: the ``pre_`` registers sit up to 72 ps ahead of the mean, because the slices in the channel pull the mean late. Still open, listed in the pending list.
    * - P4
      - Two banks answer one initiator port in the same cycle and one response is lost.
      - serious

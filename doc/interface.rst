@@ -89,7 +89,8 @@ Ports
    * - ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``
      - in, out
      - ``pclk``
-     - APB data
+     - APB data; every writable field lies in bits 15:0, and write data
+       bits 31:16 are ignored
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - ``pclk``

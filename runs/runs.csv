@@ -37,3 +37,12 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 010,pms_core,final,,,,-42.4,-15917.5,,0,0,landing checks on a clean checkout of 42d0299
 010,pms_top,place,25571,4800,,0.0,0.0,,not run,not run,landing checks on a clean checkout of 42d0299
 010,pms_top,cts,,,,-58.2,-186.4,,not run,not run,landing checks on a clean checkout of 42d0299; global route stops with GRT-0116
+011,pms_top,grt,,,,-436.1,,-298.7,0,0,slices held in the channel through the clock tree; 1324 ps slice register clock; detailed route clean
+011,pms_top,grt,,,,,,,GRT-0116,not run,slices released before repair; 203% at the core's east edge without bit-ordered bank pins (scratch trial)
+011,pms_bank,place,33565,5479,62,-39.8,-1078.4,16.7,not run,not run,port registers clocked from the tree; commit 0e1af24
+011,pms_bank,final,42839,6184,63,-26.0,-3683.6,11.1,0,0,after the ECO stage (-37.9 before it); commit 0e1af24
+011,pms_core,place,71891,12147,65,0.0,0.0,22.6,not run,not run,bit-ordered east-edge pins 8.64 um from the corners; commit 0e1af24
+011,pms_core,final,80943,12833,68,-30.6,-242.5,10.0,0,0,after the ECO stage; xreq_valid outputs; commit 0e1af24
+011,pms_top,place,35701,5693,79,0.0,0.0,33.5,not run,not run,slices 1 and 2 in the channel; commit 0e1af24
+011,pms_top,final,53321,7101,80,-15.1,-71.3,13.1,0,0,first routed top; after the ECO stage (-30.2 before it); commit 0e1af24
+012,pms_bank,signoff,,,,-23.0,,11.0,,pass,whole sign-off: 23 pass; open slack electrical record; commit 0e1af24

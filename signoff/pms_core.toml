@@ -1,5 +1,7 @@
 include = "signoff/pms_core.limits.toml"
 design = "designs/pms_core.json"
+# the timing audit of a level this large runs past the default time-out on a busy machine
+patience = 3
 
 [files]
 synth = "build/pms_core/synth.v"

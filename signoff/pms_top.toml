@@ -1,5 +1,7 @@
 include = "signoff/pms_top.limits.toml"
 design = "designs/pms_top.json"
+# the timing audit of a level this large runs past the default time-out on a busy machine
+patience = 3
 
 [files]
 synth = "build/pms_top/synth.v"
@@ -94,3 +96,8 @@ reason = "the request fields are held from the rise of req until the next reques
 scheme = "qualified"
 from = ["u_regfile.ack_rdata", "u_regfile.ack_error"]
 reason = "the read word and error are held with ack until req falls, and pclk takes them only with the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte address bits 1:0 select no register, and no writable field lies above bit 15, so write data bits 31:16 are not stored (interface, APB registers)"

@@ -1,0 +1,35 @@
+Core sign-off
+=============
+
+The core's first whole sign-off run (``signoff run signoff/pms_core.toml
+-j 8``) read the final layout of commit 0e1af24. It took 76 minutes on a
+machine shared with other runs.
+
+::
+
+  SIGNOFF FAIL pms_core (not signed off): 21 passed; failed: slack, clocks,
+  sdc, constrained, exceptions, record; open: mutants
+
+Passed: lock, size, placement, structure, grid, design, macros, equiv,
+crossings, lvs, rtl, bench, parasitics, electrical, corners, coverage,
+power, drc, gatesim, ir and routing.
+
+===========  =====================================================================
+Check        Result
+===========  =====================================================================
+slack        -7.0 ps at SS, ``stat_addr[1]`` to ``u_status.drop_q[42]``, 5 of
+             40,276 endpoints (21 ps in all); hold 9.5 ps
+mutants      25 of 30 caught against a bar of 26 (control 17 of 20)
+clocks, sdc,  the timing audit (one OpenROAD session a mode) had not finished
+constrained,  after 60 minutes, so these four checks could not run and
+exceptions    count as failed
+record       no runs/signoff.csv row
+===========  =====================================================================
+
+The flow's own extraction read -30.6 ps on the ``xreq_valid`` outputs
+(runs/011); sign-off's extraction and port treatment meet those and fail
+only on the status read address, by 7 ps. The audit's time-out came with
+about 22 processes on 15 cores, and the bank's audit of 41,974 endpoints had
+taken 25 minutes. The configuration now gives the core and the top a
+patience of 3 (180 minutes), and the four checks were run again alone (see
+below).
