@@ -50,17 +50,19 @@ pins in bit order.
      - valids, write flags and credits of the five initiators, response
        valid and tag, address bits (five copies each), then for each data
        bit the five request copies and the response bit
-     - from 2.16 um above the core's south edge, two M4 tracks a pin
+     - from 8.64 um above the core's south edge, two M4 tracks a pin
    * - Core, east, slice 1
      - the same
-     - ending 2.16 um below the core's north edge
+     - ending 8.64 um below the core's north edge
    * - Bank, west
      - control and address pins, then for each data bit the request bit
        and the response bit
      - request data bit 0 at 58.1 um, 0.576 um a bit
 
-In the top's floorplan each bank pin then lies within 2.2 um (bank 1) and
-4.5 um (bank 2) of the core's pin for the same bit. The slices' cells are held
+In the top's floorplan each bank pin then lies within 6.5 um (bank 1) and
+4.4 um (bank 2) of the core's pin for the same bit. The core's groups keep
+clear of its corners, where the top's routes from the north and south edges
+turn into the channel. The slices' cells are held
 in the channel beside their half of the core through global placement only,
 so that clock, repair and hold buffers can join them there. Slices 0 and 3
 stand at the core's north and south ends and take their buses from the

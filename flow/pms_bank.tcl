@@ -31,7 +31,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # crossbar pins: request data bit 0 and the pitch of one bit on the west edge, in um. In the top, the
-# core's pins for that bit stand 53.7 um above bank 1's south edge and 62.5 um above bank 2's, and
+# core's pins for that bit stand 51.6 um above bank 1's south edge and 62.5 um above bank 2's, and
 # the core gives each bit six pins two M4 tracks apart.
 set crossbar_first_bit 58.1
 set crossbar_bit_pitch 0.576

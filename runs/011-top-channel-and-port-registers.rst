@@ -54,6 +54,13 @@ west edge, which puts each bank pin within 2.2 um (bank 1) and 4.5 um
 passed with 10% of each layer held back, and detailed routing finished
 with no violations in 45 s.
 
+Once the core had grown 11 um taller, a later global route failed again at
+the core's north-east corner (204% in one gcell), where slice 1's pins ended
+2.16 um below the corner and the routes from the north edge turn into the
+channel. The groups now keep 8.64 um from the corners, which leaves the bank
+pins within 6.5 um (bank 1) and 4.4 um (bank 2) of the core's, and the top
+routes with no violations.
+
 Port registers behind clock gates
 ---------------------------------
 

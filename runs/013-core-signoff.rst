@@ -31,5 +31,6 @@ The flow's own extraction read -30.6 ps on the ``xreq_valid`` outputs
 only on the status read address, by 7 ps. The audit's time-out came with
 about 22 processes on 15 cores, and the bank's audit of 41,974 endpoints had
 taken 25 minutes. The configuration now gives the core and the top a
-patience of 3 (180 minutes), and the four checks were run again alone (see
-below).
+patience of 3 (180 minutes). The four checks were run again alone
+(``--only sdc,exceptions,constrained,clocks``) from 19:32; that run had not
+ended when the session closed, so they stay open.

@@ -46,3 +46,5 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 011,pms_top,place,35701,5693,79,0.0,0.0,33.5,not run,not run,slices 1 and 2 in the channel; commit 0e1af24
 011,pms_top,final,53321,7101,80,-15.1,-71.3,13.1,0,0,first routed top; after the ECO stage (-30.2 before it); commit 0e1af24
 012,pms_bank,signoff,,,,-23.0,,11.0,,pass,whole sign-off: 23 pass; open slack electrical record; commit 0e1af24
+013,pms_core,signoff,,,,-7.0,-21.2,9.5,,pass,whole sign-off: 21 pass; slack and mutant bar missed; timing audit past its 60-minute time-out; commit 0e1af24
+014,pms_top,signoff,,,,-30.1,-961.3,,,not run,whole sign-off not ended at the session's close: 14 pass; slack and electrical fail; clocks port skew 70.8 ps in the timing-only run; commit 0e1af24
