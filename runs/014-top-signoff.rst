@@ -3,11 +3,12 @@ Top sign-off
 
 The top's first whole sign-off run (``signoff run signoff/pms_top.toml -j
 8``, patience 3) read the final layout of commit 0e1af24 with the
-partitions' routed views. It started at 19:33 and had not ended when this
-record was written at 21:10: after 75 minutes the timing audit (clocks,
-sdc, constrained, exceptions), DRC, LVS and IR drop had not reported. The
-run ends with the session, so the top has no verdict from a whole run yet.
-The items that had reported:
+partitions' routed views. It started at 19:33 and had not ended when the
+session closed: after 80 minutes its timing audit (clocks, sdc,
+constrained, exceptions) had just started, and crossings, macros, routing,
+LVS, DRC, power and IR drop had not reported. The run ends with the
+session, so the top has no verdict from a whole run yet. The checks that
+had reported:
 
 ======================  ============================================================
 Check                   Result
