@@ -496,21 +496,24 @@ away from the clock edge would remove this dependence; it is not done yet.
 Open failures
 =============
 
-On the RTL after the crossbar's port registers were clocked from the tree,
-the ``commands`` run fails with no fault in the mutants check of the top, so
-that check gives no figure there. The sweep of arms around frame 255 placed
-the frame's last beat at -7, -3 and +1 cycles from the rise of
-``cmd_ready`` but at none of -2 and -1, so it finds the beat threshold only
-between -3 and +1, and the strobe that closes line 7's short frame 255 at +2
-is not clear of it::
+In one mutants check of the top on the RTL after the crossbar's port
+registers were clocked from the tree, run while the testbench's new checks
+were still being added, the ``commands`` run failed with no fault. Which
+testbench files that run compiled was not recorded. The
+sweep of arms around frame 255 placed the frame's last beat at -7, -3 and
++1 cycles from the rise of ``cmd_ready`` but at none of -2 and -1, so it
+found the beat threshold only between -3 and +1, and the strobe that closes
+line 7's short frame 255 at +2 was not clear of it::
 
     info: smallest offset of the frame's last beat from the rise whose arm counts for this superframe: 1
     ERROR cycle 177242: strobe trial at offset 2 is not clear of the beat threshold 1, so the rule does not decide it
 
-On the RTL before that change the same run passed in the same check, with
-offsets of -7, -4, -3, -2, -1 and +3. The other five runs passed on both.
-The sweep's placement of beats from the build times of the lines before is
-the weak point, see Arms around frame 255.
+On the committed RTL and testbench of the same change the failure did not
+recur: ``signoff run signoff/pms_top.toml --only mutants`` caught 27 of 30
+(2 more proved equivalent) and 16 of 20 in the control draw, and the whole
+run of runs/014 passed bench and mutants. The sweep's placement of beats
+from the build times of the lines before stays the weak point, see Arms
+around frame 255.
 
 None of the six runs fails on the RTL before that change. Before the engine kept ``cmd_ready`` high while
 one staging memory is free, the ``commands`` run failed: a command's header
