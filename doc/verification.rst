@@ -390,8 +390,57 @@ the checks before.
 The top's new catches are slice 3's buffer count of port 2 with bit 1 held
 at 0, line 6's page fetch with has page held high, and the carry term of bit
 2 of line 13's prefix adder held at 0. The core's new catch is the has-page
-bit of line 11's waiting descriptor held high. The core still misses its bar
-by one fault.
+bit of line 11's waiting descriptor held high. With these the core still
+missed its bar by one fault.
+
+For the core's survivors, the ``commands`` run then got a sweep of reads
+across a line's frame words. Line 9's first page has L = 301, so each of its
+frames takes five beats and three frame words, two of them before the last
+beat. After the commits of the first superframe, 52 read commands of line 9's
+active page go through port 1 to bank 2, one in each symbol, sent 12 to 24
+cycles after the symbol loop's first beat. The offsets repeat every 13
+symbols, and because 13 and 4 have no common factor, each offset meets line
+9's frames in all four positions of its four-entry frame word queue. A read
+takes port 1's bus to bank 2 for one cycle, so in some of these symbols one
+of line 9's frame words waits behind it. The bench model checks every tone
+that line 9 maps, and the data of the last read is compared with the page.
+The loop's symbols are cut after 92 tones, so of line 9's three frame words
+only the first reaches a checked tone, and the data of the other 51 reads is
+not compared.
+The sweep fills symbols in which the run waited for symbol 240 before, so the
+run's cycle count is unchanged (141 us of simulated time).
+
+``signoff run signoff/pms_core.toml --only mutants`` on the frozen RTL of
+commit 0e1af24 with this testbench, in the same draw, gave the figures below.
+The figures before the sweep are those of the core's sign-off in runs/013.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before the sweep
+     - After the sweep
+     - Bar
+   * - all modules
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+Both new catches fail the ``commands`` run. One is the test enable of the
+clock gate of entry 2 of line 9's frame word queue held high. The entry then
+loads in every cycle, so while its word waits behind a read it takes the
+word of the next chunk, and line 9 maps the wrong tones. The other, in the
+control draw, is port 1's credit count adding a returned credit in a cycle
+in which it also issues, without counting the issue. Without a fault the six
+runs took 37.6 and 36.1 seconds in the check's two rounds (``commands`` 10.6
+and 11.1 seconds), against 40.2 and 38.9 seconds in the check of runs/013 on
+the same machine. The bench checks of the core, the top and the bank that
+followed, on a busier machine, took 44, 46 and 48 seconds, over the
+40-second limit. The machine's speed varies by more than the difference.
 
 The faults below survive. For those marked as reasoned, reasoning from the
 specification and the RTL finds no input sequence at the subsystem's ports
@@ -449,14 +498,8 @@ been proved.
        one before it leaves. Descriptors are pushed at a strobe or by a beat
        that completes a frame, at least 16 cycles apart, and a descriptor
        leaves within a few cycles of its push unless its port's bus to the
-       bank is held that long, which no legal traffic does.
-   * - A clock gate's test enable held high in a frame word queue (line 9,
-       core)
-     - not reached
-     - The entry then loads in every cycle. This shows only when a word
-       waits in the queue, which needs port 1's two requests to bank 2
-       held in slice 2 while line 9's words arrive. The short frames on
-       bank 2 hold them only after the last beat.
+       bank is held that long, which no legal traffic does. The read
+       sweeps hold a port's bus for one cycle at a time.
    * - The close word's data loaded at every short frame
      - not reached
      - It shows only when a close word still waits for the crossbar at the
@@ -469,8 +512,8 @@ been proved.
        are read, but the fault survives. Why the descriptors of line 1's
        frames 0 and 1 are not read back was not resolved.
    * - ``count_one`` of line 13 inverted, the descriptor queue's blocking
-       and close selection of lines 5 and 15, a bank's entry gate enable
-       (top), and port 1's credit return (core), all in control logic
+       and close selection of lines 5 and 15, and a bank's entry gate
+       enable (top), all in control logic
      - not caught
      - Not looked into further, because both control draws pass their bar.
 

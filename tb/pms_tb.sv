@@ -1400,6 +1400,50 @@ module pms_tb;
                      first_line, second_line, word, second_line, page_word(second_line, 0)));
   endtask
 
+  // reads through port 1 to bank 2 swept across line 9's beats, which make three frame words a symbol.
+  // The 13 offsets repeat over 52 symbols, so each meets all four positions of the line's word queue.
+  localparam int WORDS_LINE = 9;
+  localparam int WORDS_ONES = 300;
+  localparam int WORDS_SYMBOLS = 52;
+
+  task automatic reads_across_beats(int sf);
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint sent;
+    logic [31:0] value;
+    logic [127:0] word;
+    int address = 0;
+    lasts = '{1};
+    if (beats_for(m_len[WORDS_LINE]) != 5)
+      fail($sformatf("line %0d has %0d beats a frame, the read sweep needs 5", WORDS_LINE, beats_for(m_len[WORDS_LINE])));
+    for (int i = 0; i < WORDS_SYMBOLS; i++) begin
+      int count_before = strobe_count;
+      longint at;
+      while (strobe_count == count_before)
+        @(posedge clk);
+      at = last_accept;
+      address = xbar_address(REGION_PAGE, WORDS_LINE % 4, m_phys[WORDS_LINE], i);
+      beats = '{read_header(0, WORDS_LINE % 4, WORDS_LINE / 4, address)};
+      wait_until(at + 20 + 12 + i % 13);
+      send_command(beats, lasts, sent);
+    end
+    if (superframe != sf || sym_index >= 230)
+      fail($sformatf("read sweep across line %0d's beats ended at symbol %0d of superframe %0d, too late for the arms of superframe %0d",
+                     WORDS_LINE, sym_index, superframe, sf));
+    wait_cycles(64);
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[EV_READ_DONE] !== 1'b1)
+      fail($sformatf("no read_done after the read sweep across line %0d's beats", WORDS_LINE));
+    apb_write(REG_IRQ_STATUS, 32'(1 << EV_READ_DONE));
+    for (int k = 0; k < 4; k++) begin
+      apb_read(REG_READ_DATA + 12'(4 * k), value);
+      word[32*k +: 32] = value;
+    end
+    if (word !== page_word(WORDS_LINE, WORDS_SYMBOLS - 1))
+      fail($sformatf("last read of the sweep across line %0d's beats: READ_DATA 0x%032h, expected page word %0d 0x%032h",
+                     WORDS_LINE, word, WORDS_SYMBOLS - 1, page_word(WORDS_LINE, WORDS_SYMBOLS - 1)));
+  endtask
+
   // every bench-model check that needs committed pages shares one first superframe
 
   task automatic run_commands();
@@ -1439,6 +1483,8 @@ module pms_tb;
       int ones = rand_range(2, 40);
       if (l == 2)
         ones = LONG_ONES;
+      if (l == WORDS_LINE)
+        ones = WORDS_ONES;
       page_command(OP_SRA, l, (l == 13) ? 80 : (l == 12) ? 120 : 1, ones, id);
     end
     page_command(OP_SRA, 15, 1, 6, id);
@@ -1470,6 +1516,7 @@ module pms_tb;
     page_command(OP_SRA, 12, 1, 23, id, 1);
     loop_hold_before = -1;
     wait_commits(16, 1);
+    reads_across_beats(sf);
 
     // arms around each line's settling of frame 255, timed from cmd_ready
     sweep_r1(sf);
