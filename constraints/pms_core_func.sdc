@@ -34,7 +34,7 @@ set_output_delay {*}$outside -max 353 [get_ports bearer_ready]
 set_output_delay {*}$outside -min 0 [get_ports bearer_ready]
 
 # command link, through the top's port buffers
-set_input_delay {*}$outside -max 378 [get_ports {cmd_valid cmd_last cmd_data[*]}]
+set_input_delay {*}$outside -max 413 [get_ports {cmd_valid cmd_last cmd_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_last cmd_data[*]}]
 set_output_delay {*}$outside -max 388 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]

@@ -207,6 +207,16 @@ few um of wire and the core's pin (about 2 fF) takes 51 ps, 53 ps derated, and
 8 fF port load (61 ps, 64 ps derated). The ready outputs come from core
 registers.
 
+The command inputs carry 95 ps in place of 60. With 60 ps, the top's sign-off
+on the layouts of commit 0e1af24 (runs/014) missed setup by 30.1 ps from
+``cmd_valid`` into the core, timed through the core's view, while flat timing
+of the same layouts met it by 0.1 ps. The 60 ps held the port buffer (19 ps
+there) but not the on-chip variation of the top's clock tree where the launch
+reference and the core's clock pin part (5% of about 0.58 ns late and of
+0.33 ns early, 46 ps), nor the core's registers standing about 24 ps ahead of
+the top's mean. 20 ps for the buffer, 46 ps for the derate and the tree's
+30 ps skew bound give 95 ps.
+
 Every other core port is registered on both sides, and its budget follows the
 equal split.
 
@@ -237,10 +247,10 @@ equal split.
      - 333.6
    * - ``cmd_valid``, ``cmd_last``, ``cmd_data``
      - in
-     - top pin, port buffer
-     - 318 + 60
+     - top pin, port buffer, top clock tree (see below)
+     - 318 + 95
      - 204
-     - 378
+     - 413
      - 308.6
    * - ``cmd_ready``
      - out

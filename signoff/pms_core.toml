@@ -30,7 +30,7 @@ output_ns = [0.0, 0.353]
 [[timing.port]]
 name = ["cmd_valid", "cmd_last", "cmd_data"]
 modes = ["func"]
-input_ns = [0.0, 0.378]
+input_ns = [0.0, 0.413]
 
 [[timing.port]]
 name = "cmd_ready"
