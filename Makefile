@@ -10,6 +10,11 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PARTITIONS := pms_bank pms_core
 LEVELS     := $(PARTITIONS) pms_top
 
+# the router and repair give different layouts at different thread counts, so each level's count is fixed
+$(B)/pms_bank/%: override THREADS := 4
+$(B)/pms_core/%: override THREADS := 4
+$(B)/pms_top/%: override THREADS := 8
+
 comma := ,
 space := $(empty) $(empty)
 
@@ -47,28 +52,29 @@ block_lefs = $(if $(filter pms_top,$(1)),$(foreach p,$(PARTITIONS),$(B)/$(p)/$(p
 
 RTL_FILES = $(RTL_DIR)/pms_pkg.sv $(filter-out $(RTL_DIR)/pms_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 sdc = $(SDC_DIR)/$(1)_func.sdc
+shift_sdc = $(SDC_DIR)/$(1)_shift.sdc
 blackboxes = $(if $(filter pms_top,$(1)),$(PARTITIONS))
 
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(B) PLATFORM_DIR=$(PLATFORM_DIR) PACKAGE_FILE=$(RTL_DIR)/pms_pkg.sv \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" THREADS=$(THREADS)
 corner_env = $(call stage_env,$(1)) CORNER=$(2) CORNER_LIBS="$(LIBS_$(2))"
 stage_env = MACRO_LEFS="$(call macro_lefs,$(1)) $(call block_lefs,$(1))" \
-  MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1)) \
+  MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1)) SHIFT_SDC_FILE=$(call shift_sdc,$(1)) \
   MACRO_LIBS_FF="$(call macro_libs,$(1)) $(call block_libs_ff,$(1))"
 
 # inputs of each stage, by content
 inputs_synth     = $(RTL_FILES) $(call sdc,$(1)) tools/synth.tcl $(call block_libs,$(1))
-inputs_floorplan = $(B)/$(1)/synth.v $(call sdc,$(1)) $(call block_lefs,$(1)) \
+inputs_floorplan = $(B)/$(1)/synth.v $(call sdc,$(1)) $(call shift_sdc,$(1)) $(call block_lefs,$(1)) \
                    flow/common.tcl flow/$(1).tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl
 inputs_pdn       = $(B)/$(1)/1_floorplan.odb flow/common.tcl flow/$(1).tcl flow/pdn.tcl flow/pdn_$(if $(filter pms_top,$(1)),top,partition).tcl
-inputs_place     = $(B)/$(1)/2_pdn.odb $(call sdc,$(1)) $(call block_libs,$(1)) flow/common.tcl flow/$(1).tcl flow/place.tcl \
-                   flow/scan_stitch.tcl $(RTL_DIR)/pms_pkg.sv
-inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call block_libs,$(1)) $(call block_libs_ff,$(1)) \
+inputs_place     = $(B)/$(1)/2_pdn.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) $(call block_libs,$(1)) flow/common.tcl flow/$(1).tcl flow/place.tcl \
+                   flow/scan_stitch.tcl flow/scan_ports.tcl $(RTL_DIR)/pms_pkg.sv
+inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) $(call block_libs,$(1)) $(call block_libs_ff,$(1)) \
                    flow/common.tcl flow/$(1).tcl flow/cts.tcl flow/scan_enable_tree.tcl
-inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl
-inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl
-inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl $(ECO_HOOK)
-inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
+inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl flow/port_clocks.tcl
+inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl
+inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl $(ECO_HOOK)
+inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
 inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
 inputs_abstract  = $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl
 inputs_picture   = $(B)/$(1)/3_place.def $(call block_lefs,$(1)) flow/picture.tcl

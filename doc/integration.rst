@@ -109,6 +109,15 @@ hold at most 1,000 flip-flops. The scan flip-flops have an inverting output
 only, so a chain with an odd number of flip-flops returns its pattern
 inverted.
 
+All scan pins, ``scan_en`` and ``test_mode`` lie on the south edge. The
+partitions' chain pins stand where the pin placer puts them against the
+partitions' own pins. The top's own chains are stitched after the first
+global placement, so their ports, ``scan_en`` and ``test_mode`` are then
+moved to the track nearest their first or last flip-flop within the two
+spans of the south edge that bank 3 does not cover (the west column and the
+east strip). A port under bank 3 would leave a wire of up to 375 um along the
+die edge with no room for a repeater.
+
 Hand-off views
 ==============
 

@@ -59,6 +59,69 @@ proc read_constraints_after_tree {parasitics} {
   {*}$parasitics
 }
 
+# setup repair takes out buffers, the input port buffers too unless the nets between them and the ports are
+# kept. The clock ports' nets, which the tree builds on, and scan_en's, whose tree the flow rebuilds, are left
+# free. Only input ports were found without their buffers, and keeping the output nets as well slowed the
+# bank's output paths by 14 ps in a trial.
+proc keep_port_buffers {keep} {
+  set free {scan_en}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend free [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni $free} {
+      $net setDoNotTouch $keep
+    }
+  }
+}
+
+# hold in mode shift, whose scan paths mode func leaves untimed, then mode func again. Only scan inputs get
+# delay cells, larger each round, because the timer's own hold repair also padded functional paths and sized
+# cells against the shift clock's long period, which cost the bank 170 ps of setup in a trial. Mode shift
+# sets every port delay again, but not the top's cut of the scan ports, which is lifted here
+proc repair_shift_hold {parasitics margin cells} {
+  read_sdc $::env(SHIFT_SDC_FILE)
+  unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
+  unset_path_exceptions -to [get_ports -quiet {scan_out[*]}]
+  set_propagated_clock [all_clocks]
+  {*}$parasitics
+  set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet */scan_in*]]
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set missed {}
+    foreach pin $scan_inputs {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $margin} {
+        lappend missed $pin $slack
+      }
+    }
+    puts [format "shift hold: round %d, %d scan inputs under %.1f ps" $round [expr {[llength $missed] / 2}] $margin]
+    if {[llength $missed] == 0} {
+      break
+    }
+    foreach {pin slack} $missed {
+      # the smallest cell, then larger ones as rounds go by
+      set cell [lindex $cells [expr {min($round, [llength $cells] - 1)}]]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name shift_hold -net_name shift_hold_net
+      incr added
+    }
+    {*}$parasitics
+  }
+  puts "shift hold: $added delay cells"
+  read_constraints_after_tree $parasitics
+}
+
+# slew and load on the scan enable tree, which mode func holds constant and so hides from repair. The ECO
+# stage lifts the constant around its repair too
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # a module's cells in a flat netlist: its named cells (mostly registers), and the unnamed gates that
 # synthesis left between them, found by walking from the named cells through unnamed gates on nets of
 # small fanout, up to a depth. A gate reached from two modules joins neither.

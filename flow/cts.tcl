@@ -17,11 +17,14 @@ detailed_placement
 
 # repair against the tree's latencies
 read_constraints_after_tree {estimate_parasitics -placement}
-repair_design
+repair_scan_enable
+keep_port_buffers 1
 repair_timing -setup -repair_tns 100
+keep_port_buffers 0
 # delay cells for hold, which the placement barred with the platform's other weak cells
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold {estimate_parasitics -placement} $hold_margin $hold_cells
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring

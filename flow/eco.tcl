@@ -14,7 +14,11 @@ report_stage 5_drt
 # the last misses are repaired on the routed layout: each round sizes and buffers, adds hold cells,
 # routes what changed and extracts again, and a round that loses is undone
 unset_dont_use $hold_cells
+keep_port_buffers 1
+unset_case_analysis [get_ports scan_en]
 source $::env(ECO_HOOK)
+set_case_analysis 0 [get_ports scan_en]
+keep_port_buffers 0
 set_dont_use $hold_cells
 
 set antenna_violations [check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt]

@@ -14,15 +14,24 @@ global_route -congestion_report_file $build_dir/reports/5_grt_congestion.rpt -ve
 
 # repair against the global routes, then route again what moved
 estimate_parasitics -global_routing
-repair_design
+# port register clocks against the mean on the global routes, which the placement's estimate misjudged by
+# up to 70 ps where the clock runs through the crowded channel
+if {[info exists port_clock_ports]} {
+  source $flow_dir/port_clocks.tcl
+  balance_port_clocks clk $port_clock_ports $port_clock_buffer $port_clock_threshold 4 {estimate_parasitics -global_routing}
+}
+repair_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
+keep_port_buffers 1
 repair_timing -setup -repair_tns 100
+keep_port_buffers 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold {estimate_parasitics -global_routing} $hold_margin $hold_cells
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

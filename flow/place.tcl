@@ -20,7 +20,9 @@ estimate_parasitics -placement
 repair_design
 
 # timing repair ahead of the clock tree, with ideal clocks: sizes and buffers the legs across each level
+keep_port_buffers 1
 repair_timing -setup -repair_tns 100
+keep_port_buffers 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

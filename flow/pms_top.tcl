@@ -42,6 +42,9 @@ set placement_regions {u_slice1 u_core north u_bank1 u_slice2 u_core south u_ban
 set scan_max_length 1000
 set scan_chains_constant TOP_CHAINS
 set sync_first_stage_pattern {\.stage1(\[\d+\])?\$}
+# the partitions cover the bottom edge but for the west column and the east strip: the stitched chains'
+# ports and the scan controls move there, beside their flops
+set scan_port_reach 20
 
 # clock tree; skew and slew in ps at the slow corner
 # LVT buffers keep the tree short, so less of it is exposed to on-chip variation
@@ -50,6 +53,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 10
+# the precoder registers' clocks brought within reach of the mean register clock arrival, from which their
+# port budgets count (design review P3)
+set port_clock_ports {pre_*}
+set port_clock_buffer BUFx4_ASAP7_75t_R
+set port_clock_threshold 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set scan_enable_fanout 24

@@ -2,7 +2,7 @@
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
-# the old buffers and inverters go, and every pin comes back to the port's net
+# the old buffers, delay cells and inverters go, and every pin comes back to the port's net
 set sinks {}
 set old_cells {}
 set queue [list [list $scan_enable 0]]
@@ -15,11 +15,11 @@ while {[llength $queue] > 0} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)x} $master -> kind]} {
+    if {[regexp {^(BUF|INV|CKINVDC|HB\d)x} $master -> kind]} {
       lappend old_cells $inst
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+          lappend queue [list [$output getNet] [expr {$kind in {INV CKINVDC} ? !$inverted : $inverted}]]
         }
       }
     } elseif {$inverted} {

@@ -114,6 +114,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend domains $root [list $inst $x $y]
 }
+
 set flop_count 0
 dict for {root flops} $domains {
   incr flop_count [llength $flops]
@@ -186,6 +187,7 @@ proc first_stage {inst} {
 
 # chains take the free ports from west to east
 set chain_index 0
+set stitched_ports {}
 foreach chain $chains {
   lassign $chain root insts
   if {[first_stage [lindex $insts end]]} {
@@ -211,5 +213,15 @@ foreach chain $chains {
   release_constant $out_term
   $out_term connect $previous
   puts "scan stitch: chain $chain_index on scan_in\[$port_index\], clock $root, [llength $insts] flops"
+  lappend stitched_ports "scan_in\[$port_index\]" "scan_out\[$port_index\]"
   incr chain_index
+}
+
+# at a level whose partitions cover most of the bottom edge, the stitched chains' ports and the scan controls
+# move beside their flops, off the partitions' spans
+if {[info exists scan_port_reach]} {
+  source $flow_dir/scan_ports.tcl
+  set spans [free_bottom_spans $scan_port_reach]
+  puts "scan ports: free spans of the bottom edge $spans"
+  place_scan_ports [concat $stitched_ports {scan_en test_mode}] $spans
 }

@@ -37,8 +37,8 @@ done
 
 # the flow at full size through the ECO stage and fill, the two partitions side by side and then the top,
 # as far as each level goes; check_flow judges where each stopped. Equivalence takes each final netlist.
-make -k -j 2 final-pms_bank final-pms_core THREADS=8 > "$out/flow.log" 2>&1
-make -k final THREADS=8 >> "$out/flow.log" 2>&1
+make -k -j 2 final-pms_bank final-pms_core > "$out/flow.log" 2>&1
+make -k final >> "$out/flow.log" 2>&1
 make -k equiv THREADS=8 > "$out/equiv.log" 2>&1
 record equiv $?
 
