@@ -41,7 +41,8 @@ set placement_regions {u_slice1 u_core north u_bank1 u_slice2 u_core south u_ban
 # scan
 set scan_max_length 1000
 set scan_chains_constant TOP_CHAINS
-set sync_first_stage_pattern {\.stage1(\[\d+\])?\$}
+# first stages of the bridge's synchronizers and of the reset pipelines
+set sync_first_stage_pattern {(\.stage1(\[\d+\])?|(part|top)_pipe\[\d+\]\[0\])\$}
 # the partitions cover the bottom edge but for the west column and the east strip: the stitched chains'
 # ports and the scan controls move there, beside their flops
 set scan_port_reach 20

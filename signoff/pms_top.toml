@@ -59,12 +59,6 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "with test_mode high both reset pins bypass their synchronizers, and they are held inactive while shifting"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -75,6 +69,14 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "the pclk reset pin reaches only its two-flop synchronizer"
+
+# scan inputs in mode func
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_core.scan_in"]
+modes = ["func"]
+reason = "mode func cuts the scan ports, and with scan_en low no flip-flop inside the partitions selects its scan input"
 
 # APB bridge and register file
 [[crossing]]
