@@ -188,10 +188,11 @@ its ``pre_*`` registers, and a clock-path slew limit of 1 ps added to mode
 
 The core's final layout stands at 68.2% against its placed 64.2%, from the
 cells that the clock tree and the timing and hold repair add after placement.
-On the top's
-first final layout every ``pre_*`` register is clocked more than 30 ps away
-from the mean ``clk`` arrival, so the check of design review row P3 fails
-there.
+The check of
+design review row P3 failed on the top's first final layout, where every
+``pre_*`` register was clocked more than 30 ps ahead of the mean ``clk``
+arrival. The flow now balances those registers at global route, and the
+check passes.
 
 ``make signoff`` builds every level, runs the sign-off command on the
 partitions and then on the top, one run at a time, and then the final layout
