@@ -61,7 +61,11 @@ Testbench runs
        reading zeros beyond the valid bits. Before the last reset, line 1
        gets a command whose build copies the page that its lane is mapping,
        with reads of that page through port 1 during the build and of the
-       built page through port 4 after it.
+       built page through port 4 after it. Line 9's first page has L = 301
+       (five beats and three frame words a symbol), and 52 reads of it
+       through port 1 to bank 2, one a symbol at offsets of 12 to 24 cycles
+       after the loop's first beat, meet every entry of the line's word
+       queue.
      - R1, R4, R5, R11, P2, P4, P5
      - 199,000
    * - ``resets``

@@ -42,3 +42,38 @@ project's own check on the final layout reports too (72 ps). The slew misses
 are the partitions' scan outputs, which cross the banks to the south edge
 on M7 with no room for repeaters over the banks. The shift-mode hold misses
 come from the flow, which repairs hold in mode ``func`` only.
+
+Second attempt
+--------------
+
+The whole run was started again on the same layouts with patience 3
+(``-j 6``, on a checkout of commit 883f7ab with the layout files of
+0e1af24). After 2 hours 8 minutes the kernel's out-of-memory killer stopped
+it (13.7 GB resident), while flat timing and timing-only sign-off runs of
+other layouts shared the machine. The run therefore has no verdict either.
+What it had reported:
+
+======================  ============================================================
+Check                   Result
+======================  ============================================================
+lock, design, size,     pass
+structure, equiv, rtl
+bench, coverage,        pass
+gatesim, mutants
+grid, lvs, placement,   pass (LVS traces the GDS's metal to the cells' pins; the
+power, macros,          partitions are taken as their views)
+parasitics, corners, ir
+crossings               fail, 6 of 9: 104 unlisted crossings from ``scan_in`` into
+                        the partitions' scan inputs, which mode ``func`` cuts; the
+                        shift-mode reset entry matched nothing, since mode
+                        ``shift`` is not searched; chain 128 ended on
+                        ``u_reset.part_pipe[1][0]``, the first stage of a reset
+                        synchronizer
+electrical              the 10 slew misses of the first attempt
+slack                   the setup, minimum period and shift-mode hold misses of the
+                        first attempt
+======================  ============================================================
+
+DRC, routing and the timing audit had not reported. The crossings faults are
+mended in the flow and the top's configuration (runs/015), and the next
+whole run reads the rebuilt layouts.
