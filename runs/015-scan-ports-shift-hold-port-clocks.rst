@@ -65,3 +65,28 @@ pms_top   -15.1 ps, TNS -71 ps            met; hold -3.2 ps (TNS -4.5 ps)
 
   pass port-skew-pre_   clk: 526 port registers of 9069 registers, max skew to the mean
                         -18.3 ps (u_aligner.pre_data[58]$_DFF_P_), ...; 0 over the limit of 30.0 ps
+
+Global route left 55 tracks of overflow on 55 gcell edges in the bank and
+one in the core and the top, with no edge short of tracks, and detailed
+routing ended with no violations at every level. The top's chains end on
+no synchronizer's first stage (commit 3945865).
+
+The sign-off command's timing groups on the partitions of commit 5ff5bcf
+(``--only slack,electrical,clocks``; the partitions do not change after it):
+
+========  ================================================================
+Level     Result
+========  ================================================================
+pms_bank  electrical pass (the slew on the ``scan_en`` tree and the port
+          buffers are mended); clocks pass; slack -26.6 ps at SS,
+          ``treq_valid`` to ``u_target.head_wdata[74]``, 306 of 20,690
+          endpoints, and -8.5 ps on 8 ``trsp_data`` outputs
+pms_core  electrical pass; slack -1.3 ps at SS, ``stat_addr[1]`` to
+          ``u_status.underrun_q[24]``, 11 of 40,276 endpoints; clocks had
+          not reported after 90 minutes
+========  ================================================================
+
+The bank's worst input path ends in a hold cell that input hold repair put
+on the register's D pin, which the setup path shares. A trial that moved the
+core's ``stat_addr`` budget from 395 to 410 ps left the core's flow at
+-44.5 ps, against -23.7 ps, and was dropped.

@@ -48,3 +48,8 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 012,pms_bank,signoff,,,,-23.0,,11.0,,pass,whole sign-off: 23 pass; open slack electrical record; commit 0e1af24
 013,pms_core,signoff,,,,-7.0,-21.2,9.5,,pass,whole sign-off: 21 pass; slack and mutant bar missed; timing audit past its 60-minute time-out; commit 0e1af24
 014,pms_top,signoff,,,,-30.1,-961.3,,,not run,whole sign-off not ended at the session's close: 14 pass; slack and electrical fail; clocks port skew 70.8 ps in the timing-only run; commit 0e1af24
+015,pms_bank,final,40960,6070,63,-33.9,-3593.9,6.4,55,0,shift hold on scan inputs; input port buffers kept; commit 5ff5bcf
+015,pms_core,final,82079,12885,69,-23.7,-159.7,10.0,1,0,command inputs at 413 ps; xreq_valid outputs; commit 5ff5bcf
+015,pms_top,final,50476,6785,79,0.0,0.0,2.9,1,0,scan ports beside their chains; pre_ registers balanced at global route; commit 3945865
+015,pms_bank,signoff,,,,-26.6,-2283.0,9.7,,not run,timing groups only: electrical and clocks pass; slack open; commit 5ff5bcf
+015,pms_core,signoff,,,,-1.3,-7.4,,,not run,timing groups only: electrical passes; slack open; commit 5ff5bcf
