@@ -352,11 +352,10 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 Results
 -------
 
-The run below timed the final layouts copied at 18:20 on 2026-12-25 with
-commit 469c22d checked out: bank netlist and SPEF of 17:24, core of 17:47
-and top of 17:54, the layouts that commit 0e1af24 builds (runs/011). The
-figures rest on the typical-only SRAM views and are estimates on every SRAM
-path.
+The run below timed the final layouts that commit 3945865 builds
+(runs/015): bank and core netlists and SPEF of 23:09 and 23:11 and the top
+of 23:57 on 2026-12-25, one session at a time. The figures rest on the
+typical-only SRAM views and are estimates on every SRAM path.
 
 .. list-table:: Flat timing, worst slack, total negative slack and failing endpoints (ps)
    :header-rows: 1
@@ -373,57 +372,65 @@ path.
      - Worst edge path, hold
    * - func
      - SS
-     - -3.2
-     - -23.0
-     - 8
-     - 24.1
+     - -2.1
+     - -8.2
+     - 4
+     - 20.8
      - 0
      - 0
-     - 0.1 (``top > u_core``)
-     - 26.9 (``top > u_core``)
+     - 2.4 (``u_core > top``)
+     - 30.9 (``top > u_core``)
    * - func
      - FF
      - not timed
      - not timed
      - not timed
-     - 5.2
+     - 3.8
      - 0
      - 0
      - not timed
-     - 5.2 (``top > u_core``)
+     - 3.8 (``top > u_core``)
    * - shift
      - SS
-     - 4,608.4
+     - 4,696.5
      - 0
      - 0
-     - -22.6
-     - -133.0
-     - 10
-     - 4,608.4 (``u_bank0 > top``)
-     - 27.6 (``top > u_core``)
+     - -27.2
+     - -157.6
+     - 12
+     - 4,696.5 (``u_bank0 > top``)
+     - 33.3 (``top > u_core``)
    * - shift
      - FF
      - not timed
      - not timed
      - not timed
-     - -27.4
-     - -195.3
+     - -15.6
+     - -70.5
      - 10
      - not timed
-     - 7.5 (``top > u_core``)
+     - 4.4 (``top > u_core``)
 
 Every loaded driver in the top and in each partition instance had
 parasitics. In mode ``func`` at SS no path through a partition edge fails.
-The eight failing endpoints lie inside the banks, in the lane adder
-(``g_lane[3].u_lane.s6_level_q[5]`` to ``s7_sum_q[12]``, -3.2 ps in each
+The four failing endpoints lie inside the banks, in the lane adder
+(``g_lane[3].u_lane.s6_level_i[6]`` to ``s7_sum_i[14]``, -2.1 ps in each
 bank). Hold is met in mode ``func`` at both corners.
 
-In mode ``shift``, hold fails at SS and FF from the scan inputs
-``scan_in[104]`` to ``scan_in[109]`` into slice 3's registers. Their input
-delay counts from the mean ``clk`` arrival, which the flat design takes over
-the partitions' registers too, so it lies ahead of the clock at those slice
-registers, while the top timed alone takes the mean of its own registers
-only. The flow repairs hold in mode ``func`` only.
+In mode ``shift``, hold fails at SS and FF from the top's own scan inputs
+(``scan_in[108]`` to ``scan_in[119]``) into the registers of slices 2 and 3.
+Their input delay counts from the mean ``clk`` arrival, which the flat
+design takes over the partitions' registers too. That mean lies about
+100 ps ahead of the clock at the slice registers (a bank register at
+577.5 ps against 672.8 ps at ``u_slice3.treq_tag[2]``), while the top timed
+alone, as the flow and the sign-off command time it, takes the mean of its
+own registers only, against which the flow repairs these inputs. The flat
+misses are open.
+
+On the layouts of commit 0e1af24, before the flow repaired hold in mode
+``shift``, the same script read -3.2 ps in mode ``func`` at SS (eight lane
+adder endpoints in the banks) and -27.4 ps of hold at FF in mode ``shift``
+on ``scan_in[104]`` to ``scan_in[109]``.
 
 The first run of the script, on the top's first final layout (commit
 6935ecd), read -78.3 ps in mode ``func`` at SS, on paths from the core's
