@@ -34,3 +34,24 @@ taken 25 minutes. The configuration now gives the core and the top a
 patience of 3 (180 minutes). The four checks were run again alone
 (``--only sdc,exceptions,constrained,clocks``) from 19:32; that run had not
 ended when the session closed, so they stay open.
+
+Timing audit
+------------
+
+The four checks that had run past their time-out were run again on the
+same layout with patience 3 (``--only sdc,exceptions,constrained,clocks
+-j 2``, on a checkout of commit 883f7ab with the layout files of 0e1af24).
+All four passed every item of their own in 3 hours 35 minutes, on a machine
+shared with layout and sign-off runs, and failed only because the pending
+list still named them::
+
+  FAIL  exceptions   3 of 4 items passed, 12908 s
+        fail pending/*: nothing fails under the pending row pms_core:exceptions: remove the row
+  FAIL  clocks       10 of 11 items passed, 12909 s
+  FAIL  constrained  19 of 20 items passed, 12910 s
+  FAIL  sdc          20 of 21 items passed, 12919 s
+  figures: timed_endpoints=86440 exceptions=4 excepted_endpoints=0
+
+The rows are gone from the pending list. Since then the core's command
+inputs carry 413 ps in place of 378 ps (runs/015), which the audit has not
+read.
