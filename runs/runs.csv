@@ -53,3 +53,5 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 015,pms_top,final,50476,6785,79,0.0,0.0,2.9,1,0,scan ports beside their chains; pre_ registers balanced at global route; commit 3945865
 015,pms_bank,signoff,,,,-26.6,-2283.0,9.7,,not run,timing groups only: electrical and clocks pass; slack open; commit 5ff5bcf
 015,pms_core,signoff,,,,-1.3,-7.4,,,not run,timing groups only: electrical passes; slack open; commit 5ff5bcf
+014,pms_top,signoff,,,,-30.1,-961.3,,,not run,second whole run stopped by the out-of-memory killer after 2 h 8 min: crossings fail; lvs ir grid pass; commit 0e1af24
+016,pms_top,signoff,,,,-13.4,-361.3,,,not run,whole sign-off still in DRC at the session's close: crossings lvs gatesim mutants pass; slack and electrical fail; commit 3945865

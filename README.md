@@ -19,46 +19,51 @@ channel between them.
 
 ## Status
 
-First full pass. The RTL is frozen at commit 21aebdc, with the outline in
-the plan (die 483.84 x 774.144 um). Every level goes through scan, clock
-tree, routing, an ECO stage on the routed layout, fill, extraction and a
-merged GDS. The bank and the core have had whole sign-off runs; the top's
-whole run had reported 16 of its checks when the session closed, and its
-timing audit, DRC, LVS and IR drop had not ended. Nothing is signed off:
-every open item stands with its figure in `signoff/pending`.
+First full pass, with a second round of closure on the layouts. The RTL is
+frozen at commit 21aebdc, with the outline in the plan (die 483.84 x
+774.144 um). Every level goes through scan, clock tree, routing, an ECO
+stage on the routed layout, fill, extraction and a merged GDS. Nothing is
+signed off: every open item stands with its figure in `signoff/pending`.
 
-Closed in this pass: the top routes, with the slices of banks 1 and 2 in
-the channel and bit-ordered crossbar pins on both sides; the crossbar's port
-registers are clocked from the tree, so the bank's port skew passes;
-gate-level simulation passes at every level from a random start; the top
-meets its mutant bar; and flat timing across both levels meets on every
-path through a partition edge in mode `func`.
+Whole sign-off runs: the bank (runs/012) and the core (runs/013) have
+theirs on the layouts of commit 0e1af24. The top has none yet. Its run on
+those layouts was stopped by the machine's memory limit after two hours
+(runs/014), and its run on the layouts of commit 3945865 (runs/016) was
+still in DRC, 156 of 765 windows, when the session closed. The partitions'
+layouts of 3945865 have had the timing groups of the sign-off command
+(slack, electrical, clocks) and not a whole run.
 
-Open: setup at SS by 7 to 30 ps at each level; the top's `pre_*` registers
-clocked 71 ps ahead of the mean register arrival (design review P3, the
-top's port skew); slew on the bank's `scan_en` tree and on the partitions'
-scan outputs across the top; seven bank ports whose buffers timing repair
-removed; hold in mode `shift` on six scan inputs; the core's timing audit,
-which ran past its time-out; the core's mutant bar (25 of 30 against 26);
-and the testbench's run time (44 s against 40 s). The figures below come
-from the layouts of commit 0e1af24.
+Closed in this round: hold in mode `shift`, which the flow now repairs on
+the scan inputs; slew on the scan enable trees and on the top's scan
+wires, with the top's chain ports beside their flip-flops; the `pre_*`
+registers' clock arrival (design review P3); the bank's port buffers; the
+core's mutant bar (26 of 30); and the crossings faults of the top.
+
+Open: the top's whole sign-off verdict; setup at SS in the bank (-26.6 ps),
+the core (-1.3 ps) and the top (-13.4 ps on the command inputs into the
+core); hold in mode `shift` on the top's scan inputs after routing
+(-21.2 ps), which the flow repairs only up to global route; slew at bank 3's
+`scan_en` pin (261.5 ps against 225.1 ps); the testbench's run time (over
+its 40 s budget on a loaded machine); and the core's timing audit on its
+rebuilt layout. The figures below come from the layouts of commit 3945865
+unless the run named says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | WNS bank -26.0 ps, core -30.6 ps, top -15.1 ps | runs/011 |
-| Core clock, sign-off's own extraction | 707.6 ps | bank -23.0 ps, core -7.0 ps, top -30.1 ps | runs/012 to runs/014 |
-| Flat timing across both levels, mode `func` | no miss | setup -3.2 ps (8 endpoints, lane adders in the banks), none through a partition edge; hold met at SS and FF | doc/integration.rst, Flat timing |
-| Crossbar read, any port to any bank | 8 cycles | 8, on RTL and on each level's final netlist in turn, the others as RTL (sign-off gate-level runs) | runs/012 to runs/014 |
-| Tone vector alignment | one tone of all lines a cycle | checked on every vector, on RTL and on each level's final netlist in turn | runs/012 to runs/014 |
+| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | WNS bank -33.9 ps, core -23.7 ps, top met | runs/015 |
+| Core clock, sign-off's own extraction | 707.6 ps | bank -26.6 ps, core -1.3 ps, top -13.4 ps | runs/015, runs/016 |
+| Flat timing across both levels, mode `func` | no miss | setup -2.1 ps (4 endpoints, lane adders in the banks); every path through a partition edge met (2.4 ps); hold met at SS and FF; in mode `shift` hold misses by 27.2 ps on 12 scan inputs of the top, against the subsystem-wide mean | doc/integration.rst, Flat timing |
+| Crossbar read, any port to any bank | 8 cycles | 8, on RTL and on each level's final netlist in turn, the others as RTL (sign-off gate-level runs) | runs/012, runs/013, runs/016 |
+| Tone vector alignment | one tone of all lines a cycle | checked on every vector, on RTL and on each level's final netlist in turn | runs/012, runs/013, runs/016 |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
-| Utilization, banks / core | 62% / 64% | placed 62.1% / 64.2%; final 63.2% / 68.5% | `make check`, `make check-final` |
+| Utilization, banks / core | 62% / 64% | placed 62.1% / 65.0%; final 63.0% / 68.7% | `make check`, `make check-final` |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.664 um core to banks | doc/plan.rst |
-| SLVT share | 28% of cells | final: bank 8.7%, core 8.1%, top 3.3% | `make check-final` |
-| Clock arrival of the `pre_*` registers | 30 ps from the mean | 72 ps (sign-off port skew 70.8 ps against 35.4 ps) | `make check-final-pms_top`, runs/014 |
-| Cells | about 270,000 | 241,852 placed, 305,620 final (207,411 synthesized) at 4 lanes | runs/011 |
-| Router violations | none | bank 0, core 0, top 0 | runs/011 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass; top not reported, its run had not ended | runs/012 to runs/014 |
-| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top not reported, its run had not ended | runs/012 to runs/014 |
+| SLVT share | 28% of cells | final: bank 8.9%, core 7.1%, top 2.5% | `make check-final` |
+| Clock arrival of the `pre_*` registers | 30 ps from the mean | 26.6 ps | `make check-final-pms_top`, runs/015 |
+| Cells | about 270,000 | 242,286 placed, 296,395 final (207,819 synthesized) at 4 lanes | runs/015 |
+| Router violations | none | bank 0, core 0, top 0 | runs/015 |
+| DRC and LVS (sign-off) | pass | bank pass, core pass (layouts of 0e1af24); top LVS pass, DRC not reported | runs/012, runs/013, runs/016 |
+| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass, top pass (layouts of 0e1af24); not yet reported on 3945865 | runs/012 to runs/014 |
 | Flat sign-off | SIGNOFF PASS | not reached | |
 
 Each figure comes from the run record or check named in the last column,
