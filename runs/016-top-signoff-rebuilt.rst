@@ -39,3 +39,9 @@ layout shows no slew miss, so its extraction puts that pin under the limit.
 
 Grid, power, IR drop, macros, routing, the timing audit (clocks, sdc,
 constrained, exceptions) and DRC had not reported.
+
+A trial that raised the flow's shift-mode hold margin from 10 to 40 ps for
+every scan input met the top's setup in the flow but added 15,468 delay
+cells at the clock tree stage, since most flip-flop to flip-flop scan paths
+hold between 10 and 40 ps, and was dropped. Only the inputs that the scan
+ports feed need the larger margin.
