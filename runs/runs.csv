@@ -54,4 +54,4 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 015,pms_bank,signoff,,,,-26.6,-2283.0,9.7,,not run,timing groups only: electrical and clocks pass; slack open; commit 5ff5bcf
 015,pms_core,signoff,,,,-1.3,-7.4,,,not run,timing groups only: electrical passes; slack open; commit 5ff5bcf
 014,pms_top,signoff,,,,-30.1,-961.3,,,not run,second whole run stopped by the out-of-memory killer after 2 h 8 min: crossings fail; lvs ir grid pass; commit 0e1af24
-016,pms_top,signoff,,,,-13.4,-361.3,,,not run,whole sign-off still in DRC at the session's close: crossings lvs gatesim mutants pass; slack and electrical fail; commit 3945865
+016,pms_top,signoff,,,,-13.4,-361.3,-21.2,,fail,whole sign-off: 24 pass; fail drc (V6 spacing in the top grid) and levels; open slack clocks electrical record; commit 3945865

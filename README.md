@@ -25,27 +25,29 @@ frozen at commit 21aebdc, with the outline in the plan (die 483.84 x
 stage on the routed layout, fill, extraction and a merged GDS. Nothing is
 signed off: every open item stands with its figure in `signoff/pending`.
 
-Whole sign-off runs: the bank (runs/012) and the core (runs/013) have
-theirs on the layouts of commit 0e1af24. The top has none yet. Its run on
-those layouts was stopped by the machine's memory limit after two hours
-(runs/014), and its run on the layouts of commit 3945865 (runs/016) was
-still in DRC, 156 of 765 windows, when the session closed. The partitions'
-layouts of 3945865 have had the timing groups of the sign-off command
-(slack, electrical, clocks) and not a whole run.
+Whole sign-off runs: the bank (runs/012) and the core (runs/013, with its
+timing audit run again) on the layouts of commit 0e1af24, and the top on
+the layouts of commit 3945865 (runs/016), where 24 checks pass, DRC fails on
+V6 spacing in the top's grid, and slack, clocks and electrical stay open.
+The partitions' layouts of 3945865 have had the timing groups of the
+sign-off command (slack, electrical, clocks) and not a whole run, so the
+top's levels check fails too.
 
-Closed in this round: hold in mode `shift`, which the flow now repairs on
-the scan inputs; slew on the scan enable trees and on the top's scan
-wires, with the top's chain ports beside their flip-flops; the `pre_*`
-registers' clock arrival (design review P3); the bank's port buffers; the
-core's mutant bar (26 of 30); and the crossings faults of the top.
+Closed in this round: slew on the bank's scan enable tree and on the top's
+scan wires, with the top's chain ports beside their flip-flops; the `pre_*`
+registers' clock arrival (design review P3) and the top's port skew; the
+bank's port buffers; the core's mutant bar (26 of 30); the crossings faults
+of the top; and the timing audit at the core and the top.
 
-Open: the top's whole sign-off verdict; setup at SS in the bank (-26.6 ps),
+Open: V6 spacing in the top's M6 to M7 via arrays (14,918 markers); whole
+runs of the partitions on their current layouts; setup at SS in the bank (-26.6 ps),
 the core (-1.3 ps) and the top (-13.4 ps on the command inputs into the
 core); hold in mode `shift` on the top's scan inputs after routing
 (-21.2 ps), which the flow repairs only up to global route; slew at bank 3's
-`scan_en` pin (261.5 ps against 225.1 ps); the testbench's run time (over
-its 40 s budget on a loaded machine); and the core's timing audit on its
-rebuilt layout. The figures below come from the layouts of commit 3945865
+`scan_en` pin (261.5 ps against 225.1 ps); clock pin slew at the `pre_*`
+registers behind their new buffers (90.7 ps against 60 ps at TT); the
+testbench's run time (over its 40 s budget on a loaded machine); and the
+core's timing audit on its rebuilt layout. The figures below come from the layouts of commit 3945865
 unless the run named says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
@@ -62,8 +64,8 @@ unless the run named says otherwise.
 | Clock arrival of the `pre_*` registers | 30 ps from the mean | 26.6 ps | `make check-final-pms_top`, runs/015 |
 | Cells | about 270,000 | 242,286 placed, 296,395 final (207,819 synthesized) at 4 lanes | runs/015 |
 | Router violations | none | bank 0, core 0, top 0 | runs/015 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass (layouts of 0e1af24); top LVS pass, DRC not reported | runs/012, runs/013, runs/016 |
-| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass, top pass (layouts of 0e1af24); not yet reported on 3945865 | runs/012 to runs/014 |
+| DRC and LVS (sign-off) | pass | bank pass, core pass (layouts of 0e1af24); top LVS pass, DRC fails (V6 spacing, 14,918 markers) | runs/012, runs/013, runs/016 |
+| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass (layouts of 0e1af24); top pass | runs/012, runs/013, runs/016 |
 | Flat sign-off | SIGNOFF PASS | not reached | |
 
 Each figure comes from the run record or check named in the last column,
