@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline fixed at RTL freeze: 358.992 x 183.600 um, at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 65911

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at 64% utilization in the west column: 79.488 um wide, at most 287.280 um high
+[[goal]]
+figure = "die_area_um2"
+max = 23000

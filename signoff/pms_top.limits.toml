@@ -73,3 +73,14 @@ max = 16384
 figure = "bench_lanes"
 min = 1
 max = 4
+
+# outline fixed at RTL freeze: 483.840 x 774.144 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 374562
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.599
+max = 1.601
