@@ -28,6 +28,15 @@ define run_stage
 	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(B)/$(1)/logs/$(3).log $(2) > /dev/null
 endef
 
+# $(call run_stage_logged,LEVEL,STAGE SCRIPT,LOG FOLDER,LOG NAME,ENVIRONMENT): run_stage with its log and time
+# in another folder than the level's build folder, for stages that only read the layout
+define run_stage_logged
+	@echo "$(4) $(1)"
+	@mkdir -p $(3)
+	@$(5) $(FLOW_ENV) LEVEL=$(1) /usr/bin/time -f "%e s wall, %M kB peak" -o $(3)/$(4).time \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(3)/$(4).log $(2) > /dev/null
+endef
+
 # the checker refuses paths through links and inputs in its own folder: it runs in the
 # level's real folder and reads from a folder below it
 equiv_libs = [$(subst $(space),$(comma) ,$(foreach l,$(LIBS_SS) $(1),'$(abspath $(l))'))]
