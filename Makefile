@@ -221,3 +221,4 @@ ci:
 	bash scripts/ci.sh
 include signoff.mk
 include timing.mk
+include handoff.mk
