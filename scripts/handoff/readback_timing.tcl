@@ -183,7 +183,14 @@ if {$kind eq "netlist"} {
     if {[sta::is_clock_src [sta::get_port_pin $port]]} {
       continue
     }
-    puts $file [join [list $name [get_property $port direction] \
+    # an input that reaches nothing, as an unread APB bit, has no path, whatever slack the timer gives it
+    set direction [get_property $port direction]
+    set net [get_nets -quiet $name]
+    if {$direction eq "input" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
+      puts $file [join [list $name $direction none none] "\t"]
+      continue
+    }
+    puts $file [join [list $name $direction \
       [property_ps [get_property $port slack_max]] [property_ps [get_property $port slack_min]]] "\t"]
   }
 }
