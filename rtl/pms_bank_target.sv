@@ -63,13 +63,11 @@ module pms_bank_target
   logic [DATA_W-1:0] head_wdata;
   logic              head_blocked;
   logic              head_free;
-  logic              head_load;
   logic              issue;
 
   request_t          entry [DEPTH];
   logic [DEPTH*DATA_W-1:0] entry_wdata;
   logic [DEPTH-1:0]  entry_tail;
-  logic [DEPTH-1:0]  entry_load;
   logic [1:0]        read_index;
   logic [1:0]        write_index;
   logic [1:0]        count;
@@ -94,7 +92,6 @@ module pms_bank_target
   assign head_blocked = |(head_ram & lane_busy);
   assign issue = head_valid & !head_blocked;
   assign head_free = !head_valid | issue;
-  assign head_load = head_free & (waiting | treq_valid);
   assign pop = head_free & waiting;
   assign push = treq_valid & (waiting | !head_free);
 
@@ -134,10 +131,11 @@ module pms_bank_target
     end
   end
 
-  // port registers take the tree's clock, not a gate's, so that they stay near its mean arrival and
-  // the port's valid reaches no gate enable
+  // port registers take the tree's clock, not a gate's, so that they stay near its mean arrival. Like the
+  // head's control, the write data loads whenever the head is free, so that the port's valid reaches none
+  // of its 128 enables: it is read only while the head holds a request
   always_ff @(posedge clk) begin
-    if (head_load || rst) begin
+    if (head_free || rst) begin
       head_wdata <= waiting ? entry_wdata[read_index*DATA_W +: DATA_W] : treq_wdata;
     end
   end
@@ -162,11 +160,10 @@ module pms_bank_target
     end
   end
 
-  // the tail entry takes the port's request in every cycle, so its load waits for no grant;
-  // a request that goes straight to the head leaves the tail where it was
+  // the tail entry takes the port's request and write data in every cycle, so its load waits for neither
+  // the grant nor the port's valid; a request that goes straight to the head leaves the tail where it was
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign entry_tail[i] = (write_index == 2'(i));
-    assign entry_load[i] = treq_valid & entry_tail[i];
 
     always_ff @(posedge clk) begin
       if (entry_tail[i]) begin
@@ -177,7 +174,7 @@ module pms_bank_target
     logic [DATA_W-1:0] wdata;
 
     always_ff @(posedge clk) begin
-      if (entry_load[i] || rst) begin
+      if (entry_tail[i] || rst) begin
         wdata <= treq_wdata;
       end
     end
