@@ -28,8 +28,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # crossbar target, west edge
-set_input_delay {*}$outside -max 440 [get_ports {treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
+# inputs come from top registers, which launch no earlier than 25 ps after the mean (Timing budgets, Minimum delays)
+set_input_delay {*}$outside -max 400 [get_ports {treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
 set_output_delay {*}$outside -max 515 [get_ports {treq_credit trsp_valid trsp_tag[*] trsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {treq_credit trsp_valid trsp_tag[*] trsp_data[*]}]
 
@@ -39,7 +40,7 @@ set_output_delay {*}$outside -min 0 [get_ports {map_valid map_sync map_phase[*] 
 
 # reset and strobe pipelines, settings
 set_input_delay {*}$outside -max 380 [get_ports {rst strobe cfg_last_tone[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst strobe cfg_last_tone[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {rst strobe cfg_last_tone[*]}]
 
 # scan chains
 # a chain end can lie anywhere in the partition, so the scan ports leave most of the cycle inside

@@ -44,19 +44,19 @@ set_output_delay {*}$outside -max 550 [get_ports {xreq_valid[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {xreq_write[*] xreq_addr[*] xreq_wdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {xreq_valid[*] xreq_write[*] xreq_addr[*] xreq_wdata[*]}]
 set_input_delay {*}$outside -max 265 [get_ports {xreq_credit[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {xreq_credit[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {xreq_credit[*]}]
 
 # crossbar responses
 set_input_delay {*}$outside -max 240 [get_ports {xrsp_valid[*] xrsp_tag[*] xrsp_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {xrsp_valid[*] xrsp_tag[*] xrsp_data[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {xrsp_valid[*] xrsp_tag[*] xrsp_data[*]}]
 
 # reset and strobe pipelines
 set_input_delay {*}$outside -max 380 [get_ports {rst strobe}]
-set_input_delay {*}$outside -min 0 [get_ports {rst strobe}]
+set_input_delay {*}$outside -min 25 [get_ports {rst strobe}]
 
 # register file
-set_input_delay {*}$outside -max 395 [get_ports {cfg_last_tone[*] cfg_pilot_seq[*] stat_addr[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_last_tone[*] cfg_pilot_seq[*] stat_addr[*]}]
+set_input_delay {*}$outside -max 385 [get_ports {cfg_last_tone[*] cfg_pilot_seq[*] stat_addr[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {cfg_last_tone[*] cfg_pilot_seq[*] stat_addr[*]}]
 set_output_delay {*}$outside -max 390 [get_ports {stat_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_data[*]}]
 set_output_delay {*}$outside -max 415 [get_ports {cfg_busy event_pulse[*]}]

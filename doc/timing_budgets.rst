@@ -114,8 +114,46 @@ Two rules give the split.
    wire), and the outside takes the rest, rounded down to 5 ps.
 
 The core's bearer and command ports follow the top's budgets instead (see
-below). Every minimum port delay is 0, which leaves hold at each port to the
-partition.
+below). Minimum delays follow from the shortest leg that the top can drive
+into a pin (see Minimum delays).
+
+Minimum delays
+--------------
+
+A partition's minimum input delay is the earliest that the top can change the
+pin after the mean register clock arrival. Every partition input except the
+core's bearer and command links comes from a top register: a slice register,
+the last stage of a reset or strobe pipeline, or a register file copy. Such a
+leg takes at least the following at FF with the 5% early derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Delay (ps)
+   * - Clock to output of ``SDFHx1`` (LVT, light load), from the top's FF hold report
+     - 30
+   * - Shortest wire and buffer from the register to the pin
+     - 10
+   * - Less the skew allowed between the top's launching register and the partition's mean
+     - -15
+   * - Minimum input delay
+     - 25
+
+The top's own timing, which reads each partition through its views, holds the
+skew allowance, because a view's hold arcs carry the partition's inside
+requirement from its clock pin. Flat timing checks the sum. On the layouts of
+commit 3945865 flat timing read at least 67 ps of hold slack at FF on every
+path from the top into a bank, with the minimum at 0, so the banks carried
+more hold cells than any leg needs.
+
+The core's bearer and command inputs come straight from the top's input pins
+through a port buffer, and the top's minimum input delay there is 0 (the
+specification's port budgets), so they keep 0. Flat timing read 3.8 ps of hold
+slack on ``bearer_valid`` at FF. Every minimum output delay stays at 0. A
+partition's output register launches at least 30 ps after its clock, and
+every output goes to a top register, whose hold the top times through the
+view.
 
 Top
 ===
@@ -218,7 +256,10 @@ the top's mean. 20 ps for the buffer, 46 ps for the derate and the tree's
 30 ps skew bound give 95 ps.
 
 Every other core port is registered on both sides, and its budget follows the
-equal split.
+equal split. The settings and ``stat_addr`` then take 385 ps in place of 395,
+because with 395 the core's sign-off missed setup by 1.3 ps from
+``stat_addr[1]`` into the status block (runs/015), while flat timing read at
+least 19.3 ps of setup slack on every path from the top into the core.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +340,8 @@ equal split.
      - register file, 100 um
      - 204
      - 99
-     - 395
-     - 291.6
+     - 385
+     - 301.6
    * - ``stat_data``
      - out
      - read word select (two levels), 100 um
@@ -350,9 +391,16 @@ about 230 um from the edge would break it. The crossbar ports therefore follow t
 and so do the lane outputs, which are registered at the east edge beside the
 aligner registers in the top's east strip.
 
-The request inputs have a minimum delay of 0 ps, so at FF each needs about
-30 ps of hold buffers ahead of its port register, which take 100 to 140 ps at
-SS and are not in the inside estimate (runs/011).
+With a minimum delay of 0 ps, each request input needed about 30 ps of hold
+buffers at FF ahead of its port register, which took 100 to 140 ps at SS and
+are not in the inside estimate (runs/011). The minimum is now 25 ps (see
+Minimum delays).
+
+The request inputs carry 400 ps in place of the edge-register rule's 440. With 440,
+the bank's sign-off missed setup by 26.6 ps from ``treq_valid`` into the head
+register (runs/015), while flat timing on the same layouts read at least
+106.1 ps of setup slack on every path from the top into a bank (runs/016
+layouts). Moving 40 ps inside leaves the top's leg at least 66 ps.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +418,8 @@ SS and are not in the inside estimate (runs/011).
      - slice request register (edge 1) beside the west edge, 60 um
      - 174
      - 204
-     - 440
-     - 246.6
+     - 400
+     - 286.6
    * - ``trsp_valid``, ``trsp_tag``, ``trsp_data``
      - out
      - slice response register (edge 7), 60 um

@@ -18,12 +18,12 @@ sdc = ["constraints/pms_bank_shift.sdc"]
 [[timing.port]]
 name = ["treq_valid", "treq_write", "treq_addr", "treq_wdata", "treq_tag"]
 modes = ["func"]
-input_ns = [0.0, 0.44]
+input_ns = [0.025, 0.4]
 
 [[timing.port]]
 name = ["rst", "strobe", "cfg_last_tone"]
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.025, 0.38]
 
 [[timing.port]]
 name = ["treq_credit", "trsp_*", "map_*"]

@@ -50,22 +50,22 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = "xreq_credit"
 modes = ["func"]
-input_ns = [0.0, 0.265]
+input_ns = [0.025, 0.265]
 
 [[timing.port]]
 name = "xrsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.24]
+input_ns = [0.025, 0.24]
 
 [[timing.port]]
 name = ["rst", "strobe"]
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.025, 0.38]
 
 [[timing.port]]
 name = ["cfg_last_tone", "cfg_pilot_seq", "stat_addr"]
 modes = ["func"]
-input_ns = [0.0, 0.395]
+input_ns = [0.025, 0.385]
 
 [[timing.port]]
 name = "stat_data"
@@ -98,6 +98,12 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the request valid registers take their clock one leaf buffer ahead of the tree, so that the valid reaches
+# its pin within the 136.6 ps inside share (Mweelrea-PMS timing budgets, Framer core)
+[[timing.offset]]
+name = ["g_xbar*.u_xbar.xreq_valid*"]
+reason = "clocked one leaf buffer early for the xreq_valid output budget; their inputs keep over 160 ps of slack"
 
 [[macro]]
 name = "fakeram_256x128"
