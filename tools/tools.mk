@@ -21,6 +21,9 @@ endef
 # the routed layout's repair, sourced by the flow's ECO stage
 ECO_HOOK := tools/hooks/eco_repair.tcl
 
+# the router's own repair settings, sourced by every stage with the constraints
+SETTINGS_HOOK := tools/hooks/repair_settings.tcl
+
 # $(call run_stage,LEVEL,STAGE SCRIPT,LOG NAME,ENVIRONMENT)
 define run_stage
 	@echo "$(3) $(1)"
