@@ -56,7 +56,8 @@ shift_sdc = $(SDC_DIR)/$(1)_shift.sdc
 blackboxes = $(if $(filter pms_top,$(1)),$(PARTITIONS))
 
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(B) PLATFORM_DIR=$(PLATFORM_DIR) PACKAGE_FILE=$(RTL_DIR)/pms_pkg.sv \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" THREADS=$(THREADS)
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" THREADS=$(THREADS) \
+  $(if $(SETTINGS_HOOK),SETTINGS_HOOK=$(CURDIR)/$(SETTINGS_HOOK))
 corner_env = $(call stage_env,$(1)) CORNER=$(2) CORNER_LIBS="$(LIBS_$(2))"
 stage_env = MACRO_LEFS="$(call macro_lefs,$(1)) $(call block_lefs,$(1))" \
   MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1)) SHIFT_SDC_FILE=$(call shift_sdc,$(1)) \
@@ -68,12 +69,12 @@ inputs_floorplan = $(B)/$(1)/synth.v $(call sdc,$(1)) $(call shift_sdc,$(1)) $(c
                    flow/common.tcl flow/$(1).tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl
 inputs_pdn       = $(B)/$(1)/1_floorplan.odb flow/common.tcl flow/$(1).tcl flow/pdn.tcl flow/pdn_$(if $(filter pms_top,$(1)),top,partition).tcl
 inputs_place     = $(B)/$(1)/2_pdn.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) $(call block_libs,$(1)) flow/common.tcl flow/$(1).tcl flow/place.tcl \
-                   flow/scan_stitch.tcl flow/scan_ports.tcl $(RTL_DIR)/pms_pkg.sv
+                   flow/scan_stitch.tcl flow/scan_ports.tcl $(RTL_DIR)/pms_pkg.sv $(SETTINGS_HOOK)
 inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) $(call block_libs,$(1)) $(call block_libs_ff,$(1)) \
-                   flow/common.tcl flow/$(1).tcl flow/cts.tcl flow/scan_enable_tree.tcl
-inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl flow/port_clocks.tcl
-inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl
-inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl $(ECO_HOOK)
+                   flow/common.tcl flow/$(1).tcl flow/cts.tcl flow/scan_enable_tree.tcl flow/port_clocks.tcl $(SETTINGS_HOOK)
+inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl flow/port_clocks.tcl $(SETTINGS_HOOK)
+inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl $(SETTINGS_HOOK)
+inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl $(ECO_HOOK) $(SETTINGS_HOOK)
 inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
 inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
 inputs_abstract  = $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl

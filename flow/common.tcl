@@ -46,6 +46,9 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {[info exists ::env(SETTINGS_HOOK)]} {
+    source $::env(SETTINGS_HOOK)
+  }
 }
 
 # port budgets count from the mean register clock arrival once the tree stands, so the SDC is read again,
@@ -82,6 +85,37 @@ proc keep_port_buffers {keep} {
 # delay cells, larger each round, because the timer's own hold repair also padded functional paths and sized
 # cells against the shift clock's long period, which cost the bank 170 ps of setup in a trial. Mode shift
 # sets every port delay again, but not the top's cut of the scan ports, which is lifted here
+# scan inputs that the scan_in ports reach through buffers, inverters and delay cells
+proc port_fed_scan_inputs {} {
+  set found {}
+  set queue {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_in\[*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master isBlock] || [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
 proc repair_shift_hold {parasitics margin cells} {
   read_sdc $::env(SHIFT_SDC_FILE)
   unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
@@ -89,16 +123,31 @@ proc repair_shift_hold {parasitics margin cells} {
   set_propagated_clock [all_clocks]
   {*}$parasitics
   set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet */scan_in*]]
+
+  # the first flop of each chain, or a partition's scan input, fed from the level's scan ports, may get a
+  # larger margin: at the top they lost 31 ps or more of hold slack between global route and sign-off
+  set port_fed {}
+  if {[info exists ::shift_port_hold_margin]} {
+    foreach iterm [port_fed_scan_inputs] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        dict set port_fed [get_full_name $pin] 1
+      }
+    }
+  }
   set added 0
   for {set round 0} {$round < 4} {incr round} {
     set missed {}
     foreach pin $scan_inputs {
       set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack < $margin} {
+      set limit [expr {[dict exists $port_fed [get_full_name $pin]] ? $::shift_port_hold_margin : $margin}]
+      if {$slack ne "" && $slack < $limit} {
         lappend missed $pin $slack
       }
     }
-    puts [format "shift hold: round %d, %d scan inputs under %.1f ps" $round [expr {[llength $missed] / 2}] $margin]
+    puts [format "shift hold: round %d, %d scan inputs under %.1f ps, or %s ps for the %d that scan ports feed" $round \
+      [expr {[llength $missed] / 2}] $margin [expr {[dict size $port_fed] ? $::shift_port_hold_margin : "-"}] \
+      [dict size $port_fed]]
     if {[llength $missed] == 0} {
       break
     }
@@ -175,6 +224,7 @@ proc module_cells {prefix {depth 24} {max_fanout 16}} {
 # runs from the west partition's middle to the far end of the east one, and is inclusive, so that clock,
 # repair and hold buffers on the same nets can join the cells there.
 proc create_placement_regions {} {
+  create_edge_regions
   if {![info exists ::placement_regions]} {
     return
   }
@@ -221,6 +271,43 @@ proc create_placement_regions {} {
     puts [format "placement regions: %d cells of %s (%d shared and left free) in x %.2f to %.2f, y %.2f to %.2f um" \
       $count $prefix $shared \
       [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+}
+
+# registers whose names match a pattern, held in a strip along one edge of the core (edge_regions: pattern,
+# edge, depth in um), for output registers that timing-driven placement with ideal clocks pulls inwards
+proc create_edge_regions {} {
+  if {![info exists ::edge_regions]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach {pattern edge depth} $::edge_regions {
+    set reach [expr {int(round($depth * $dbu))}]
+    switch $edge {
+      west {lassign [list [$core xMin] [$core yMin] [expr {[$core xMin] + $reach}] [$core yMax]] x0 y0 x1 y1}
+      east {lassign [list [expr {[$core xMax] - $reach}] [$core yMin] [$core xMax] [$core yMax]] x0 y0 x1 y1}
+      north {lassign [list [$core xMin] [expr {[$core yMax] - $reach}] [$core xMax] [$core yMax]] x0 y0 x1 y1}
+      south {lassign [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $reach}]] x0 y0 x1 y1}
+      default {error "edge regions: no edge $edge"}
+    }
+    set name "edge_[regsub -all {[^A-Za-z0-9]} $pattern _]"
+    set region [odb::dbRegion_create $block ${name}_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${name}_group]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isSequential] && [string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "edge regions: no register matches $pattern"
+    }
+    puts [format "edge regions: %d registers of %s within %.1f um of the %s edge" $count $pattern $depth $edge]
   }
 }
 

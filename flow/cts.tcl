@@ -14,9 +14,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 global_connect
 detailed_placement
+if {[info exists advance_clock_ports]} {
+  source $flow_dir/port_clocks.tcl
+  advance_port_clocks $advance_clock_ports
+}
 
 # repair against the tree's latencies
 read_constraints_after_tree {estimate_parasitics -placement}
+if {[info exists port_clock_ports]} {
+  source $flow_dir/port_clocks.tcl
+  balance_port_clocks clk $port_clock_ports $port_clock_buffer $port_clock_threshold $port_clock_fanout 4 \
+    {estimate_parasitics -placement}
+}
 repair_scan_enable
 keep_port_buffers 1
 repair_timing -setup -repair_tns 100

@@ -14,11 +14,12 @@ global_route -congestion_report_file $build_dir/reports/5_grt_congestion.rpt -ve
 
 # repair against the global routes, then route again what moved
 estimate_parasitics -global_routing
-# port register clocks against the mean on the global routes, which the placement's estimate misjudged by
-# up to 70 ps where the clock runs through the crowded channel
+# port register clocks against the mean again on the global routes, which the placement's estimate misjudged
+# by up to 70 ps where the clock runs through the crowded channel
 if {[info exists port_clock_ports]} {
   source $flow_dir/port_clocks.tcl
-  balance_port_clocks clk $port_clock_ports $port_clock_buffer $port_clock_threshold 4 {estimate_parasitics -global_routing}
+  balance_port_clocks clk $port_clock_ports $port_clock_buffer $port_clock_threshold $port_clock_fanout 4 \
+    {estimate_parasitics -global_routing}
 }
 repair_scan_enable
 global_route -start_incremental

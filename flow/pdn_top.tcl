@@ -23,8 +23,9 @@ add_pdn_stripe -grid top -layer M7 -width $track_width -spacing [expr {$track_pi
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7}
+# V6 cuts at the default pitch stand 34 nm apart, under the 45 nm spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $core_master $bank_master] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid partitions -layers {M6 M7}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -49,6 +49,9 @@ set sram_strap_pitch 2.16
 
 # placement
 set place_density 0.55
+# the response registers stand at the west edge beside their pins, because with ideal clocks placement
+# pulled them up to 130 um inwards towards the channels' read registers, over 80 ps of slack on that side
+set edge_regions {u_target.trsp_* west 7}
 
 # scan
 set scan_max_length 1000

@@ -2,7 +2,9 @@
 
 # size
 set utilization 0.64
-set growth 1.20
+# placement grew the synthesized cells' area by 23.2% (65.1% placed with 1.20). 1.225 gives a core 282.96 um
+# high, 131 steps of 2.16 um, because 1.232 rounds up to 285.12 um and breaks the die area goal
+set growth 1.225
 set core_width 75.0
 set macro_halo 2.0
 
@@ -21,6 +23,19 @@ set pin_track_pitch 0.048
 # south edges turn into the channel
 set slice_pin_inset 8.64
 set pin_layer_vertical {M3 M5}
+
+# each slice's request valid registers stand at the edge of their pins, because with ideal clocks
+# placement left them up to 97 um away, with over 160 ps of slack on their inputs
+set edge_regions {
+  {g_xbar*.xreq_valid\\\[0\\\]*} north 7
+  {g_xbar*.xreq_valid\\\[1\\\]*} east 7
+  {g_xbar*.xreq_valid\\\[2\\\]*} east 7
+  {g_xbar*.xreq_valid\\\[3\\\]*} south 7
+}
+
+# the request valid registers are clocked one leaf buffer early: their 136.6 ps inside share is what the
+# register and its output buffer take at the pin, before the tree's on-chip variation and skew
+set advance_clock_ports {xreq_valid*}
 
 # routing
 set min_routing_layer M2

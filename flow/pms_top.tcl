@@ -54,11 +54,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 10
+set shift_port_hold_margin 45
 # the precoder registers' clocks brought within reach of the mean register clock arrival, from which their
 # port budgets count (design review P3)
 set port_clock_ports {pre_*}
 set port_clock_buffer BUFx4_ASAP7_75t_R
 set port_clock_threshold 15
+set port_clock_fanout 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set scan_enable_fanout 24

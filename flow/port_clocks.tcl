@@ -3,7 +3,9 @@
 # groups of registers far from it (at the top, the precoder registers in the east strip ran 71 ps ahead of
 # the mean that the slice registers in the channel pull late). The tree builder ignores latencies set on
 # pins, so each leaf net's port registers that stand more than port_clock_threshold ps ahead of the mean
-# get a buffer of their own (port_clock_buffer) in front of them, one at a time, until none does.
+# get buffers of their own (port_clock_buffer) in front of them, one round at a time, until none does.
+# Each buffer drives at most port_clock_fanout neighbouring registers, which keeps the clock pins' slew
+# within the tree's limit (a buffer for a whole leaf net of 30 registers gave 91 ps at TT).
 
 # the register that drives an output port through buffers and inverters, or nothing
 proc port_register {bterm} {
@@ -32,7 +34,22 @@ proc port_register {bterm} {
   return ""
 }
 
-proc balance_port_clocks {clock patterns cell threshold max_rounds parasitics} {
+# halves along the longer side until each group has at most limit registers
+proc split_registers {insts limit} {
+  if {[llength $insts] <= $limit} {
+    return [list $insts]
+  }
+  set points [lmap inst $insts { list $inst {*}[$inst getLocation] }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_registers [lrange $sorted 0 $half-1] $limit] [split_registers [lrange $sorted $half end] $limit]]
+}
+
+proc balance_port_clocks {clock patterns cell threshold fanout max_rounds parasitics} {
   set block [ord::get_db_block]
   set registers {}
   foreach bterm [$block getBTerms] {
@@ -71,19 +88,19 @@ proc balance_port_clocks {clock patterns cell threshold max_rounds parasitics} {
     set groups {}
     dict for {name inst} $registers {
       set iterm [$inst findITerm CLK]
-      dict lappend groups [[$iterm getNet] getName] [get_pins "$name/CLK"]
+      dict lappend groups [[$iterm getNet] getName] $inst
     }
     set early {}
     set worst 0.0
-    dict for {net pins} $groups {
+    dict for {net insts} $groups {
       set sum 0.0
-      foreach pin $pins {
-        set sum [expr {$sum + [dict get $by_name [get_full_name $pin]]}]
+      foreach inst $insts {
+        set sum [expr {$sum + [dict get $by_name [get_full_name [get_pins "[$inst getName]/CLK"]]]}]
       }
-      set gap [expr {$mean - $sum / [llength $pins]}]
+      set gap [expr {$mean - $sum / [llength $insts]}]
       set worst [expr {max($worst, $gap)}]
       if {$gap > $threshold} {
-        lappend early $net $pins
+        lappend early $net $insts
       }
     }
     puts [format "port clocks: round %d, mean %.1f ps, %d leaf nets, %d more than %.1f ps ahead, the worst %.1f ps" \
@@ -91,11 +108,56 @@ proc balance_port_clocks {clock patterns cell threshold max_rounds parasitics} {
     if {[llength $early] == 0} {
       break
     }
-    foreach {net pins} $early {
-      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name port_clock_buffer -net_name port_clock_net
-      incr added
+    foreach {net insts} $early {
+      foreach group [split_registers $insts $fanout] {
+        set pins [lmap inst $group { get_pins "[$inst getName]/CLK" }]
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name port_clock_buffer -net_name port_clock_net
+        incr added
+      }
     }
     {*}$parasitics
   }
   puts "port clocks: $added buffers"
+}
+
+# Registers behind the output ports that match patterns, each taken off its leaf buffer onto the net that
+# drives that buffer, so that it is clocked one buffer earlier. For outputs whose inside share leaves no
+# room for the tree's on-chip variation once the register sits at its pin.
+proc advance_port_clocks {patterns} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    set inst [port_register $bterm]
+    if {$inst eq ""} {
+      error "advance port clocks: no register drives [$bterm getName]"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "advance port clocks: [$inst getName] has no leaf buffer"
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moved
+  }
+  puts "advance port clocks: $moved registers behind $patterns one buffer earlier"
 }

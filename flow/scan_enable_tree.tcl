@@ -56,12 +56,29 @@ proc split_groups {points limit} {
   return [concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]]
 }
 
-# levels of buffers from the pins up, each buffer on the pin nearest its group's centre
+# a partition's pin gets a buffer of its own beside it, because the pin's slew limit comes from the
+# partition's view and a shared buffer's longer wire left bank 3's pin over it at sign-off
+set pin_buffer_master [[ord::get_db] findMaster [lindex $scan_enable_buffers 0]]
+set pin_buffers 0
 set points {}
 foreach iterm $sinks {
   set box [$iterm getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [odb::dbInst_create $block $pin_buffer_master "scan_enable_pin_buffer_$pin_buffers"]
+    set net [odb::dbNet_create $block "scan_enable_pin_$pin_buffers"]
+    $inst setLocation [$box xCenter] [$box yCenter]
+    $inst setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm Y] connect $net
+    set iterm [$inst findITerm A]
+    $iterm connect $scan_enable
+    incr pin_buffers
+  }
   lappend points [list $iterm [$box xCenter] [$box yCenter]]
 }
+
+# levels of buffers from the pins up, each buffer on the pin nearest its group's centre
 set level 0
 set buffer_count 0
 while {[llength $points] > $scan_enable_fanout} {
@@ -94,4 +111,4 @@ while {[llength $points] > $scan_enable_fanout} {
   incr level
 }
 global_connect
-puts "scan enable tree: [llength $sinks] pins, [llength $old_cells] old cells removed, $buffer_count buffers in $level levels"
+puts "scan enable tree: [llength $sinks] pins, [llength $old_cells] old cells removed, $pin_buffers partition pin buffers, $buffer_count buffers in $level levels"

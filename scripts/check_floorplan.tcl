@@ -59,8 +59,8 @@ if {[info exists utilization]} {
     set area [expr {$area + double([$box getDX]) * [$box getDY]}]
   }
   set placed [expr {$area / (double([$core dx]) * [$core dy])}]
-  set pass [expr {abs($placed - $utilization) <= 0.02}]
-  result utilization $pass [format "%.1f%% of the core, target %.0f%% within 2 points" [expr {100 * $placed}] [expr {100 * $utilization}]]
+  set pass [expr {abs($placed - $utilization) <= 0.005}]
+  result utilization $pass [format "%.2f%% of the core, target %.0f%% within half a point" [expr {100 * $placed}] [expr {100 * $utilization}]]
 }
 
 # keep-outs: no cell inside a macro's halo
