@@ -242,6 +242,33 @@ foreach clock [all_clocks] {
 }
 step "constraints read"
 
+# clock arrival at the rising-edge registers of clk by region, late arrivals, from which the levels' port budgets count
+set arrival_report [open $out_dir/clock_arrival.rpt w]
+puts $arrival_report [format "%-8s %9s %10s %10s %10s" region registers "mean ps" "min ps" "max ps"]
+foreach region $regions {
+  set arrivals($region) {}
+}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[regexp {^-?[0-9.eE+-]+$} $arrival]} {
+    lappend arrivals([region_of [get_full_name $pin]]) $arrival
+  }
+}
+foreach region $regions {
+  set values $arrivals($region)
+  if {[llength $values] == 0} {
+    stop "no clock arrival at the registers of $region"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $arrival_report [format "%-8s %9d %10.1f %10.1f %10.1f" $region [llength $values] $mean \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+close $arrival_report
+step "clock arrival by region written"
+
 # checks of this corner
 set checks {min}
 if {$corner eq "SS"} {
