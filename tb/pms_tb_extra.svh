@@ -239,7 +239,7 @@
   endtask
 
   // commit events at the strobes of data symbols 0 to 2, and none before or after
-  task automatic check_commit_events(int sf);
+  task automatic check_commit_events(int sf, bit emptied = 0);
     logic [31:0] value;
     wait_symbol(sf, 250);
     hold_at(0);
@@ -250,6 +250,8 @@
       bit expected = (next <= 3);
       loop_hold_before = -1;
       hold_at(next);
+      if (emptied && next == 1)
+        emptied_descriptors();
       wait_cycles(8);
       apb_read(REG_IRQ_STATUS, value);
       if (value[EV_COMMIT] !== expected)
@@ -261,8 +263,52 @@
     end
   endtask
 
+  // the emptied line's short frame 0 and its first frame of L = 0 are closed and started by one strobe,
+  // and frame 0's partial word leaves before either descriptor; both are read back in data symbol 0
+  task automatic emptied_descriptors();
+    int line = EMPTY_LINE;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      logic [31:0] word;
+      logic [31:0] expect_word = '0;
+      if (hd_id[line] < 0 || c_len[hd_id[line]] != 0) begin
+        fail($sformatf("line %0d has no command to L = 0 waiting for its commit in data symbol 1", line));
+        return;
+      end
+      expect_word[15:0] = (buffer == 0) ? 16'(64 * sy_sent[line]) : 16'd0;
+      expect_word[16] = (buffer == 0) ? m_phys[line] : !m_phys[line];
+      expect_word[17] = 1'b1;
+      short_read(line % 4, line / 4, xbar_address(REGION_DESC, line % 4, buffer, 0), word);
+      if ((word & 32'hF_FFFF) !== expect_word)
+        fail($sformatf("descriptor of line %0d frame %0d, %s: 0x%05h, expected 0x%05h", line, buffer,
+                       (buffer == 0) ? "short, closed with the commit" : "first of L = 0", word & 32'hF_FFFF, expect_word));
+    end
+  endtask
+
+  // line 8's short frame 255 settles its count an odd number of cycles after the arm (the rise of
+  // cmd_ready that ends its build, with both staging memories in use)
+  localparam int PARITY_LINE = 8;
+  localparam int PARITY_WANTED = 1;
+
+  task automatic strobe_255_at_parity(longint arm);
+    longint target;
+    hold_at(255);
+    target = cyc + 2;
+    if ((target + 1 - arm) % 2 != PARITY_WANTED)
+      target++;
+    wait_until(target - 1);
+    strobe_pulse(1);
+    @(posedge clk);
+    if ((last_accept - arm) % 2 != PARITY_WANTED || sym_index != 255)
+      fail($sformatf("bench: strobe of symbol 255 at cycle %0d, %0d cycles after line %0d's arm at %0d",
+                     last_accept, last_accept - arm, PARITY_LINE, arm));
+    else
+      $display("info: line %0d's short frame 255 closed %0d cycles after the rise of cmd_ready at its arm",
+               PARITY_LINE, last_accept - arm);
+    loop_hold_before = -1;
+  endtask
+
   // frames 6 to 8 short on every line of banks 2 and 3, so at each of their strobes every framing port
-  // writes a descriptor to both banks at once, lines 9 and 14 (L = 65, one beat of two) after a close word
+  // writes a descriptor to both banks at once, lines 9, 14 and 15 (L = 65, one beat of two) after a close word
   task automatic short_frame_burst();
     wait_symbol(superframe, 4);
     for (int l = 8; l < LINES; l++)
@@ -346,15 +392,17 @@
     fork
       symbol_loop();
     join_none
+    // the line emptied later and line 15 have two beats a frame, so their short frames keep a partial word
     for (int l = 0; l < LINES; l++)
-      counted_page(l, 61 + l % 5, extra_counts[l], id);
+      counted_page(l, (l == EMPTY_LINE || l == 15) ? 65 : 61 + l % 5, extra_counts[l], id);
     read_address_bits(MAP_LINE);
     check_commit_events(superframe);
     loop_hold_before = -1;
     short_frame_burst();
 
-    // second pages; frame 255 short on even lines, one beat of two where L = 65
+    // second pages; frame 255 short on even lines and on line 13 (count 1), one beat of two where L = 65
     wait_symbol(superframe, 8);
+    long_rises.delete();
     for (int l = 0; l < LINES; l++)
       counted_page(l, (l == EMPTY_LINE) ? 0 : 61 + (l + 2) % 5, extra_counts[l], id);
     page_command(OP_SRA, 4, 1, 30, id);
@@ -362,14 +410,19 @@
     wait_symbol(superframe, 253);
     for (int l = 0; l < LINES; l += 2)
       inject[l] = -1;
+    inject[13] = -1;
     // the emptied line's frame 0 is short, so its close and its first empty frame meet
     wait_symbol(superframe, 254);
     for (int l = 0; l < LINES; l += 2)
       inject[l] = 0;
+    inject[13] = 0;
     inject[EMPTY_LINE] = -1;
-    wait_symbol(superframe, 255);
+    if (long_rises.size() <= PARITY_LINE)
+      fail($sformatf("%0d rises of cmd_ready at the ends of builds, line %0d's arm not seen", long_rises.size(), PARITY_LINE));
+    else
+      strobe_255_at_parity(long_rises[PARITY_LINE]);
     inject[EMPTY_LINE] = 0;
-    check_commit_events(superframe);
+    check_commit_events(superframe, 1);
     loop_hold_before = -1;
 
     // short frames after the commits, then descriptors of the frame in mapping
