@@ -840,6 +840,22 @@ module pms_tb;
     judge = 1;
   endtask
 
+  // both resets from the start state at their minimum lengths: rst_n for 64 clk cycles, presetn for 4 pclk cycles
+  task automatic reset_minimum();
+    judge = 0;
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge pclk);
+        @(negedge pclk);
+        presetn <= 1'b1;
+      end
+      wait_cycles(64);
+    join
+    release_clk_reset();
+  endtask
+
   task automatic clk_reset(int clk_cycles = 64);
     judge = 0;
     rst_n <= 1'b0;
@@ -914,9 +930,12 @@ module pms_tb;
 
   // bring-up common to every run
 
-  task automatic bring_up();
+  task automatic bring_up(bit minimum = 0);
     logic [31:0] value;
-    reset_both(rand_range(64, 120));
+    if (minimum)
+      reset_minimum();
+    else
+      reset_both(rand_range(64, 120));
     apb_expect(REG_ID, ID_VALUE, "ID");
     apb_read(REG_CONFIG, value);
     lanes = value[2:0];
@@ -1505,6 +1524,7 @@ module pms_tb;
     apb_write(REG_LAST_TONE, 100, 1);
     wait_commits(14, 2);
     sf = superframe;
+    presetn_in_traffic();
 
     // second pages of lines 14 and 15 build during full-band mapping; port 4 reads wait behind them
     port4_pair(4, 8);
@@ -1545,6 +1565,22 @@ module pms_tb;
     frame_zero_after_reset();
     write_last_tone(70);
     apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
+  endtask
+
+  // presetn alone while every line maps and commands wait for their commits: settings and status stay
+  task automatic presetn_in_traffic();
+    logic [31:0] value = '0;
+    while (apb_owned)
+      @(posedge pclk);
+    apb_owned = 1'b1;
+    apb_reset(4);
+    apb_owned = 1'b0;
+    apb_expect(REG_LAST_TONE, last_tone_reg, "LAST_TONE after presetn with every line mapping");
+    for (int l = 0; l < LINES; l++) begin
+      apb_expect(REG_PILOT_SEQ + 12'(4 * l), {16'd0, pilot_reg[l]}, $sformatf("PILOT_SEQ[%0d] after presetn with every line mapping", l));
+      value[l] = m_has[l];
+    end
+    apb_expect(REG_LINE_ACTIVE, value, "LINE_ACTIVE after presetn with every line mapping");
   endtask
 
   // a build that copies the page that the lanes are mapping, with reads of that page through a framing port
@@ -1901,8 +1937,46 @@ module pms_tb;
     // code 5 needs the full band; see run_last_tone
   endtask
 
+  // rst_n in mid-traffic: a full-band symbol in mapping, a build, a port 4 read waiting behind it, beats
+  // on every line and an APB read in flight. Afterwards the next command for a line finds no page and
+  // writes zero entries around its patch.
+  localparam int RESET_LINE = 3;
+
   task automatic final_reset_check();
-    clk_reset(64);
+    longint at;
+    int id;
+    logic [31:0] value;
+    logic [63:0] beats[$];
+    bit lasts[$];
+    strobe_now(at);
+    page_command(OP_SRA, RESET_LINE, 1, 20, id);
+    beats = '{read_header(0, 4, RESET_LINE / 4, xbar_address(REGION_PAGE, RESET_LINE % 4, 0, 0))}; lasts = '{1};
+    send_command(beats, lasts, at);
+    fork
+      begin
+        wait_until(at + 20);
+        flood();
+      end
+      begin
+        logic [31:0] rdata;
+        bit slverr;
+        int cycles;
+        wait_until(at + 900);
+        apb_transfer(0, REG_LINE_ACTIVE, '0, rdata, slverr, cycles, 16);
+        if (slverr && rdata !== 0)
+          fail($sformatf("read of LINE_ACTIVE across rst_n: pslverr with data 0x%08h", rdata));
+      end
+      begin
+        wait_until(at + 1000);
+        if (pre_valid !== 1'b1 || bearer_valid !== 1'b1)
+          fail($sformatf("bench: rst_n meant for mid-traffic came with pre_valid %b and bearer_valid %b", pre_valid, bearer_valid));
+        clk_reset(64);
+        flood_on = 0;
+      end
+    join
+    apb_read(REG_IRQ_STATUS, value);
+    if (value !== 0)
+      fail($sformatf("IRQ_STATUS 0x%02h after rst_n with a read command waiting", value));
     apb_expect(REG_LINE_ACTIVE, 0, "LINE_ACTIVE after rst_n");
     apb_expect(REG_LINE_PENDING, 0, "LINE_PENDING after rst_n");
     apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after rst_n");
@@ -1910,6 +1984,15 @@ module pms_tb;
     for (int l = 0; l < LINES; l++) begin
       apb_expect(REG_LINE_BITS + 12'(4 * l), 0, $sformatf("LINE_BITS[%0d] after rst_n", l));
       apb_expect(REG_PILOT_SEQ + 12'(4 * l), 0, $sformatf("PILOT_SEQ[%0d] after rst_n", l));
+    end
+    begin
+      int pf[$] = '{12};
+      int pg[$] = '{rand_range(300, 4095)};
+      model_command(OP_SRA, RESET_LINE, 1, 1, pf, pf, '{1}, pg, 0, id);
+      wait_cycles(ONE_BUILD);
+      for (int w = 0; w < 3; w++)
+        read_checked(4, RESET_LINE / 4, xbar_address(REGION_PAGE, RESET_LINE % 4, 1 - m_phys[RESET_LINE], w), head_page_word(RESET_LINE, w), '1,
+                     $sformatf("page word %0d of line %0d built after rst_n", w, RESET_LINE));
     end
   endtask
 
@@ -1949,10 +2032,64 @@ module pms_tb;
       fail($sformatf("APB read 5 pclk cycles after rst_n: pslverr %b data 0x%08h", slverr, rdata));
   endtask
 
+  // a strobe in each of the first cycles in which rst_n is high starts data symbol 0, which a second
+  // strobe cuts; the symbol monitor checks its first vectors
+  task automatic strobe_after_reset();
+    for (int offset = 0; offset < 3; offset++) begin
+      longint at;
+      judge = 0;
+      rst_n <= 1'b0;
+      wait_cycles(64);
+      model_reset();
+      judge = 1;
+      rst_n <= 1'b1;
+      repeat (offset) @(posedge clk);
+      sym_strobe <= 1'b1;
+      @(posedge clk);
+      sym_strobe <= 1'b0;
+      @(posedge clk);
+      if (strobe_count == 0 || last_accept != rst_rise + offset)
+        fail($sformatf("bench: strobe %0d cycles after rst_n rose not counted", offset));
+      wait_until(last_accept + STROBE_GAP);
+      strobe_now(at);
+      wait_until(at + CUT_DELAY + 8);
+      apb_expect(REG_SYMBOL, 32'h0001_0001, $sformatf("SYMBOL after strobes from %0d cycles after rst_n rose", offset));
+    end
+  endtask
+
+  // the setup phase of a read in the first pclk cycle in which presetn is high
+  task automatic apb_after_presetn();
+    logic [31:0] rdata;
+    int cycles = 0;
+    @(negedge pclk);
+    presetn <= 1'b0;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn <= 1'b1;
+    apb_owned = 1'b1;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= REG_PILOT_SEQ + 12'h00C;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (apb_pready !== 1'b1 && cycles < 64);
+    rdata = apb_prdata;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || rdata !== {16'd0, pilot_reg[3]} || cycles > 8)
+      fail($sformatf("read set up in the first pclk cycle after presetn: pready %b pslverr %b data 0x%08h after %0d pclk cycles",
+                     apb_pready, apb_pslverr, rdata, cycles));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_owned = 1'b0;
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     watchdog_cycles = 400_000;
-    bring_up();
+    bring_up(1);
     write_pilot(3, 16'hA5C3);
     apb_write(REG_IRQ_ENABLE, 32'h1F);
     // presetn alone at its minimum length, settings survive
@@ -2025,6 +2162,9 @@ module pms_tb;
     first_apb_after_clk_reset();
     apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after both resets");
     quiet_read(0, 0, xbar_address(REGION_NONE, 0, 0, 0), '0, '1);
+    write_pilot(3, 16'h5A3C);
+    apb_after_presetn();
+    strobe_after_reset();
     strobe_rule();
   endtask
 
@@ -2064,6 +2204,75 @@ module pms_tb;
     apb_expect(REG_SYMBOL, 32'(sym_index), "SYMBOL after strobes 127 to 200 cycles apart", 32'h1FF);
     if (strobe_count - count_before != 8)
       fail($sformatf("bench: %0d strobes accepted in the strobe rule check, expected 8", strobe_count - count_before));
+  endtask
+
+  // reads of ID set up in each pclk cycle after rst_n rises: one that starts within 4 pclk cycles of the
+  // rise may end with pslverr, a later one must end normally
+  task automatic apb_start_after_clk_reset();
+    for (int k = 0; k <= 6; k++) begin
+      logic [31:0] rdata;
+      bit slverr;
+      int cycles;
+      realtime rise;
+      realtime start;
+      judge = 0;
+      rst_n <= 1'b0;
+      wait_cycles(64);
+      rst_n <= 1'b1;
+      rise = $realtime;
+      repeat (k) @(posedge pclk);
+      start = $realtime;
+      apb_transfer(0, REG_ID, '0, rdata, slverr, cycles);
+      if (slverr ? (rdata !== 0 || start - rise > 40.0) : rdata !== ID_VALUE)
+        fail($sformatf("read of ID set up %0.1f ns after rst_n rose: pslverr %b data 0x%08h", start - rise, slverr, rdata));
+      while (bearer_ready !== 1'b1 || cmd_ready !== 1'b1)
+        @(posedge clk);
+      model_reset();
+      judge = 1;
+    end
+  endtask
+
+  // both resets at their minimum lengths in each pclk cycle of a write: the write ends, every setting is at
+  // its reset value afterwards, and the next transfer ends normally
+  task automatic both_resets_in_write();
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [31:0] rdata;
+      fork
+        begin
+          @(posedge pclk);
+          apb_psel <= 1'b1;
+          apb_pwrite <= 1'b1;
+          apb_paddr <= REG_PILOT_SEQ + 12'd36;
+          apb_pwdata <= {16'd0, 16'(offset + 1)};
+          @(posedge pclk);
+          apb_penable <= 1'b1;
+          for (int i = 0; i < 12; i++) begin
+            @(posedge pclk);
+            if (apb_pready === 1'b1 || !presetn)
+              break;
+          end
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+        end
+        begin
+          repeat (offset) @(posedge pclk);
+          judge = 0;
+          rst_n <= 1'b0;
+          fork
+            apb_reset(4);
+            wait_cycles(64);
+          join
+          rst_n <= 1'b1;
+        end
+      join
+      repeat (5) @(posedge pclk);
+      model_reset();
+      judge = 1;
+      apb_read(REG_PILOT_SEQ + 12'd36, rdata);
+      if (rdata !== 0)
+        fail($sformatf("PILOT_SEQ[9] 0x%08h after both resets in pclk cycle %0d of its write", rdata, offset));
+      apb_expect(REG_LAST_TONE, 4095, "LAST_TONE after both resets in a write");
+    end
   endtask
 
   // APB: registers, interrupts, and resets in each cycle of a transfer
@@ -2234,6 +2443,8 @@ module pms_tb;
         end
       end
     end
+    apb_start_after_clk_reset();
+    both_resets_in_write();
     // a transfer made while the clk domain is in reset
     judge = 0;
     rst_n <= 1'b0;
