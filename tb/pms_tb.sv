@@ -738,15 +738,18 @@ module pms_tb;
 
   // APB transfer; cycles counts pclk edges from the access phase to pready
   bit apb_owned = 1'b0;
+  realtime apb_ended = -1.0;
 
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output int cycles,
                               input int limit = 8);
-    // processes share the bus one transfer at a time
+    // processes share the bus one transfer at a time; a transfer that follows another at once starts its
+    // setup phase at the edge that ended the other
     while (apb_owned)
       @(posedge pclk);
     apb_owned = 1'b1;
-    @(posedge pclk);
+    if ($realtime != apb_ended)
+      @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -768,6 +771,7 @@ module pms_tb;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_owned = 1'b0;
+    apb_ended = $realtime;
     if (cycles > limit)
       fail($sformatf("APB %s of 0x%03h took %0d pclk cycles, limit %0d", write ? "write" : "read", address, cycles, limit));
   endtask
@@ -1010,6 +1014,17 @@ module pms_tb;
     end
   endtask
 
+  int case_commands_due = 0;
+
+  // commands of the periods so far, sent in order behind the strobes
+  task automatic case_command_sender();
+    forever begin
+      while (case_next_cmd >= case_params[2] || case_next_cmd >= case_commands_due)
+        @(posedge clk);
+      case_send_commands(1);
+    end
+  endtask
+
   task automatic case_send_beats(int period);
     int left [LINES];
     int remaining = 0;
@@ -1070,10 +1085,13 @@ module pms_tb;
       watch_rejects();
     join_none
     sb_mode = SB_CASE;
+    case_commands_due = case_schedule[3];
 
-    // period 0
-    case_send_commands(case_schedule[3]);
+    // period 0; commands go out in order as cmd_ready allows, while the strobes keep to the gaps
     last_cmd = cyc;
+    fork
+      case_command_sender();
+    join_none
     case_send_beats(0);
     wait_until(last_cmd + case_params[5]);
 
@@ -1098,12 +1116,12 @@ module pms_tb;
         need = beats + 16 + BEAT_CLEAR + 4;
       if (gap > need)
         gap = need;
+      case_commands_due += case_schedule[k * 20 + 3];
       fork
         begin
           wait_until(start + 16);
           case_send_beats(k);
         end
-        case_send_commands(case_schedule[k * 20 + 3]);
         if (k % 32 == 0)
           case_check_registers(k, start, gap);
       join
@@ -1133,6 +1151,9 @@ module pms_tb;
 
   task automatic case_final_checks();
     longint start = cyc;
+    while (case_next_cmd < case_params[2] && cyc - start < 20000)
+      @(posedge clk);
+    start = cyc;
     while (case_rejects_seen < case_rejects_total() && cyc - start < 20000)
       @(posedge clk);
     repeat (8) @(posedge pclk);
@@ -1733,21 +1754,9 @@ module pms_tb;
     // line 5's next command after its settle and before the sync symbol
     page_command(OP_SRA, 5, 1, rand_range(2, 40), id);
     hold_at(0);
-    wait_cycles(FIRST_VECTOR + 4096 * phases + 32);
 
-    // frame 255 in frame buffer 1: descriptors carry the decision the sync symbol showed
-    for (int l = 0; l <= 10; l++) begin
-      logic [127:0] expect_word = '0;
-      logic [127:0] mask = 128'hF_FFFF;
-      bit flagged = (hd_id[l] >= 0 && hd_state[l] == HD_FLAGGED);
-      expect_word[15:0] = (l == STROBE_LINE) ? 16'd0 : 16'(m_len[l]);
-      expect_word[16] = m_phys[l];
-      expect_word[17] = m_has[l];
-      expect_word[18] = flagged;
-      expect_word[19] = pilot_settle[l][superframe % 16];
-      read_checked(l % 5, l / 4, xbar_address(REGION_DESC, l % 4, 1, 0), expect_word, mask,
-                   $sformatf("descriptor of line %0d frame 255", l));
-    end
+    // reads while the sync symbol is mapped, and then the descriptors, once the sync symbol has shown
+    // each line's decision
     begin
       logic [127:0] expect_word = '0;
       logic [127:0] mask = '0;
@@ -1764,6 +1773,23 @@ module pms_tb;
       int line = 4 * ((port + 1) % 4) + port % 4;
       read_checked(port, line / 4, xbar_address(REGION_PAGE, line % 4, m_phys[line], 0), page_word(line, 0), '1,
                    $sformatf("page word 0 of line %0d", line));
+    end
+
+    while (!(sy_index == SYNC_INDEX && sy_done))
+      @(posedge clk);
+
+    // frame 255 in frame buffer 1: descriptors carry the decision the sync symbol showed
+    for (int l = 0; l <= 10; l++) begin
+      logic [127:0] expect_word = '0;
+      logic [127:0] mask = 128'hF_FFFF;
+      bit flagged = (hd_id[l] >= 0 && hd_state[l] == HD_FLAGGED);
+      expect_word[15:0] = (l == STROBE_LINE) ? 16'd0 : 16'(m_len[l]);
+      expect_word[16] = m_phys[l];
+      expect_word[17] = m_has[l];
+      expect_word[18] = flagged;
+      expect_word[19] = pilot_settle[l][superframe % 16];
+      read_checked(l % 5, l / 4, xbar_address(REGION_DESC, l % 4, 1, 0), expect_word, mask,
+                   $sformatf("descriptor of line %0d frame 255", l));
     end
 
     // count 256 with the next command waiting from the flag on; it patches one tone outside page word 0,
