@@ -1110,8 +1110,8 @@ module pms_tb;
       need = STROBE_GAP;
       if (case_schedule[k * 20 + 2] != 0 && FIRST_VECTOR - CUT_DELAY + (case_params[0] + 1) * phases + 4 > need)
         need = FIRST_VECTOR - CUT_DELAY + (case_params[0] + 1) * phases + 4;
-      if (k % 32 == 0 && need < 600)
-        need = 600;
+      if (k % 32 == 0 && need < 320)
+        need = 320;
       if (beats + 16 + BEAT_CLEAR + 4 > need)
         need = beats + 16 + BEAT_CLEAR + 4;
       if (gap > need)

@@ -98,10 +98,16 @@
   endtask
 
   // a different count of dropped beats on each line, past 256 so the upper byte is used
-  task automatic drops_per_line();
-    for (int l = 0; l < LINES; l++)
+  task automatic send_drops(int first, int last);
+    for (int l = first; l <= last; l++)
       for (int k = 0; k < 256 + 13 * l; k++)
         send_beat(l, {$urandom, $urandom});
+  endtask
+
+  // lines 1 to 14 have had their beats while the register map was read
+  task automatic drops_per_line();
+    send_drops(0, 0);
+    send_drops(LINES - 1, LINES - 1);
     wait_cycles(20);
     for (int l = 0; l < LINES; l++) begin
       apb_expect(REG_DROP_COUNT + 12'(4 * l), 256 + 13 * l, $sformatf("DROP_COUNT[%0d] after beats with no page", l));
@@ -372,7 +378,11 @@
     longint at;
     watchdog_cycles = 200_000;
     bring_up();
-    register_map();
+    // the register map reads DROP_COUNT of lines 0 and 15 alone, so the other lines drop beats meanwhile
+    fork
+      register_map();
+      send_drops(1, LINES - 2);
+    join
     irq_across_presetn();
     drops_per_line();
     too_many_patches(4);
