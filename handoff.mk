@@ -2,6 +2,7 @@
 
 HANDOFF_DIR     ?= $(B)/handoff
 HANDOFF_SRC     ?= $(B)
+HANDOFF_SIGNOFF ?= signoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_JOBS    ?= 3
@@ -23,15 +24,21 @@ handoff_commit := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HE
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -k handoff-readback
 
-handoff-views: $(foreach l,$(LEVELS),handoff-$(l))
+# the partitions side by side, then the top alone, whose sessions take several GB each
+handoff-views:
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach p,$(PARTITIONS),handoff-$(p))
+	@$(MAKE) --no-print-directory -j 1 handoff-pms_top
 
 # inputs
 # one copy of each final layout, taken once, because the levels' build folders are rewritten by every run of their
 # flow; the final stage writes the database, then the parasitics, and the GDS stage streams its DEF later
 handoff_input_files = 6_final.odb 6_final.spef 6_final.gds final.inputs reports/6_final.txt reports/6_final_corners.txt
-$(HANDOFF_DIR)/inputs/%: $(HANDOFF_SRC)/%
+# the copy never asks for the layout to be rebuilt: it takes what the level's build folder holds
+$(HANDOFF_DIR)/inputs/%: FORCE
+	@test -f $(HANDOFF_SRC)/$* || { echo "handoff inputs: FAIL no $(HANDOFF_SRC)/$*"; exit 1; }
 	@mkdir -p $(@D)
-	@cp -p $< $@.tmp && mv $@.tmp $@
+	@if [ ! -f $@ ] || [ "$$(stat -c '%Y %s' $@)" != "$$(stat -c '%Y %s' $(HANDOFF_SRC)/$*)" ]; then \
+	  cp -p $(HANDOFF_SRC)/$* $@.tmp && mv $@.tmp $@; fi
 
 $(foreach l,$(LEVELS),$(HANDOFF_DIR)/inputs/$(l)/inputs.txt): $(HANDOFF_DIR)/inputs/%/inputs.txt: \
   $(foreach f,$(handoff_input_files),$(HANDOFF_DIR)/inputs/%/$(f)) scripts/handoff/inputs.py $(call sdc,%) $(call shift_sdc,%)
@@ -86,15 +93,17 @@ $(call handoff_out,$(1))/$(1).gds: $(call handoff_in,$(1))/inputs.txt $(call han
 	@cp $(call handoff_in,$(1))/6_final.gds $$@.tmp && mv $$@.tmp $$@
 
 $(call handoff_out,$(1))/$(1)_pins.csv $(call handoff_out,$(1))/$(1)_budgets.csv &: $(call handoff_out,$(1))/work/pins.tsv \
-  $(foreach m,$(HANDOFF_MODES),$(call handoff_out,$(1))/$(1)_$(m).sdc) scripts/handoff/tables.py signoff/$(1).toml
+  $(foreach m,$(HANDOFF_MODES),$(call handoff_out,$(1))/$(1)_$(m).sdc) scripts/handoff/tables.py $(HANDOFF_SIGNOFF)/$(1).toml
 	@$(PYTHON_EXE) scripts/handoff/tables.py --level $(1) --pins $(call handoff_out,$(1))/work/pins.tsv \
 	  $(foreach m,$(HANDOFF_MODES),--sdc $(m)=$(call handoff_out,$(1))/$(1)_$(m).sdc) \
-	  --signoff signoff/$(1).toml --out $(call handoff_out,$(1))
+	  --signoff $(HANDOFF_SIGNOFF)/$(1).toml --out $(call handoff_out,$(1)) > $(call handoff_out,$(1))/logs/tables.log
+	@cat $(call handoff_out,$(1))/logs/tables.log
 
 handoff_views_$(1) = $(addprefix $(call handoff_out,$(1))/$(1),.gds .lef .v _pg.v $(foreach m,$(HANDOFF_MODES),_$(m).sdc) \
-  $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) _pins.csv _budgets.csv)
+  $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef))
 
-$(call handoff_out,$(1))/manifest.txt: $$(handoff_views_$(1)) scripts/handoff/manifest.py
+$(call handoff_out,$(1))/manifest.txt: $$(handoff_views_$(1)) $(addprefix $(call handoff_out,$(1))/$(1),_pins.csv _budgets.csv) \
+  scripts/handoff/manifest.py
 	@$(PYTHON_EXE) scripts/handoff/manifest.py --level $(1) --folder $(call handoff_out,$(1)) \
 	  --inputs $(call handoff_in,$(1))/inputs.txt --commit "$(handoff_commit)" > $$@.tmp
 	@mv $$@.tmp $$@
@@ -135,7 +144,6 @@ define handoff_link
 endef
 
 define handoff_readback_rules
-handoff_rb_$(1) = $(call handoff_out,$(1))/readback
 handoff_lefs_$(1) = $(call macro_lefs,$(1)) $(call handoff_block_lefs,$(1)) $(call handoff_out,$(1))/$(1).lef
 
 $(call handoff_out,$(1))/readback/link.rpt: $$(handoff_views_$(1)) scripts/handoff/readback_link.tcl \
@@ -175,6 +183,7 @@ $(call handoff_out,$(1))/readback/timing_$(c).rpt: $(addprefix $(call handoff_ou
 	@$(PYTHON_EXE) scripts/handoff/compare.py judge --corner $(c) --netlist $(call handoff_out,$(1))/readback/netlist_$(c).txt \
 	  --paths $(call handoff_out,$(1))/readback/paths_$(c).tsv --final $(call handoff_in,$(1))/reports/6_final.txt \
 	  --boundary $(call handoff_out,$(1))/readback/boundary_$(c).txt --boundary-figures $(call handoff_out,$(1))/readback/boundary_$(c).txt.figures \
+	  --boundary-sdc $(call handoff_out,$(1))/readback/boundary_$(c).sdc \
 	  --model $(call handoff_out,$(1))/readback/model_$(c).txt --lib $(call handoff_out,$(1))/$(1)_$(c).lib \
 	  $(foreach k,$(call handoff_clocks,$(1)),--clock $(k)) --flow-tolerance $(HANDOFF_FLOW_TOLERANCE) \
 	  --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) --out $$@.tmp > $$@.log; \
@@ -185,10 +194,20 @@ handoff-readback-$(1): $(call handoff_out,$(1))/readback/link.rpt $(foreach c,$(
 endef
 $(foreach l,$(LEVELS),$(eval $(call handoff_readback_rules,$(l))))
 
-# the partitions side by side, then the top alone, whose sessions take several GB each
 handoff-readback:
 	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(foreach p,$(PARTITIONS),handoff-readback-$(p)); status=$$?; \
-	  $(MAKE) --no-print-directory -k handoff-readback-pms_top || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k -j 1 handoff-readback-pms_top || status=1; \
+	  for level in $(LEVELS); do \
+	    for report in link $(foreach c,$(HANDOFF_CORNERS),timing_$(c)); do \
+	      file=$(HANDOFF_DIR)/$$level/readback/$$report.rpt; \
+	      if [ -f $$file ]; then grep -h "^PASS\|^FAIL" $$file | sed "s/^/$$level $$report /"; \
+	      elif [ -f $$file.tmp ]; then grep -h "^PASS\|^FAIL" $$file.tmp | sed "s/^/$$level $$report /"; \
+	      else echo "$$level $$report FAIL no report"; fi; \
+	    done; \
+	  done > $(HANDOFF_DIR)/readback.txt; \
+	  echo; echo "read-back of the hand-off views, $(HANDOFF_DIR)/readback.txt:"; \
+	  awk '{print $$1, $$2, $$3, $$4}' $(HANDOFF_DIR)/readback.txt | column -t; \
+	  if grep -q " FAIL " $(HANDOFF_DIR)/readback.txt; then status=1; fi; exit $$status
 
 # damaged views, each of which its read-back must refuse for its own reason: the top's abstract with M7 closed over
 # the reserved tracks, as the router writes it, and with one piece of its M7 obstruction left out; the bank's

@@ -155,6 +155,11 @@ def judge(args):
     # the Liberty view against the netlist, port by port, with the same boundary constraints
     netlist_ports = read_ports(args.boundary)
     model_ports = read_ports(args.model)
+    # ports that the constraints hold constant (scan_en, test_mode) carry no timing on either side
+    constant = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{([^}]*)\}\]", open(args.boundary_sdc).read(), re.M))
+    for name in constant:
+        netlist_ports.pop(name, None)
+        model_ports.pop(name, None)
     differences = {("setup", "input"): [], ("setup", "output"): [], ("hold", "input"): [], ("hold", "output"): []}
     unmatched = []
     for name, (direction, setup, hold) in netlist_ports.items():
@@ -216,6 +221,7 @@ judging.add_argument("--paths", help="the final report's paths")
 judging.add_argument("--final", required=True, help="the final stage's report")
 judging.add_argument("--boundary", required=True, help="port slacks of the netlist")
 judging.add_argument("--boundary-figures", help="figures of the boundary session")
+judging.add_argument("--boundary-sdc", required=True, help="the constraints of both port sessions")
 judging.add_argument("--model", required=True, help="port slacks of the Liberty view")
 judging.add_argument("--lib", required=True)
 judging.add_argument("--clock", action="append", default=[])

@@ -98,7 +98,9 @@ while pending:
     for entry in data.get("timing", {}).get("port", []):
         configuration.setdefault("ports", []).append(entry)
     if "include" in data:
-        pending.append(data["include"])
+        # an included file beside the configuration stands for the project's copy that it names
+        beside = os.path.join(os.path.dirname(path), os.path.basename(data["include"]))
+        pending.append(beside if os.path.isfile(beside) else data["include"])
 
 
 def signoff_budget(mode, port):

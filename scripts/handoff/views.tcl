@@ -6,24 +6,6 @@ set out_dir $::env(HANDOFF_OUT)/$level
 set work_dir $out_dir/work
 file mkdir $work_dir
 
-# the level's SDC of a mode as a view reads it: every set_driving_cell left out, because the view would
-# otherwise count the driver into every arc, and the level above sets its own drivers
-proc view_sdc {mode} {
-  set file [open [dict get $::env(HANDOFF_SDC_FILES) $mode]]
-  set text [read $file]
-  close $file
-  set dropped [regsub -all -line {^[ \t]*set_driving_cell\M.*$} $text {} text]
-  if {[regexp {set_driving_cell} $text]} {
-    error "a set_driving_cell in the $mode SDC of $::level is not on a line of its own"
-  }
-  set view $::work_dir/${::level}_${mode}_view_$::env(CORNER).in.sdc
-  set file [open $view w]
-  puts -nonewline $file $text
-  close $file
-  puts "view SDC $mode: $dropped set_driving_cell lines dropped"
-  return $view
-}
-
 # the written SDC names the library of the driving cell, which differs by corner: the hand-off copy leaves it out
 proc write_mode_sdc {file_name} {
   write_sdc -digits 4 $file_name.tmp
@@ -38,13 +20,6 @@ proc write_mode_sdc {file_name} {
   puts -nonewline $stream $text
   close $stream
   file delete $file_name.tmp
-}
-
-proc read_timing {libraries} {
-  foreach lib $libraries {
-    read_liberty $lib
-  }
-  read_db $::source_dir/6_final.odb
 }
 
 # budgets count from the mean register clock arrival, so the SDC is read after the parasitics
@@ -127,9 +102,27 @@ switch $task {
   timing {
     # one corner a session: with several loaded, a view takes the slow corner's clock to output
     set corner $::env(CORNER)
-    read_timing [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)]
+    foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    read_db $source_dir/6_final.odb
+
+    # every set_driving_cell left out, because the view would otherwise count the driver into every arc, and
+    # the level above sets its own drivers
+    set stream [open [dict get $::env(HANDOFF_SDC_FILES) func]]
+    set text [read $stream]
+    close $stream
+    set dropped [regsub -all -line {^[ \t]*set_driving_cell\M.*$} $text {} text]
+    if {[regexp {set_driving_cell} $text]} {
+      error "a set_driving_cell in the func SDC of $level is not on a line of its own"
+    }
+    set view_sdc $work_dir/${level}_func_view_$corner.in.sdc
+    set stream [open $view_sdc w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "view SDC: $dropped set_driving_cell lines dropped"
     set ::sdc_for_views 1
-    read_mode [view_sdc func]
+    read_mode $view_sdc
     write_sdc -digits 4 $work_dir/${level}_func_view_$corner.sdc
     write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
   }
