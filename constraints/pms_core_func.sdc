@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # bearer link, through the top's port buffers
-set_input_delay {*}$outside -max 343 [get_ports {bearer_valid bearer_line[*] bearer_data[*]}]
+set_input_delay {*}$outside -max 378 [get_ports {bearer_valid bearer_line[*] bearer_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {bearer_valid bearer_line[*] bearer_data[*]}]
 set_output_delay {*}$outside -max 353 [get_ports bearer_ready]
 set_output_delay {*}$outside -min 0 [get_ports bearer_ready]

@@ -245,7 +245,11 @@ few um of wire and the core's pin (about 2 fF) takes 51 ps, 53 ps derated, and
 8 fF port load (61 ps, 64 ps derated). The ready outputs come from core
 registers.
 
-The command inputs carry 95 ps in place of 60. With 60 ps, the top's sign-off
+The command inputs, and since the layouts of commit be7746c the bearer
+inputs too, carry 95 ps in place of 60. The top's flow on those layouts,
+with 60 ps for the bearer link, missed setup by 11.4 ps from
+``bearer_data[15]`` into the core and hold by 10.7 ps on ``bearer_valid`` in
+the same paths, so no hold cell could be added there. With 60 ps, the top's sign-off
 on the layouts of commit 0e1af24 (runs/014) missed setup by 30.1 ps from
 ``cmd_valid`` into the core, timed through the core's view, while flat timing
 of the same layouts met it by 0.1 ps. The 60 ps held the port buffer (19 ps
@@ -274,11 +278,11 @@ least 19.3 ps of setup slack on every path from the top into the core.
      - Inside share (ps)
    * - ``bearer_valid``, ``bearer_line``, ``bearer_data``
      - in
-     - top pin, port buffer
-     - 283 + 60
+     - top pin, port buffer, top clock tree (see below)
+     - 283 + 95
      - 204
-     - 343
-     - 343.6
+     - 378
+     - 308.6
    * - ``bearer_ready``
      - out
      - port buffer, top pin

@@ -20,7 +20,7 @@ sdc = ["constraints/pms_core_shift.sdc"]
 [[timing.port]]
 name = ["bearer_valid", "bearer_line", "bearer_data"]
 modes = ["func"]
-input_ns = [0.0, 0.343]
+input_ns = [0.0, 0.378]
 
 [[timing.port]]
 name = "bearer_ready"
