@@ -55,3 +55,11 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 015,pms_core,signoff,,,,-1.3,-7.4,,,not run,timing groups only: electrical passes; slack open; commit 5ff5bcf
 014,pms_top,signoff,,,,-30.1,-961.3,,,not run,second whole run stopped by the out-of-memory killer after 2 h 8 min: crossings fail; lvs ir grid pass; commit 0e1af24
 016,pms_top,signoff,,,,-13.4,-361.3,-21.2,,fail,whole sign-off: 24 pass; fail drc (V6 spacing in the top grid) and levels; open slack clocks electrical record; commit 3945865
+018,pms_bank,final,40020,5953,63,-76.7,-7383.4,13.2,,0,r1: minimum input delays 25 ps and request budget 400 ps; repair stopped early on the response outputs (RSZ-9960)
+018,pms_bank,final,43364,6290,63,-42.8,-398.4,13.9,,0,r2: with the write data enables and the repair settings; response outputs only
+018,pms_bank,place,33721,5498,62,0.0,0.0,18.2,not run,not run,r3: response registers held at the west edge; commit be7746c
+018,pms_bank,final,41558,6209,63,0.0,0.0,12.1,71,0,r3: setup met (worst +4.2 ps); 6053 delay cells; commit be7746c
+018,pms_core,final,81899,12860,68,0.0,0.0,4.7,3,0,request valid registers at their edges and one leaf buffer early; bearer budget 378 ps; commit 0ef1e50
+019,pms_core,place,71915,12135,64,0.0,0.0,7.4,not run,not run,growth 1.225: core 75.168 x 282.96 um; 64.24% placed; commit 0ef1e50
+020,pms_top,final,46438,6675,80,-11.4,-491.5,-10.7,2,0,r5: bearer inputs into the core miss setup and hold on the same paths (core bearer budget 343 ps)
+020,pms_top,final,49069,6874,80,0.0,0.0,11.4,5,0,r6: grid via pitch; port clock buffers of 10 registers; scan_en pin buffers; 45 ps shift hold margin from scan ports; 13019 delay cells; commit 0ef1e50
