@@ -67,11 +67,24 @@ Run    Fixes                            pms_bank               pms_core  Bank de
 r0     none                             -33.9 ps               -23.7 ps  6,141
 r1     1, 2                             -76.7 ps               -19.5 ps  5,657
 r2     1 to 4                           -42.8 ps (outputs)     -21.2 ps  7,533
-r3     1 to 5 (bank)                    met, +4.2 ps           CORE_R3   6,053
+r3     1 to 5                           met, +4.2 ps           -34.8 ps  6,053
+r5     core valid clocked early         (r3)                   met       (r3)
+r6     core bearer budget 378 ps        (r3)                   met       (r3)
 =====  ===============================  =====================  =======  ============
 
 Bank hold after the ECO stage is +12.1 ps in r3 (+6.4 ps in r0, at the same
-10 ps margin). The core's hold cells went from 9,237 (r0) to 7,817 (r2).
+10 ps margin). The core's delay cells went from 9,237 (r0) to 7,817 (r2) and 9,233 (r6),
+so the minimum input delays did not lower them for good.
+
+In r3 the core's request valid registers stood at their edges, and the
+valid of bank 2 from port 1 still missed by 34.8 ps: the register and its
+output buffer took 131.6 ps of the 136.6 ps inside share, and the tree's
+on-chip variation and the register's 15 ps behind the mean took the rest.
+In r5 these 20 registers take their clock from the net ahead of their leaf
+buffer (``advance_clock_ports``), and the core met setup (worst +2.0 ps, on
+``xreq_valid[7]``), and in r6 +2.6 ps with hold +4.7 ps. The sign-off
+configuration lists them as clocked apart (``[[timing.offset]]``). Run r6
+also carries the bearer budget of runs/020.
 
 The bank's layout of r3 was built again from its floorplan in a later run
 with the core's fixes, and its routed database came out the same, byte for
