@@ -174,7 +174,10 @@ Each accepted strobe starts the next symbol (after 256 comes 0, and the
 superframe count then increments, wrapping at 65,536). A cycle with
 ``sym_strobe`` high is accepted when it is the first after reset or at least
 128 cycles after the last accepted strobe; others are ignored, so a strobe
-held high for several cycles counts once.
+held high for several cycles counts once. A strobe given in the cycle in
+which ``rst_n`` rises is sampled at the same edge as the end of the reset,
+while the logic behind the pin is still in reset, and is ignored. The first
+cycle after the reset is the next one, and a strobe there is accepted.
 
 Data frame f of a line is filled from the strobe that starts symbol f - 1 (for
 f = 0, the strobe that starts symbol 255) until the strobe that starts symbol
