@@ -2058,8 +2058,8 @@ module pms_tb;
       fail($sformatf("APB read 5 pclk cycles after rst_n: pslverr %b data 0x%08h", slverr, rdata));
   endtask
 
-  // a strobe in each of the first cycles in which rst_n is high starts data symbol 0, which a second
-  // strobe cuts; the symbol monitor checks its first vectors
+  // a strobe in the cycle in which rst_n rises is ignored, and one in either of the next two cycles is the
+  // first after reset: it starts data symbol 0, which a second strobe cuts
   task automatic strobe_after_reset();
     for (int offset = 0; offset < 3; offset++) begin
       longint at;
@@ -2067,15 +2067,21 @@ module pms_tb;
       rst_n <= 1'b0;
       wait_cycles(64);
       model_reset();
-      judge = 1;
+      judge = (offset > 0);
       rst_n <= 1'b1;
       repeat (offset) @(posedge clk);
       sym_strobe <= 1'b1;
       @(posedge clk);
       sym_strobe <= 1'b0;
       @(posedge clk);
-      if (strobe_count == 0 || last_accept != rst_rise + offset)
+      if (offset == 0) begin
+        judge = 1;
+        wait_cycles(FIRST_VECTOR + 40);
+        apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after a strobe in the cycle in which rst_n rose");
+        strobe_now(at);
+      end else if (strobe_count == 0 || last_accept != rst_rise + offset) begin
         fail($sformatf("bench: strobe %0d cycles after rst_n rose not counted", offset));
+      end
       wait_until(last_accept + STROBE_GAP);
       strobe_now(at);
       wait_until(at + CUT_DELAY + 8);
