@@ -30,10 +30,10 @@ handoff-views:
 	@$(MAKE) --no-print-directory -j 1 handoff-pms_top
 
 # inputs
-# one copy of each final layout, taken once, because the levels' build folders are rewritten by every run of their
-# flow; the final stage writes the database, then the parasitics, and the GDS stage streams its DEF later
+# one copy of each final layout, which every session reads, because the levels' build folders are rewritten by
+# every run of their flow. The copy never asks for the layout to be rebuilt: it takes what the build folder holds.
 handoff_input_files = 6_final.odb 6_final.spef 6_final.gds final.inputs reports/6_final.txt reports/6_final_corners.txt
-# the copy never asks for the layout to be rebuilt: it takes what the level's build folder holds
+
 $(HANDOFF_DIR)/inputs/%: FORCE
 	@test -f $(HANDOFF_SRC)/$* || { echo "handoff inputs: FAIL no $(HANDOFF_SRC)/$*"; exit 1; }
 	@mkdir -p $(@D)

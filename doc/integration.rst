@@ -121,10 +121,251 @@ die edge with no room for a repeater.
 Hand-off views
 ==============
 
-The Makefile builds, for each partition, an abstract LEF and a Liberty view
-for each corner (SS, TT and FF), each written in a session with that corner
-alone and from the partition's SDC without its driving cells. GDS, the
-routed netlist and extracted parasitics follow once the levels are routed.
+``make handoff`` writes the views that chip integration takes from each
+level, ``pms_bank``, ``pms_core`` and the assembled subsystem ``pms_top``,
+from that level's final layout, and then reads every view back. The views go
+to ``build/handoff/LEVEL/`` (``HANDOFF_DIR``). They are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - The final layout as the GDS stage streams it. The top's GDS holds the
+       core and the bank merged from their own GDS. The SRAM cells are
+       empty, because the kit's SRAM views have no layout.
+   * - ``LEVEL.lef``
+     - Abstract: every pin with its layer, and every routing layer that the
+       level uses obstructed over the whole outline, M1 to M6 at a partition
+       and M1 to M7 at the top, where the reserved M7 tracks are left open
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views of mode ``func``. Each is written in a session with that
+       corner's libraries alone, from the level's SDC without its driving
+       cells. The clock pins carry their insertion delay as minimum and
+       maximum clock tree paths.
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - Final netlist without and with the supply pins ``VDD`` and ``VSS``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics of the final stage's extraction. The kit has one
+       extraction corner, so the three files are the same extraction, named
+       for the corner that they are timed with.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as the timer reads them on the final layout
+       and writes them out. Port delays count from a reference pin, the
+       register nearest the mean clock arrival, so the file needs no script
+       of the sign-off command. Driving cells name no library and serve at
+       every corner.
+   * - ``LEVEL_pins.csv``
+     - Pin order: pin, direction, edge, layer, position along the edge (um
+       from the west or south end) and clock
+   * - ``LEVEL_budgets.csv``
+     - Port budgets by mode: clock, the point that they count from, input and
+       output delay minimum and maximum (ps), path exceptions on the port,
+       and the budget of the level's sign-off configuration with whether the
+       two agree
+   * - ``manifest.txt``
+     - Every file with its size, SHA-256 and the stage that made it, the
+       commit, and the final layout and constraints that it was written from
+
+The M7 tracks of the chip's vectoring bus lie every 0.192 um from
+x = 0.144 um, 2,520 tracks over the top's width. The abstract leaves each one
+open 0.096 um wide, room for a wire of minimum width with minimum spacing on
+both sides, and obstructs the rest of M7, where the top's own routes and
+supply straps run.
+
+At the chip, each of the three instances is placed from ``pms_top.lef`` and
+timed through the timing view of the corner, with the chip's drivers and
+loads on its pins, since the views carry none. The clock tree of the chip
+balances ``clk`` and ``pclk`` at the insertion delays that the views give.
+Timing across the subsystem's edge at sign-off links ``pms_top.v`` with
+``pms_core.v`` and ``pms_bank.v`` and reads each level's SPEF at its
+instances, as under Flat timing. The SDC files time a level on its own, for
+example to check a view against its netlist. Pin positions are measured from
+the outline's lower left corner, unrotated.
+
+Making the views
+----------------
+
+The first step copies each level's final database, parasitics, GDS, final
+stage reports and stamp of inputs to ``build/handoff/inputs``, so that every
+session reads one layout while the levels are rebuilt. The copy is refused
+when its parasitics or GDS are older than its database, or when the level's
+constraints differ from those that the final stage read. ``HANDOFF_SRC``
+names the folder that the copy is taken from (``build`` by default).
+
+The router then reads the copy in five sessions for each level: one with the
+slow and fast corners, as the final stage reads them, for the abstract, the
+netlists and the ``func`` SDC, one for the ``shift`` SDC, and one for each
+corner's timing view. The top's sessions read the partitions' hand-off
+timing views of the same corner. The partitions' constraints leave out their
+driving cells when ``::sdc_for_views`` is set, and the top's do not, so the
+timing view sessions read a copy of every level's SDC with each
+``set_driving_cell`` line taken out.
+
+Read-back
+---------
+
+Every view is read back by another tool than the one that wrote it, and
+``make handoff`` fails when a read-back fails. The partitions are read back
+side by side (``HANDOFF_JOBS``), then the top alone, whose sessions take up
+to 6 GB each. The views are written in the same order. Reports go to ``build/handoff/LEVEL/readback/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Check
+     - Tool
+     - Passes when
+   * - ``lef-pins``, ``lef-obstructions``, ``lef-reserved``
+     - OpenROAD
+     - Every pin of the abstract has shapes on a layer, the obstructed
+       layers are those listed above, and at the top every reserved M7 track
+       is open and every other stretch of M7 obstructed
+   * - ``netlist-ports``, ``netlist-link``
+     - OpenROAD
+     - ``LEVEL.v`` links with the cell, SRAM and partition abstracts and
+       timing views, and its ports are the abstract's pins with the same
+       directions
+   * - ``netlist-supply``
+     - OpenROAD
+     - ``LEVEL_pg.v`` links, and every cell's supply pins are tied to the
+       abstract's supply pins
+   * - ``wrapper-link``
+     - OpenROAD
+     - One instance of the level links through its abstract and SS timing
+       view, with every signal pin connected
+   * - parasitics
+     - OpenSTA
+     - No loaded driver lacks parasitics in ``LEVEL_CORNER.spef``
+   * - ``final-paths``
+     - OpenSTA
+     - Each path of the final stage's timing report, at SS and FF, times
+       within 10 ps of the report on the hand-off netlist, SPEF and SDC
+   * - ``liberty-CHECK-DIRECTION``
+     - OpenSTA
+     - At every data port, the worst setup and hold slack through the timing
+       view lies between 15 ps below and 1 ps above that through the
+       netlist with its parasitics
+   * - ``insertion-CLOCK``
+     - the timing view
+     - Every clock pin has minimum and maximum clock tree paths
+   * - GDS
+     - KLayout
+     - The file reads, with one top cell of the level's name over the die,
+       layout in every cell but the SRAMs, and at the top each partition's
+       cells equal to those of its own GDS
+
+A timing view is compared with its netlist through the same constraints: the
+view's own SDC, without the reference pins, which lie inside the level. A
+view should be no more optimistic than the netlist at any port. The 1 ps
+allows for the interpolation of its output delay tables, and 0.26 ps was the
+most seen. A pessimistic view hides no failure but costs the level above
+margin, and the 15 ps bound keeps that cost small beside the port budgets. It
+was set after the first read-back of the bank, which read up to 11.1 ps, and
+before the core was read back.
+
+The paths of the final report are compared in another timer than the one
+that wrote it, so they agree only to the differences of delay calculation
+between the two. On the same netlist and parasitics these reached 8.1 ps on
+an input hold path of the bank, through an ``AO32x1`` cell whose delay the
+two timers put 6.8 ps apart, and 4.5 ps on another. The 10 ps was set after
+the bank's read-back. The two timers also read an output's reference pin
+differently in a setup check: the router's timer counts the output delay
+from the pin's early arrival less the common path pessimism, OpenSTA from
+its late arrival. The comparison takes that difference, measured at the
+reference pin and in the report, off the OpenSTA slack. OpenSTA, and with it
+the flat timing below, therefore reads such output paths more optimistically
+than the flow, by the amounts under Results.
+
+``make handoff-fault`` passes only when every one of these damaged views is
+refused for its own reason: the top's abstract as the router writes it, with
+M7 closed over the reserved tracks, and with one piece of its M7 obstruction
+left out; the bank's abstract without the pin ``treq_valid``, its SS timing
+view and its GDS cut off halfway, and its SS parasitics without every 50th
+net.
+
+Results
+-------
+
+The run below is ``make handoff`` at commit 0cce2db on copies of the final
+layouts that commit 3945865 builds (runs/015), bank and core of 23:09 and
+23:11 and the top of 23:57 on 2026-12-25, with the constraints that their
+final stages read and the sign-off configurations of commit a679df5. The
+netlist figures rest on the typical-only SRAM views and are estimates on
+every SRAM path. Its manifests read 0cce2db+changes, because a comment of
+the make include was edited during the run. It took 30 minutes, and no
+session took more than 6 GB. Every abstract,
+netlist and GDS was read back without a fault, and at the top every one of
+the 2,520 reserved M7 tracks is open. Every loaded driver had parasitics.
+``make handoff-fault`` passed on the same views in 1.5 minutes, each damaged
+view refused for its own reason (902 loaded drivers without parasitics in the
+cut SPEF, for example).
+
+.. list-table:: Timing views against the netlist: worst port, view minus netlist (ps)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``pms_bank``
+     - SS / TT / FF
+     - -6.8 / -6.2 / -5.0
+     - -11.1 / -8.1 / -6.0
+     - -1.2 / -0.9 / -0.7
+     - -0.6 / -0.5 / -0.4
+   * - ``pms_core``
+     - SS / TT / FF
+     - -20.2 / -12.9 / -9.2
+     - -25.2 / -19.3 / -15.1
+     - -1.0 / -0.7 / -0.7
+     - -0.7 / -0.5 / -0.3
+   * - ``pms_top``
+     - SS / TT / FF
+     - +577.9 / +435.6 / +353.5 (``rst_n``)
+     - -0.7 / -0.6 / -0.3
+     - -1.4 / -0.8 / -0.7
+     - -0.6 / -0.4 / -0.4
+
+No view was more than 0.26 ps optimistic at any data port but the top's
+reset pins. The read-back fails on the first two of these counts, and all
+three are open:
+
+* The core's views are more pessimistic than 15 ps on input hold at every
+  corner (107 ports at SS, worst ``xrsp_data[66]``) and on input setup at SS
+  (3 ports, worst ``bearer_data[47]``). The cause has not been found. The
+  top was built against these views, so its repair saw those core inputs as
+  harder to meet than they are.
+* The top's view is optimistic on ``rst_n`` by 577.9 ps at SS and on
+  ``presetn`` by 86.5 ps. Both pins are bounded with ``set_max_delay
+  -ignore_clock_latency``, and the view folds the clock insertion delay into
+  their setup checks, where such a bound can't take it out again. These two
+  pins must be timed with the subsystem's SDC and netlist, not through the
+  view.
+* The budget tables of the partitions find their SDC budgets apart from
+  their sign-off configurations: the bank's SDC gives the crossbar request
+  inputs 0 to 440 ps and the configuration 25 to 400 ps, and the core's SDC
+  starts its input budgets at 0 ps where the configuration starts them at
+  25 ps. Commit e951c42 changed these budgets after the layouts were built,
+  and the views of layouts built with it have not been made.
+
+The paths of the final reports agreed within 8.1 ps (bank, SS), 0.1 ps
+(core) and 3.7 ps (top). Each reference pin correction was 33.8 ps on the
+bank's outputs, 29.1 to 34.2 ps on the core's and 64.6 ps on the top's
+``pre_data`` outputs at SS. The clock pins' insertion delays in the views lie
+below the netlist's register arrivals by about the 5% late derate, which the
+views leave out of their clock tree paths (bank at SS: 272.2 to 330.6 ps in
+the view, 295.4 to 347.1 ps at the registers).
+
+Not covered: the timing views are of mode ``func`` alone, so scan shift at
+chip level has no view. The three SPEF files of a level are one extraction,
+because the kit has one extraction corner. The SRAM cells of every GDS are
+empty. The views have not been read by the sign-off command.
 
 Project checks on the final layout
 ==================================
