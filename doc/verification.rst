@@ -31,7 +31,7 @@ Testbench runs
        with ``CMD_STATUS`` read after each, and the counters at the end.
        Prints ``FIGURE symbol_cycles``, ``lanes`` and ``read_cycles``.
      - R7, R4 (lanes against crossbar traffic), P1
-     - 116,000
+     - 93,000
    * - ``pilots``
      - The reference model's short case with a 65-tone band over three
        superframes at the shortest legal strobe gap: every symbol compared by
@@ -40,7 +40,7 @@ Testbench runs
        ``CMD_STATUS`` read after each, short frames, dropped beats, and the
        registers every 32 strobes.
      - R2, R5 (a command waiting for its own line), P1
-     - 157,000
+     - 118,500
    * - ``commands``
      - Rejects of every code on a line with no page, followed by checks that
        ``cmd_ready`` is high, the line is free and both staging memories take
@@ -55,8 +55,15 @@ Testbench runs
        A rejected bitswap followed by a valid command for the same line.
        Descriptor and frame word reads of frame 255, empty addresses, page
        words through every port. ``LAST_TONE`` writes with and without
-       pages, and two ``rst_n`` at the end, the second with the first strobe
-       as soon as the link is up and descriptors of frames 0 and 1 read back.
+       pages, and ``presetn`` while every line maps, after which settings and
+       ``LINE_ACTIVE`` must read unchanged. Two ``rst_n`` at the end: the first
+       in mid-traffic, with a full-band symbol in mapping, a build, a port 4
+       read waiting behind it, beats offered on every line and an APB read in
+       flight, after which no event may be set, every register must read its
+       reset value and line 3's next command must find no page and write zero
+       entries around its patch (page words 0 to 2 read back); the second with
+       the first strobe as soon as the link is up and descriptors of frames 0
+       and 1 read back.
        Line 2 has L = 201, and its frame 254 of one beat is mapped in full,
        reading zeros beyond the valid bits. Before the last reset, line 1
        gets a command whose build copies the page that its lane is mapping,
@@ -66,25 +73,38 @@ Testbench runs
        through port 1 to bank 2, one a symbol at offsets of 12 to 24 cycles
        after the loop's first beat, meet every entry of the line's word
        queue.
-     - R1, R4, R5, R11, P2, P4, P5
-     - 199,000
+     - R1, R4, R5, R8, R10, R11, P2, P4, P5
+     - 196,500
    * - ``resets``
-     - ``presetn`` alone with beats offered throughout, ``rst_n`` alone at 64
+     - Both resets from the start state at their minimum lengths, ``rst_n``
+       for 64 ``clk`` cycles and ``presetn`` for 4 ``pclk`` cycles. Then
+       ``presetn`` alone with beats offered throughout, ``rst_n`` alone at 64
        cycles with every line sending, both together, a beat, a command and an
-       APB read in the first cycle after each reset. Then, with ``LAST_TONE``
-       at 64, strobes that rise 127, 128 and 129 cycles after the last
-       accepted one, and strobes held high for 6 and for 200 cycles, with
+       APB read in the first cycle after each reset, a read whose setup phase
+       is in the first ``pclk`` cycle in which ``presetn`` is high, and a
+       strobe in the cycle in which ``rst_n`` rises, which must be ignored
+       (no vector, and ``SYMBOL`` still at the sync symbol), or in either of
+       the next two cycles, which must start data symbol 0. Each is followed
+       by a second strobe, with the first vectors checked at the precoder port
+       and ``SYMBOL`` read after the second. Then, with
+       ``LAST_TONE`` at 64, strobes that rise 127, 128 and 129 cycles after the
+       last accepted one, and strobes held high for 6 and for 200 cycles, with
        every symbol checked at the precoder port and ``SYMBOL`` read at the
        end.
      - R8, R9, R10
-     - 8,500
+     - 8,700
    * - ``apb``
      - Register access rules, ``LAST_TONE`` limits, interrupts against
        status and enable, a ``read_done`` event against its W1C write,
        ``presetn`` in each ``pclk`` cycle of a write, ``rst_n`` falling in
-       each ``clk`` cycle of a transfer, and transfers during ``rst_n``.
+       each ``clk`` cycle of a transfer, reads set up 0 to 6 ``pclk`` cycles
+       after ``rst_n`` rises (``apb_pslverr`` is allowed only for those that
+       start within 4 ``pclk`` cycles, that is 40 ns, of the rise), both
+       resets at their minimum lengths in each ``pclk`` cycle of a write,
+       after which every setting must read its reset value, and transfers
+       during ``rst_n``.
      - R10
-     - 35,000
+     - 37,000
    * - ``registers_and_commands``
      - Every register address read after reset, with the aliases of each
        register that differ in one of address bits 8 to 11, and writes to
@@ -95,72 +115,110 @@ Testbench runs
        Descriptors of frames without a page on every line. Then, with
        ``LAST_TONE`` at 64, two superframes of commits with counts 1, 2 and
        3 on every line: the first with frame 255 complete, the second with
-       frame 255 short on the even lines and line 1 emptied to L = 0 after a
-       short frame. Between them, frames 6 to 8 are short on every line of
-       banks 2 and 3 at once. The ``commit`` event is read at the strobes of
-       data symbols 0 to 3. Read commands of page words 0, 511 and each power
+       frame 255 short on the even lines and on line 13 (count 1), and line 1
+       emptied to L = 0 after a short frame of one beat of two. Line 8's short
+       frame 255 (count 3) is closed by a strobe an odd number of cycles after
+       the rise of ``cmd_ready`` that ends its build, with both staging
+       memories in use. Between the superframes, frames 6 to 8 are short on
+       every line of banks 2 and 3 at once. The ``commit`` event is read at
+       the strobes of data symbols 0 to 3, and in data symbol 0 of the second
+       commits the descriptors of line 1's frames 0 and 1 are read back.
+       Read commands of page words 0, 511 and each power
        of two of a built page, descriptors after short and full frames, the
        counters of every line, and reads of both halves of both pages of
        every line. Then ``rst_n``, and read commands swept across the strobes
        (see below) while every line must map 0.
      - R1, R4, R7, R8, R10, R11
-     - 120,000
+     - 113,000
 
 Run times
 ---------
 
-The six runs must stay under 40 seconds together. Their cycle counts above
-do not depend on the machine, but the shared build machine's speed changed by
-a factor of two within the hour in which they were measured. The table gives
-wall times of the Verilator build (``--binary --timing``, the project's
-sources and the kit's cell models), each run alone, in two rounds during the
-faster period. Earlier in the same hour the same runs took 61 to 77 seconds
-together. Round 3 was measured later, once, after the strobe rule checks,
-line 2's short frame and the build under mapping were added.
+The six runs must stay under 40 seconds together, counted as the processor
+time that Verilator reports for each run (the sign-off command's
+``rtl_simulation_s``). The simulated time of each run does not depend on the
+machine, but the machine's speed does. On the shared build machine it ran at
+8 to 13.8 us of simulated time a second during the measurements below, with a
+load of 17 to 32 on its 15 cores.
+
+The table gives each run's simulated time with the testbench of commit
+a679df5 (before) and of commit 37b6e5d (after). Between them the RTL changed
+only in the load enable of the bank request queue's write data, which moves
+no run's end.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Round 1 (s)
-     - Round 2 (s)
-     - Round 3 (s)
+     - Before (us)
+     - After (us)
    * - ``workload``
-     - 6.2
-     - 6.9
-     - 6.7
+     - 82
+     - 66
    * - ``pilots``
-     - 8.7
-     - 11.0
-     - 9.5
+     - 111
+     - 84
    * - ``commands``
-     - 12.4
-     - 12.4
-     - 11.6
+     - 141
+     - 139
    * - ``resets``
-     - 0.5
-     - 0.5
-     - 0.5
+     - 6.0
+     - 6.2
    * - ``apb``
-     - 2.1
-     - 2.8
-     - 2.4
+     - 25
+     - 26
+   * - ``registers_and_commands``
+     - 85
+     - 80
    * - Total
-     - 29.9
-     - 33.6
-     - 30.6
+     - 450
+     - 401
 
-The Verilator build takes about 5 minutes with four compile jobs.
+The reset tests and the stimuli for the mutant survivors added about 4 us to
+``commands``, 4 us to ``apb``, 1 us to ``registers_and_commands`` and 0.3 us to
+``resets``. These changes took more out, and no check was dropped:
 
-The short frames on banks 2 and 3 and the read sweeps after the last
-``rst_n`` lengthen ``registers_and_commands`` from 106,000 to 120,000 cycles
-(75 to 85 us of simulated time), and the patches of the long case lengthen
-``workload`` from 79 to 82 us. At the machine's usual 13 us/s that is about
-1 second more. In the mutants check of the top that gives the figures below,
-the six runs without a fault took 41.2 seconds together in its first round
-and 45.3 seconds in its second, at 7 to 13 us/s on the shared machine. The
-check before these changes took 45.8 seconds. The runs stay over the
-40-second limit.
+* The case player sends the case's commands in order as ``cmd_ready`` allows
+  while the strobes keep to the case's gaps, as the cases' rules allow (System
+  testbench cases, Running a case), so strobe 1 no longer waits until the
+  first pages of all 16 lines are built (about 22,000 cycles in each case
+  run), and a period no longer stretches while a command waits for a staging
+  memory.
+* An APB transfer that follows another starts its setup phase at the edge
+  that ended the other, one ``pclk`` cycle earlier than before.
+* The ``commands`` run reads frames and pages while the sync symbol of the
+  sweep is mapped, instead of waiting for its end first, and then reads the
+  descriptors of frame 255.
+* The register checks of the case runs take gaps of 320 cycles instead of
+  600, which two register reads fit.
+* ``registers_and_commands`` drops its beats on lines 1 to 14 while the
+  register map is read, since the map reads the drop counts of lines 0 and 15
+  alone.
+
+``signoff run signoff/pms_top.toml --only bench`` and ``--only
+lock,design,bench`` on commit 37b6e5d, and the same bench check of the core
+and of the bank, one after the other in ten minutes, with the machine at a
+load of 24 to 32::
+
+    top, bench:               PASS  bench   10 of 10 items passed, 127 s   rtl_simulation_s=37.671
+    top, lock,design,bench:   PASS  design  14 of 14 items passed, 14 s
+                              PASS  bench   10 of 10 items passed, 121 s   rtl_simulation_s=37.099
+    core, bench:              PASS  bench   9 of 9 items passed, 127 s     rtl_simulation_s=44.635
+                              note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+    bank, bench:              PASS  bench   9 of 9 items passed, 207 s     rtl_simulation_s=40.602
+                              note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+
+These ran on a copy of the commit, where ``lock`` is not applicable, and
+``--only lock`` in the project passes (2 of 2 items). The testbench of commit
+a679df5 gave ``the runs took 47 s in all`` (``rtl_simulation_s=47.185``) in
+the same command half an hour earlier, at a load of about 20. The six runs
+are within 40 seconds when the machine simulates 10.0 us a second or more on
+average, as in the top's two measurements (10.6 and 10.8 us/s), and over it
+at the 9.0 and 9.9 us/s of the core's and the bank's (44.6 and 40.6 seconds).
+The limit therefore stays missed on a loaded machine, by up to 4.6 seconds in
+these measurements.
+
+The Verilator build takes about 2 minutes with four compile jobs.
 
 Rejects in the reference model's cases
 ======================================
@@ -446,6 +504,74 @@ the same machine. The bench checks of the core, the top and the bank that
 followed, on a busier machine, took 44, 46 and 48 seconds, over the
 40-second limit. The machine's speed varies by more than the difference.
 
+Current draws
+-------------
+
+The RTL of commit 21aebdc draws other faults than the RTL before it, because
+the crossbar's port registers and input buffers changed. ``signoff run
+signoff/pms_core.toml --only mutants`` and the same for ``pms_top`` were run
+with the testbench of commit a679df5 (before) and of commit 5e6483a (after),
+which adds the stimuli below to ``registers_and_commands`` and changes
+nothing else. Between the two, commit 4396c64 changed the load enable of the
+bank request queue's write data. That replaces one fault of the top's draw
+of all modules: the reasoned survivor in bank 2's head load gives way to a
+framing port's tail mask, which the runs catch. The core's draws are the
+same in both runs, and so is the top's control draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Bar
+   * - Core
+     - all modules
+     - 26 of 30
+     - 27 of 30
+     - 26
+   * - Core
+     - control logic
+     - 18 of 20
+     - 19 of 20
+     - 14
+   * - Top
+     - all modules
+     - 27 of 30
+     - 28 of 30
+     - 26
+   * - Top
+     - control logic
+     - 16 of 20
+     - 18 of 20
+     - 14
+
+The stimuli, each from what the pins show:
+
+* Line 1 has two beats a frame (L = 65) before it is emptied to L = 0 with
+  count 2, and its frame 0 gets one beat. The strobe that closes that short
+  frame also starts the first frame of L = 0, so the framing port queues two
+  descriptors in one cycle, and both wait a cycle behind frame 0's partial
+  word. Both descriptors are read back in data symbol 0: frame 0 with 64
+  valid bits and the old page, frame 1 with 0 valid bits and the new page,
+  both with the has-page bit. Before, line 1's frame 0 got no beat, so its
+  descriptor left at once and the count never held two for a cycle, and the
+  descriptors were read only in data symbol 8, after frames 2 to 7 had
+  overwritten those of frames 0 and 1. That is why the fault in the count of
+  two descriptors survived. The descriptors read back agree with the
+  specification, so this is no design fault.
+* Line 15 has two beats a frame (L = 65) in the superframe in which frames 6
+  to 8 are short on banks 2 and 3, so each of its short frames leaves a
+  partial word.
+* Line 13 (count 1) has a short frame 255 in the second superframe, so its
+  commit is applied by the strobe that closes frame 255 and not by the
+  settle before it.
+* Line 8's short frame 255 (count 3) is closed by a strobe an odd number of
+  cycles after the rise of ``cmd_ready`` that ends its build, with both
+  staging memories in use, so the cycles from the arm to the settle are
+  known.
+
 The faults below survive. For those marked as reasoned, reasoning from the
 specification and the RTL finds no input sequence at the subsystem's ports
 that changes an output outside what the specification allows. This has not
@@ -458,68 +584,93 @@ been proved.
    * - Fault
      - Status
      - Reason
+   * - Line 8's stored count less one with bit 2 inverted at the register
+       output (core, all modules)
+     - caught
+     - The register's own hold path reads the inverted bit, so the bit
+       toggles in every cycle after the arm, and the count taken when a short
+       frame 255 settles is right or wrong by the parity of the cycles from
+       the arm to the settle. ``registers_and_commands`` now closes line 8's
+       short frame 255 at an odd number of cycles from the rise of
+       ``cmd_ready`` at its arm, where the count is wrong and line 8 commits
+       in data symbol 6 instead of 2. The other parity needs another
+       superframe (about 33,000 cycles) and is not run.
+   * - The descriptor count after two descriptors in one cycle (line 1, core
+       control logic)
+     - caught
+     - See the first stimulus above.
+   * - ``sel_close`` of line 15 with ``!sel_desc`` inverted (top control
+       logic)
+     - caught
+     - A partial word is then never sent, the line's descriptor waits behind
+       it for ever, and line 15 maps stale frames. Caught by line 15's short
+       frames of one beat of two.
+   * - ``count_one`` of line 13 compared with 0 instead of 1 (top control
+       logic)
+     - caught
+     - A count of 1 then never commits at the strobe that closes a short
+       frame 255. Caught by line 13's short frame 255.
+   * - The descriptor count left compared with 2 with its bit 0 held at 0
+       (line 11, core, all modules)
+     - reasoned
+     - The count left only differs when it is 3, and the descriptor queue
+       holds two entries.
+   * - A framing port's descriptor pop ignored in the count left (line 11,
+       core, all modules)
+     - reasoned
+     - The second entry is loaded with the current descriptor of the frame
+       being filled in every cycle in which the queue holds one, so a
+       descriptor kept in place of the new one differs from it only when a
+       descriptor leaves in the cycle of the close that pushes the next one.
+       Descriptors are pushed at a strobe or by a beat that completes a frame,
+       at least 16 cycles apart, and one leaves within a few cycles of its
+       push unless its port's bus to the bank is held that long, which no
+       legal traffic does (reads hold a port's bus for one cycle).
+   * - The close word's data register loaded in every cycle (line 5, core
+       control logic)
+     - reasoned
+     - The register takes the line's last even beat, which changes only with
+       the next frame's first beat. The bearer rule keeps that beat 16
+       cycles clear of the strobe, and the partial word leaves one or two
+       cycles after the close (one more behind a read of the same port and
+       bank), so it always carries the right data.
+   * - A descriptor blocked by a frame word of either buffer (line 5, top
+       control logic)
+     - reasoned
+     - The word queue holds a word of the other buffer only once the next
+       frame's first beat has arrived, at least 16 cycles after the strobe,
+       and the descriptor ahead of it has left by then, as above.
+   * - A framing port's low half of a frame word loaded on every beat (line
+       4, top, all modules)
+     - reasoned
+     - The low half is read only at an odd chunk or at the close of a frame
+       with an odd chunk count, and an even chunk has always loaded it just
+       before.
    * - The ``presetn`` reset of the first stage of the interrupt synchronizer
-       lost (top)
+       lost (top, all modules)
      - reasoned
      - The second stage is still reset, so ``apb_irq`` is low during
        ``presetn``. After ``presetn`` rises, ``apb_irq`` follows the
        interrupt state one ``pclk`` cycle earlier, which the 4-cycle limit
        allows.
-   * - A framing port's low half of a frame word loaded on every beat (top)
-     - reasoned
-     - The low half is read only at an odd chunk or at the close of a frame
-       with an odd chunk count, and an even chunk has always loaded it just
-       before.
-   * - Bank 2's head write data loaded whenever the head is free (top)
+   * - Bank 2's head write data loaded whenever the head is free (top, all
+       modules, before commit 4396c64)
      - reasoned
      - The head's write data is used only while the head holds a request. A
        free head with no request loads data that no write uses, and the next
-       request loads it again before it is issued.
+       request loads it again before it is issued. Commit 4396c64 made this
+       the design's own load enable.
    * - Port 1's rule that reads go to one bank at a time weakened
-       (outstanding bank bit 1 at the top, outstanding count bit 0 at the
-       core)
+       (outstanding count bit 0 at the core, outstanding bank bit 1 at the
+       top's control draw)
      - reasoned
      - Ports 0 to 3 read only for read commands, and the engine sends the
        next one after the last has answered, so no port 0 to 3 has two
        reads in flight.
-   * - A framing port's descriptor count compared as if it could reach 3
-       (core)
-     - reasoned
-     - The descriptor queue holds two entries.
-   * - Line 8's stored count less one with bit 2 inverted at the register
-       output (core)
-     - not caught
-     - The register's own hold path reads the inverted bit, so the bit
-       toggles in every cycle after the arm. The count taken when a short
-       frame 255 settles is right or wrong by the parity of the cycles from
-       the arm to the settle. Line 8 commits with count 3 after a short
-       frame 255 once, and in this run the parity gives the right count. A
-       second trial needs another superframe, about 33,000 cycles.
-   * - A framing port's descriptor pop ignored in the count left (line 11,
-       core)
-     - not reached
-     - It shows only when a descriptor is pushed in the cycle in which the
-       one before it leaves. Descriptors are pushed at a strobe or by a beat
-       that completes a frame, at least 16 cycles apart, and a descriptor
-       leaves within a few cycles of its push unless its port's bus to the
-       bank is held that long, which no legal traffic does. The read
-       sweeps hold a port's bus for one cycle at a time.
-   * - The close word's data loaded at every short frame
-     - not reached
-     - It shows only when a close word still waits for the crossbar at the
-       next strobe, at least 128 cycles later.
-   * - The descriptor count after two descriptors in one cycle (line 1,
-       core control logic)
-     - not caught
-     - Line 1 is emptied to L = 0 after a short frame, so two descriptors
-       are pushed in one cycle, and descriptors after short and full frames
-       are read, but the fault survives. Why the descriptors of line 1's
-       frames 0 and 1 are not read back was not resolved.
-   * - ``count_one`` of line 13 inverted, the descriptor queue's blocking
-       and close selection of lines 5 and 15, and a bank's entry gate
-       enable (top), all in control logic
-     - not caught
-     - Not looked into further, because both control draws pass their bar.
+
+Of the faults that the runs before did not show, the bank's entry gate enable
+is no longer drawn: the slice's entries take the tree's clock since commit
+21aebdc.
 
 Gate-level runs
 ===============
@@ -537,8 +688,18 @@ The testbench relies on Verilator's order of processes at a clock edge: it
 drives inputs from processes resumed at the edge, and the design samples
 them at that edge. Under the four-state simulator, which samples them one
 edge later, ``resets`` fails 10 strobe-gap checks and ``commands`` 5 sweep
-offset checks by one cycle each, with no assertion firing. Inputs driven
-away from the clock edge would remove this dependence; it is not done yet.
+offset checks by one cycle each, with no assertion firing. The other four
+runs pass there. For the same reason line
+8's short frame 255 in ``registers_and_commands`` closes an even number of
+cycles after its arm in the four-state simulator. Inputs driven away from
+the clock edge would remove this dependence; it is not done yet.
+
+The sign-off command runs the RTL from zeros. The ``resets`` run, whose
+first resets are at their minimum lengths, was also run by hand in Verilator
+from random start states (``+verilator+rand+reset+2`` with seeds 2 to 5) and
+from all ones, and in the four-state simulator from X and from two random
+start states. It passed in each in Verilator, and failed only the 10
+strobe-gap checks above in the four-state simulator.
 
 Open failures
 =============
@@ -632,3 +793,12 @@ Checks weaker than the specification
    * - Rejects in the reference model's cases
      - The cases keep rejects apart and in sending order, so a reject found
        on receipt that overtakes one found at a build is not run.
+   * - The count taken when a short frame 255 settles
+     - One distance from the arm is run: line 8's frame 255 closes an odd
+       number of cycles after the rise of ``cmd_ready`` at its arm. Another
+       distance needs another superframe of about 33,000 cycles.
+   * - A frame's partial word or descriptor that waits at its framing port
+     - Reads hold a port's bus to a bank for one cycle, and nothing else
+       from the pins holds it for long, so a partial word or a descriptor
+       that waits until the next frame's first beat is not run (see the
+       reasoned faults under Current draws).
