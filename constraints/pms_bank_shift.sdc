@@ -34,7 +34,8 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
+# top registers drive these inputs in every mode, so they keep the 25 ps minimum of mode func
 set_input_delay {*}$outside -max 4000 [get_ports {rst strobe cfg_last_tone[*] treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst strobe cfg_last_tone[*] treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {rst strobe cfg_last_tone[*] treq_valid treq_write treq_addr[*] treq_wdata[*] treq_tag[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {treq_credit trsp_valid trsp_tag[*] trsp_data[*] map_valid map_sync map_phase[*] map_tone[*] map_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {treq_credit trsp_valid trsp_tag[*] trsp_data[*] map_valid map_sync map_phase[*] map_tone[*] map_data[*]}]

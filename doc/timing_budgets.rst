@@ -467,8 +467,12 @@ Mode shift
 ==========
 
 In mode ``shift`` every port of every level has 4 ns in and out, 40% of the
-10 ns period, against ``clk`` or, for the last top chain (``scan_in[135]`` and
-``scan_out[135]``, the ``pclk`` registers), against ``pclk``. The longest shift
+10 ns period, and the bank's inputs from top registers keep their minimum of
+25 ps (see Minimum delays), because the same registers drive them in both
+modes. With 0 there, the bank's sign-off on the layouts of commit be7746c
+missed hold in mode ``shift`` at FF by 0.9 ps from ``treq_wdata[91]``.
+Delays count against ``clk`` or, for the last top chain (``scan_in[135]``
+and ``scan_out[135]``, the ``pclk`` registers), against ``pclk``. The longest shift
 leg, from a scan pin on the south edge of the die to a chain head in bank 0,
 is about 1.1 mm or 800 ps, well inside the 6 ns left to either side.
 

@@ -41,9 +41,18 @@ modes = ["func"]
 output_ns = [0.0, 0.2]
 
 [[timing.port]]
-name = "*"
+name = ["scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["treq_valid", "treq_write", "treq_addr", "treq_wdata", "treq_tag", "rst", "strobe", "cfg_last_tone"]
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+
+[[timing.port]]
+name = ["scan_out", "treq_credit", "trsp_*", "map_*"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # neighbours in the top
