@@ -49,11 +49,11 @@ def endpoints(args):
             if key in seen:
                 continue
             seen.add(key)
-            # an output's setup check: the router's timer counts the output delay from the reference pin's early
-            # arrival less the common path's pessimism, OpenSTA from its late arrival
+            # an output's checks: the router's timer counts the output delay from the reference pin's arrival at
+            # the pessimistic end, less the common path's pessimism, OpenSTA from the other end
             reference = "-"
-            if path["output"] and path["check"] == "max":
-                reference = pins.get((path["end"], "max"), "-")
+            if path["output"]:
+                reference = pins.get((path["end"], path["check"]), "-")
             stream.write("\t".join([path["check"], path["start"], path["end"], reference,
                                     f"{path['slack']:.2f}", f"{path['crpr']:.2f}"]) + "\n")
     print(f"{len(seen)} paths of the final report at {args.corner}")
@@ -126,7 +126,7 @@ def judge(args):
             continue
         shift = 0.0
         if reference != "-":
-            shift = value(late) - value(early) - float(crpr)
+            shift = value(late) - value(early) - abs(float(crpr))
         difference = float(slack) - shift - flow
         worst = max(worst, abs(difference))
         compared += 1
