@@ -273,10 +273,11 @@ between the two. On the same netlist and parasitics these reached 8.1 ps on
 an input hold path of the bank, through an ``AO32x1`` cell whose delay the
 two timers put 6.8 ps apart, and 4.5 ps on another. The 10 ps was set after
 the bank's read-back. The two timers also read an output's reference pin
-differently in a setup check: the router's timer counts the output delay
-from the pin's early arrival less the common path pessimism, OpenSTA from
-its late arrival. The comparison takes that difference, measured at the
-reference pin and in the report, off the OpenSTA slack. OpenSTA, and with it
+at opposite ends of its arrival range: the router's timer counts the output
+delay from the end that is pessimistic for the check, less the common path
+pessimism, and OpenSTA from the other end. The comparison takes that
+difference, measured at the reference pin and in the report, off the
+OpenSTA slack. OpenSTA, and with it
 the flat timing below, therefore reads such output paths more optimistically
 than the flow, by the amounts under Results.
 
@@ -338,8 +339,14 @@ three are open:
 
 * The core's views are more pessimistic than 15 ps on input hold at every
   corner (107 ports at SS, worst ``xrsp_data[66]``) and on input setup at SS
-  (3 ports, worst ``bearer_data[47]``). The cause has not been found. The
-  top was built against these views, so its repair saw those core inputs as
+  (3 ports, worst ``bearer_data[47]``). A probe in the router's timer, on the
+  same netlist, parasitics and port constraints, read -173.33 ps of hold
+  slack at ``xrsp_data[66]``, where the SS view reads -173.34 ps and OpenSTA
+  -148.16 ps. The view therefore follows the timer that wrote it, and the
+  difference lies between the two timers, which take different worst paths
+  through ``AO32x1`` cells. Whether the router's timer or OpenSTA is right
+  on those cells has not been settled. The top was built against these
+  views, so if OpenSTA is right, the top's repair saw those core inputs as
   harder to meet than they are.
 * The top's view is optimistic on ``rst_n`` by 577.9 ps at SS and on
   ``presetn`` by 86.5 ps. Both pins are bounded with ``set_max_delay
@@ -361,6 +368,17 @@ bank's outputs, 29.1 to 34.2 ps on the core's and 64.6 ps on the top's
 below the netlist's register arrivals by about the 5% late derate, which the
 views leave out of their clock tree paths (bank at SS: 272.2 to 330.6 ps in
 the view, 295.4 to 347.1 ps at the registers).
+
+The same make rules, run at commit ecf4bee, with the output hold correction
+of commit 8d81d7d, on the shared build folder as it stood at 05:52 on
+2026-12-26, refused the bank's copy, because
+``constraints/pms_bank_shift.sdc`` in the working tree differed from the
+one that its final stage had read. The core's final layout of 05:16 was
+handed off and read back. Its final paths agreed within 6.4 ps, after
+reference pin corrections of 38.8 ps (SS) and 21.3 ps (FF) on output setup
+and hold paths alike, and its views were up to 21.3 ps pessimistic on input
+hold and 6.4 ps optimistic on input setup at SS (``xrsp_valid[0]``), so the
+read-back failed again on the core.
 
 Not covered: the timing views are of mode ``func`` alone, so scan shift at
 chip level has no view. The three SPEF files of a level are one extraction,
