@@ -2058,8 +2058,9 @@ module pms_tb;
       fail($sformatf("APB read 5 pclk cycles after rst_n: pslverr %b data 0x%08h", slverr, rdata));
   endtask
 
-  // a strobe in the cycle in which rst_n rises is ignored, and one in either of the next two cycles is the
-  // first after reset: it starts data symbol 0, which a second strobe cuts
+  // a strobe in the cycle in which rst_n rises is ignored, so the next one starts data symbol 0 even within
+  // 128 cycles of it. A strobe in either of the next two cycles is the first after reset. A second strobe
+  // cuts each data symbol 0
   task automatic strobe_after_reset();
     for (int offset = 0; offset < 3; offset++) begin
       longint at;
@@ -2076,9 +2077,18 @@ module pms_tb;
       @(posedge clk);
       if (offset == 0) begin
         judge = 1;
-        wait_cycles(FIRST_VECTOR + 40);
-        apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after a strobe in the cycle in which rst_n rose");
-        strobe_now(at);
+        if (strobe_rise != rst_rise)
+          fail($sformatf("bench: strobe meant for the cycle in which rst_n rose came %0d cycles after it", strobe_rise - rst_rise));
+        fork
+          begin
+            wait_until(rst_rise + 16);
+            apb_expect(REG_SYMBOL, 32'h100, "SYMBOL after a strobe in the cycle in which rst_n rose");
+          end
+          begin
+            wait_until(rst_rise + STROBE_GAP - 16);
+            strobe_now(at);
+          end
+        join
       end else if (strobe_count == 0 || last_accept != rst_rise + offset) begin
         fail($sformatf("bench: strobe %0d cycles after rst_n rose not counted", offset));
       end
