@@ -510,13 +510,14 @@ Current draws
 The RTL of commit 21aebdc draws other faults than the RTL before it, because
 the crossbar's port registers and input buffers changed. ``signoff run
 signoff/pms_core.toml --only mutants`` and the same for ``pms_top`` were run
-with the testbench of commit a679df5 (before) and of commit 5e6483a (after),
-which adds the stimuli below to ``registers_and_commands`` and changes
-nothing else. Between the two, commit 4396c64 changed the load enable of the
-bank request queue's write data. That replaces one fault of the top's draw
-of all modules: the reasoned survivor in bank 2's head load gives way to a
-framing port's tail mask, which the runs catch. The core's draws are the
-same in both runs, and so is the top's control draw.
+with the testbench of commit a679df5 (before) and of commit 37b6e5d (after),
+which adds the stimuli below, the reset tests and the shorter runs. Commit
+5e6483a, with the stimuli alone, gave the same figures. Between before and
+after, commit 4396c64 changed the load enable of the bank request queue's
+write data. That replaces one fault of the top's draw of all modules: the
+reasoned survivor in bank 2's head load gives way to a framing port's tail
+mask, which the runs catch. The core's draws are the same in both runs, and
+so is the top's control draw.
 
 .. list-table::
    :header-rows: 1
