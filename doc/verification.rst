@@ -573,10 +573,11 @@ The stimuli, each from what the pins show:
   staging memories in use, so the cycles from the arm to the settle are
   known.
 
-The faults below survive. For those marked as reasoned, reasoning from the
-specification and the RTL finds no input sequence at the subsystem's ports
-that changes an output outside what the specification allows. This has not
-been proved.
+The faults below survived the runs before. Those marked as caught fail
+``registers_and_commands`` now. Those marked as reasoned still survive, and
+for them reasoning from the specification and the RTL finds no input
+sequence at the subsystem's ports that changes an output outside what the
+specification allows. This has not been proved.
 
 .. list-table::
    :header-rows: 1
@@ -690,14 +691,14 @@ drives inputs from processes resumed at the edge, and the design samples
 them at that edge. Under the four-state simulator, which samples them one
 edge later, ``resets`` fails 10 strobe-gap checks and ``commands`` 5 sweep
 offset checks by one cycle each, with no assertion firing. The other four
-runs pass there. For the same reason line
-8's short frame 255 in ``registers_and_commands`` closes an even number of
-cycles after its arm in the four-state simulator. Inputs driven away from
-the clock edge would remove this dependence; it is not done yet.
+runs pass there. For the same reason line 8's short frame 255 in
+``registers_and_commands`` closes an even number of cycles after its arm in
+the four-state simulator. Inputs driven away from the clock edge would remove
+this dependence; it is not done yet.
 
 The sign-off command runs the RTL from zeros. The ``resets`` run, whose
 first resets are at their minimum lengths, was also run by hand in Verilator
-from random start states (``+verilator+rand+reset+2`` with seeds 2 to 5) and
+from random start states (``+verilator+rand+reset+2`` with seeds 2 and 3) and
 from all ones, and in the four-state simulator from X and from two random
 start states. It passed in each in Verilator, and failed only the 10
 strobe-gap checks above in the four-state simulator.
