@@ -223,3 +223,4 @@ ci:
 include signoff.mk
 include timing.mk
 include handoff.mk
+include acceptance.mk

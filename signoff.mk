@@ -71,7 +71,7 @@ check-final-fault:
 # sign-off of the partitions, then of the top, one run at a time, then the own checks; every step runs, and the
 # summary lists each. The design is signed off only where every level says SIGNOFF PASS and every check passes.
 STEP_DIR      := $(B)/signoff/steps
-SIGNOFF_STEPS := $(foreach l,$(PARTITIONS) pms_top,signoff-$(l)) $(foreach l,$(LEVELS),check-final-$(l)) check xcheck scan-sim
+SIGNOFF_STEPS := $(foreach l,$(PARTITIONS) pms_top,signoff-$(l)) $(foreach l,$(LEVELS),check-final-$(l)) check xcheck scan-sim acceptance
 
 signoff:
 	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR)
