@@ -9,8 +9,13 @@ ACCEPT_THREADS       ?= 4
 ACCEPT_BUILD_TIMEOUT ?= 5400
 ACCEPT_RUN_TIMEOUT   ?= 2400
 
+# ns by which the netlist's clocks trail the testbench's; a run with 0.05 had not reached its first
+# figure after 8 minutes, where a run without took 57 s to the first tone vector
+ACCEPT_CLOCK_SKEW    ?= 0
+
 accept_args = --netlists $(ACCEPT_SRC) --liberty "$(LIBS_TT)" --kit $(KIT_CELLS) --lef-dir $(PLATFORM_DIR)/lef --rtl $(RTL_DIR) --tb $(ACCEPT_TB) \
-  --threads $(ACCEPT_THREADS) --build-timeout $(ACCEPT_BUILD_TIMEOUT) --run-timeout $(ACCEPT_RUN_TIMEOUT)
+  --threads $(ACCEPT_THREADS) --build-timeout $(ACCEPT_BUILD_TIMEOUT) --run-timeout $(ACCEPT_RUN_TIMEOUT) \
+  --clock-skew $(ACCEPT_CLOCK_SKEW)
 
 .PHONY: acceptance acceptance-fault acceptance-fault-latency
 

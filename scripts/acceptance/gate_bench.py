@@ -433,7 +433,7 @@ def main():
     parser.add_argument("--run-timeout", type=int, default=3600)
     parser.add_argument("--fault-output", help="make the buffer that drives this top output an inverter")
     parser.add_argument("--read-limit", type=int, default=READ_CYCLES_MAX, help="largest read latency allowed")
-    parser.add_argument("--clock-skew", type=float, default=0.05, help="ns from the testbench's clock edges to "
+    parser.add_argument("--clock-skew", type=float, default=0.0, help="ns from the testbench's clock edges to "
                         "the netlist's, 0 for none")
     parser.add_argument("--reuse", metavar="DIR", help="run the build in DIR, made by an earlier run, again")
     parser.add_argument("--expect-failure", metavar="TEXT", help="pass only if every run fails and names TEXT")
