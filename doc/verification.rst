@@ -703,6 +703,143 @@ from all ones, and in the four-state simulator from X and from two random
 start states. It passed in each in Verilator, and failed only the 10
 strobe-gap checks above in the four-state simulator.
 
+Acceptance on the routed netlist
+================================
+
+The work is accepted when the testbench shows the 8-cycle read and aligned
+tone vectors on the routed netlist. ``make acceptance`` builds ``pms_tb``
+against the final netlists of all three levels together. The netlist of
+``pms_top`` instantiates ``u_core`` and ``u_bank0`` to ``u_bank3``, which
+resolve to the final netlists of ``pms_core`` and ``pms_bank``. No RTL module
+is compiled, and only the RTL package is read, for the constants that the
+testbench imports. The step also runs in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Source in the run
+   * - ``pms_top``, ``pms_core``, ``pms_bank``
+     - ``build/LEVEL/6_final.v`` (``ACCEPT_SRC``), 296,395 cells in all with
+       the four banks, less the fill and tap cells, which have no pins
+   * - Standard cells
+     - Models derived when the run starts from the PDK's TT Liberty files of
+       RVT, LVT and SLVT (each cell's function, flip-flops as plain
+       ``always`` blocks). The Liberty gives the clock gates no function, so
+       ``ICGx1`` is taken from the platform's Verilog model with its latch
+       primitive
+   * - ``fakeram_256x128``, ``fakeram_256x64``
+     - The testbench's behavioural models (``tb/models``), whose ports are
+       compared with the macros' LEF pins before the build
+   * - Testbench
+     - ``tb/pms_tb.sv`` with its package and include (``ACCEPT_TB``), copied
+       into the run's folder when it starts
+
+The simulator is Verilator, as in the sign-off command's bench, in one flat
+build with the options of the gate-level runs (``--x-initial unique``,
+``--x-assign unique``). The platform's own Verilog cell models were tried
+first. A flat build with them had not finished elaborating after 26 minutes
+at 6.5 GB, and a build with each partition as a block of its own
+(``--hierarchical``) took 44 minutes but then spent more than 20 minutes of
+the workload on its first 20 reads, so both were dropped.
+
+The testbench changes its inputs in processes resumed at a clock edge and
+expects the design to take them at that edge, as the RTL does in this
+simulator (see Gate-level runs). The netlist's flip-flops are clocked through
+the clock tree's buffers and take such an input one edge later, which puts
+every tone vector one cycle behind the testbench's schedule. The script can
+wrap the netlist's top in a ``pms_top`` that delays ``clk`` and ``pclk``
+(``ACCEPT_CLOCK_SKEW``, in ns), so that the netlist takes each input at the
+edge at which it is driven. The default is no delay, because the one run with
+50 ps had not printed its first figure after 8 minutes.
+
+The run is ``workload`` (``ACCEPT_TESTS``), once from a two-state random
+start (``+verilator+rand+reset+2``, seed 1) and once from all ones
+(``ACCEPT_STARTS``). Its reads from each of the five initiator ports to each
+of the four banks, with nothing else on the crossbar, must each take exactly
+8 cycles. Its long case then delivers five full 4,096-tone symbols on all 16
+lines. Every 512-bit vector must leave the precoder port in its scheduled
+cycle, all five symbols are compared by CRC and two of them tone by tone with
+the reference model. The check passes only when the testbench ends with
+``BENCH PASS`` and no error, the simulator exits with 0, and the figures
+below are printed and hold. A missing netlist or model, a build error, a
+run past its time limit (``ACCEPT_BUILD_TIMEOUT``, ``ACCEPT_RUN_TIMEOUT``)
+and a missing figure each fail the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+   * - ``read_cycles``
+     - at most 8 (the specification's read target)
+   * - ``symbol_cycles``
+     - 4,096 x p - (p - 1) with p = 4 / ``lanes``, and at most 16,384 line-tone
+       cycles with ``lanes``
+   * - symbols compared by CRC
+     - at least one
+
+The run does not cover:
+
+* Timing. The specify blocks are ignored and no SDF is read, so every cell
+  has zero delay and no corner applies. The TT Liberty gives only the cells'
+  functions. Setup and hold are left to the sign-off command and to the flat
+  timing of the assembled subsystem.
+* Four states. Verilator has two, so an unknown is a random value and an X
+  that would reach an output is not seen.
+* The runs other than ``workload`` (``pilots``, ``commands``, ``resets``,
+  ``apb`` and ``registers_and_commands``), scan (``scan_en`` and
+  ``test_mode`` stay low), and start states other than the two above.
+* The SRAM macros, which run as the testbench's models.
+
+``make acceptance-fault`` builds the same run with the buffer that drives
+``pre_data[5]`` (a bit of line 0's word) made an inverter in the netlist of
+the top, and passes only when the run fails on line 0.
+``make acceptance-fault-latency`` runs the last build again with a read
+limit of 7 cycles, and passes only when it fails on ``read_cycles``.
+
+Results
+-------
+
+The figures come from the acceptance run of runs/017, on the final netlists
+in the build folder at 03:43 on 2026-12-26 and the testbench of commit
+5e6483a, without a clock delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Random start, seed 1
+     - All ones
+   * - ``read_cycles`` (20 reads, each checked at 8)
+     - 8
+     - 8
+   * - First tone vector after the strobe
+     - 101 cycles, 100 expected
+     - 101 cycles, 100 expected
+   * - Verdict
+     - fail, 40 checks (the run stops there)
+     - fail, 40 checks
+   * - Cycles run
+     - 41,636
+     - 41,636
+   * - Run time
+     - 57 s
+     - 55 s
+
+The build took 1,850 s (1,370 s of it compiling with 4 jobs) at 6.6 GB peak,
+summed over its processes. Each run's simulator took about 20 MB.
+
+The read latency is shown on the routed netlist. The aligned tone vectors
+are not: ``pre_valid`` rises one cycle after the testbench's schedule, for
+the reason given above, so no vector or symbol was compared and the
+acceptance check fails. It stays a listed miss until the
+testbench drives its inputs away from the clock edge or a run with a clock
+delay passes. ``make acceptance-fault-latency`` on this build failed on
+``read_cycles 8, the limit is 7``, as it must. ``make acceptance-fault`` has
+not been run.
+
 Open failures
 =============
 
