@@ -9,8 +9,8 @@ ACCEPT_THREADS       ?= 4
 ACCEPT_BUILD_TIMEOUT ?= 5400
 ACCEPT_RUN_TIMEOUT   ?= 2400
 
-# ns by which the netlist's clocks trail the testbench's; a run with 0.05 had not reached its first
-# figure after 8 minutes, where a run without took 57 s to the first tone vector
+# ns by which the netlist's clocks trail the testbench's; the one run with 0.05 lost the read from port 3
+# to bank 3, which passes without the delay
 ACCEPT_CLOCK_SKEW    ?= 0
 
 accept_args = --netlists $(ACCEPT_SRC) --liberty "$(LIBS_TT)" --kit $(KIT_CELLS) --lef-dir $(PLATFORM_DIR)/lef --rtl $(RTL_DIR) --tb $(ACCEPT_TB) \

@@ -752,7 +752,9 @@ every tone vector one cycle behind the testbench's schedule. The script can
 wrap the netlist's top in a ``pms_top`` that delays ``clk`` and ``pclk``
 (``ACCEPT_CLOCK_SKEW``, in ns), so that the netlist takes each input at the
 edge at which it is driven. The default is no delay, because the one run with
-50 ps had not printed its first figure after 8 minutes.
+50 ps lost the read from port 3 to bank 3 (no ``read_done`` event, then
+``READ_LATENCY`` 0), which passes without the delay. That failure has not
+been looked into.
 
 The run is ``workload`` (``ACCEPT_TESTS``), once from a two-state random
 start (``+verilator+rand+reset+2``, seed 1) and once from all ones

@@ -58,11 +58,15 @@ was not affected.
 A second build delayed ``clk`` and ``pclk`` by 50 ps between the testbench
 and the netlist (a ``pms_top`` wrapper around the renamed netlist top), so
 that the netlist takes each input at the edge at which it is driven. It
-built in 1,757 s at 6.7 GB, but its run had printed only ``FIGURE lanes 4``
-after 8 minutes, where the run without the delay reached its first tone
-vector in 57 s. Why it is that much slower, or whether it stalls, was not
-found in the time of this run, so the delay is left off by default
-(``ACCEPT_CLOCK_SKEW``).
+built in 1,757 s at 6.7 GB, and its run from the random start lost the last
+of the 20 reads, which passes without the delay::
+
+  ERROR cycle 339726: no read_done for port 3 bank 3 event
+  ERROR cycle 340150: uncontended read port 3 bank 3 address 0x3000: READ_LATENCY 0, expected 8
+
+The run then went on past its first 10 minutes, and its end was not waited
+for. Why the delay loses that read was not looked into, so the delay is left
+off by default (``ACCEPT_CLOCK_SKEW``).
 
 Results
 -------
@@ -101,7 +105,8 @@ Not run or not covered
   ``pre_data[5]``) was inserted and its build started, then stopped, because
   the run on the good netlist fails before any vector is compared, so the
   fault could not be told from that failure.
-* The run with the 50 ps clock delay did not finish.
+* The run with the 50 ps clock delay, whose read from port 3 to bank 3
+  failed, was not diagnosed.
 * No timing, no four-state simulation, no run but ``workload``, no scan, and
   the SRAMs as the testbench's models (Verification, Acceptance on the
   routed netlist).
