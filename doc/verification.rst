@@ -741,8 +741,9 @@ build with the options of the gate-level runs (``--x-initial unique``,
 ``--x-assign unique``). The platform's own Verilog cell models were tried
 first. A flat build with them had not finished elaborating after 26 minutes
 at 6.5 GB, and a build with each partition as a block of its own
-(``--hierarchical``) took 44 minutes but then spent more than 20 minutes of
-the workload on its first 20 reads, so both were dropped.
+(``--hierarchical``) took 44 minutes, and its workload run had not printed
+the read figure after 21 minutes, where the flat build with the Liberty
+models reached its first tone vector in 57 s. Both were dropped.
 
 The testbench changes its inputs in processes resumed at a clock edge and
 expects the design to take them at that edge, as the RTL does in this

@@ -31,8 +31,9 @@ The platform's Verilog cell models were tried first. A flat build of the
 three netlists with them had not finished elaborating after 26 minutes at
 6.5 GB and was stopped. A build with the core and the bank as blocks of their
 own (``--hierarchical``) elaborated in 14 minutes and compiled in 30, but
-every event in the top then evaluated whole blocks, and after 21 minutes the
-workload had not finished its first 20 reads. That run was stopped too. The
+after 21 minutes its workload run had not printed the read figure, with the
+simulator evaluating whole blocks at events in the top. Whether it was slow
+or waiting on a lost read was not found. That run was stopped too. The
 cells now come from the Liberty functions, which the simulator flattens and
 builds in about 31 minutes.
 
