@@ -517,7 +517,10 @@ after, commit 4396c64 changed the load enable of the bank request queue's
 write data. That replaces one fault of the top's draw of all modules: the
 reasoned survivor in bank 2's head load gives way to a framing port's tail
 mask, which the runs catch. The core's draws are the same in both runs, and
-so is the top's control draw.
+so is the top's control draw. With the testbench of a679df5 on the RTL of
+commit 4396c64, the top's check caught 28 of 30 and 16 of 20 (survivors 4
+and 24, and 100, 101, 105 and 109 in the control draw), so on the same RTL
+the new stimuli add the two control catches.
 
 .. list-table::
    :header-rows: 1
