@@ -83,10 +83,12 @@ Testbench runs
        APB read in the first cycle after each reset, a read whose setup phase
        is in the first ``pclk`` cycle in which ``presetn`` is high, and a
        strobe in the cycle in which ``rst_n`` rises, which must be ignored
-       (no vector, and ``SYMBOL`` still at the sync symbol), or in either of
-       the next two cycles, which must start data symbol 0. Each is followed
-       by a second strobe, with the first vectors checked at the precoder port
-       and ``SYMBOL`` read after the second. Then, with
+       (no vector, and ``SYMBOL`` still at the sync symbol 16 cycles after the
+       rise), so that a strobe 112 cycles after the rise, within 128 cycles
+       of the ignored one, must start data symbol 0. A strobe in either of
+       the next two cycles must also start data symbol 0. Each data symbol 0
+       is cut by a second strobe, with the first vectors checked at the
+       precoder port and ``SYMBOL`` read after the second. Then, with
        ``LAST_TONE`` at 64, strobes that rise 127, 128 and 129 cycles after the
        last accepted one, and strobes held high for 6 and for 200 cycles, with
        every symbol checked at the precoder port and ``SYMBOL`` read at the
@@ -935,6 +937,10 @@ Checks weaker than the specification
    * - Pilot elements
      - The first superframe's sync symbol maps no pilot, because no line has a
        page before it, so pilot elements are compared in two superframes.
+   * - A strobe in the cycle in which ``rst_n`` rises
+     - The symbol monitor's own strobe rule would accept it, so the monitor
+       does not judge that one cycle. The ``resets`` run checks the outcome
+       through ``SYMBOL`` and the vectors at the precoder port instead.
    * - Rejects in the reference model's cases
      - The cases keep rejects apart and in sending order, so a reject found
        on receipt that overtakes one found at a build is not run.
