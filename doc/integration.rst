@@ -414,7 +414,7 @@ unannotated net or a crash fails the check.
      - Cells, taps and SRAMs over the core area, fillers and decaps left out,
        against 62% (bank) or 64% (core). The top has no target.
      - The specification's targets, which size the floorplan and are held
-       within 2 points on the placed layout by the floorplan check
+       within half a point on the placed layout by the floorplan check
      - report; fails only more than 2 points below the target
    * - Clock arrival at the ``pre_*`` registers (top)
      - Every register that drives a ``pre_*`` output within 30 ps of the
@@ -611,10 +611,10 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 Results
 -------
 
-The run below timed the final layouts that commit 3945865 builds
-(runs/015): bank and core netlists and SPEF of 23:09 and 23:11 and the top
-of 23:57 on 2026-12-25, one session at a time. The figures rest on the
-typical-only SRAM views and are estimates on every SRAM path.
+The run below timed the final layouts of commit 0ef1e50 (runs/022): the
+bank's netlist and SPEF of 04:14, the core's of 05:16 and the top's of 05:32
+on 2026-12-26, one session at a time. The figures rest on the typical-only
+SRAM views and are estimates on every SRAM path.
 
 .. list-table:: Flat timing, worst slack, total negative slack and failing endpoints (ps)
    :header-rows: 1
@@ -631,60 +631,67 @@ typical-only SRAM views and are estimates on every SRAM path.
      - Worst edge path, hold
    * - func
      - SS
-     - -2.1
-     - -8.2
-     - 4
-     - 20.8
+     - 1.2
      - 0
      - 0
-     - 2.4 (``u_core > top``)
-     - 30.9 (``top > u_core``)
+     - 23.8
+     - 0
+     - 0
+     - 1.2 (``u_core > top``)
+     - 41.4 (``top > u_core``)
    * - func
      - FF
      - not timed
      - not timed
      - not timed
-     - 3.8
+     - 10.0
      - 0
      - 0
      - not timed
-     - 3.8 (``top > u_core``)
+     - 18.8 (``top > u_core``)
    * - shift
      - SS
-     - 4,696.5
+     - 4,624.8
      - 0
      - 0
-     - -27.2
-     - -157.6
-     - 12
-     - 4,696.5 (``u_bank0 > top``)
-     - 33.3 (``top > u_core``)
+     - 23.8
+     - 0
+     - 0
+     - 4,624.8 (``u_bank0 > top``)
+     - 45.4 (``u_core > top``)
    * - shift
      - FF
      - not timed
      - not timed
      - not timed
-     - -15.6
-     - -70.5
-     - 10
+     - 10.0
+     - 0
+     - 0
      - not timed
-     - 4.4 (``top > u_core``)
+     - 20.3 (``top > u_core``)
 
-Every loaded driver in the top and in each partition instance had
-parasitics. In mode ``func`` at SS no path through a partition edge fails.
-The four failing endpoints lie inside the banks, in the lane adder
+Nothing fails in either mode at either corner. The mean clock arrival at
+the registers of each region (``clock_arrival.rpt``, mode ``func`` at SS) is
+687.4 ps at the top, 675.9 ps in the core and 663.3 to 679.1 ps in the
+banks, so the top's tree meets the partitions' clock pins with their inside
+insertion delay. Every loaded driver in the top and in each partition
+instance had parasitics.
+
+On the layouts of commit 3945865 (runs/015), the same script found four
+failing endpoints inside the banks, in the lane adder
 (``g_lane[3].u_lane.s6_level_i[6]`` to ``s7_sum_i[14]``, -2.1 ps in each
-bank). Hold is met in mode ``func`` at both corners.
-
-In mode ``shift``, hold fails at SS and FF from the top's own scan inputs
-(``scan_in[108]`` to ``scan_in[119]``) into the registers of slices 2 and 3.
+bank), and in mode ``shift`` hold failed at SS and FF from the top's own
+scan inputs (``scan_in[108]`` to ``scan_in[119]``) into the registers of
+slices 2 and 3. The 45 ps margin that the flow now gives the scan inputs
+fed from the scan ports (runs/020) closed them.
 Their input delay counts from the mean ``clk`` arrival, which the flat
-design takes over the partitions' registers too. That mean lies about
+design takes over the partitions' registers too. That mean lay about
 100 ps ahead of the clock at the slice registers (a bank register at
 577.5 ps against 672.8 ps at ``u_slice3.treq_tag[2]``), while the top timed
 alone, as the flow and the sign-off command time it, takes the mean of its
-own registers only, against which the flow repairs these inputs. The flat
-misses are open.
+own registers only. Those layouts read -2.1 ps of setup in mode ``func`` at
+SS on four lane adder endpoints in the banks, and hold misses of -27.2 ps
+(SS) and -15.6 ps (FF) in mode ``shift``.
 
 On the layouts of commit 0e1af24, before the flow repaired hold in mode
 ``shift``, the same script read -3.2 ps in mode ``func`` at SS (eight lane

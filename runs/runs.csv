@@ -65,3 +65,5 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 020,pms_top,final,49069,6874,80,0.0,0.0,11.4,5,0,r6: grid via pitch; port clock buffers of 10 registers; scan_en pin buffers; 45 ps shift hold margin from scan ports; 13019 delay cells; commit 0ef1e50
 017,pms_top,acceptance,296395,,,,,,,,workload on the final netlists of all levels from random seed 1 and all ones: read_cycles 8 in both; first tone vector 101 cycles after its strobe (100 expected) so both fail after 41636 cycles; build 1850 s at 6.6 GB; runs 57 s and 55 s; testbench of commit 5e6483a
 021,pms_bank,signoff,,6209,,9.5,0.0,11.3,,pass,SIGNOFF PASS: 28 pass; figures recorded in runs/signoff.csv; layout of be7746c; commit 6f49ade
+022,flat,signoff,,,,1.2,0.0,10.0,,,flat timing in both modes at SS and FF: no miss; layouts of 0ef1e50
+022,pms_core,signoff,,12860,,5.7,0.0,0.2,,pass,SIGNOFF FAIL only on the pending row of its old slack miss: 27 pass; record open; layout of 0ef1e50; commit d0c8bba
