@@ -19,54 +19,69 @@ channel between them.
 
 ## Status
 
-First full pass, with a second round of closure on the layouts. The RTL is
-frozen at commit 21aebdc, with the outline in the plan (die 483.84 x
-774.144 um). Every level goes through scan, clock tree, routing, an ECO
-stage on the routed layout, fill, extraction and a merged GDS. Nothing is
-signed off: every open item stands with its figure in `signoff/pending`.
+Closure round on the frozen RTL (commit 21aebdc, with one change to the
+bank's request queue in commit 4396c64, see runs/018) and the locked outline
+(die 483.84 x 774.144 um, 1.6:1). Every level meets setup and hold at SS and
+FF in the flow after the ECO stage, on the layouts of commit 0ef1e50 (the
+bank's layout is that of be7746c, which later commits leave unchanged).
 
-Whole sign-off runs: the bank (runs/012) and the core (runs/013, with its
-timing audit run again) on the layouts of commit 0e1af24, and the top on
-the layouts of commit 3945865 (runs/016), where 24 checks pass, DRC fails on
-V6 spacing in the top's grid, and slack, clocks and electrical stay open.
-The partitions' layouts of 3945865 have had the timing groups of the
-sign-off command (slack, electrical, clocks) and not a whole run, so the
-top's levels check fails too.
+Signed off: `pms_bank`, SIGNOFF PASS with 28 checks (runs/021, run on
+commit 6f49ade), setup slack +9.5 ps and hold +11.3 ps at sign-off.
 
-Closed in this round: slew on the bank's scan enable tree and on the top's
-scan wires, with the top's chain ports beside their flip-flops; the `pre_*`
-registers' clock arrival (design review P3) and the top's port skew; the
-bank's port buffers; the core's mutant bar (26 of 30); the crossings faults
-of the top; and the timing audit at the core and the top.
+`pms_core`: its whole run on the closure layouts (runs/022, run on commit
+d0c8bba) passed 27 checks, with setup +5.7 ps and hold +0.2 ps at sign-off,
+DRC, LVS, IR, the timing audit and the mutant bar (27 of 30). It failed only
+because the pending list still held the row of its old slack miss (since
+removed), and its record stays open until a run with `--record`; that run
+was not started in this round, since a whole core run takes about 2 h 50 min.
 
-Open: V6 spacing in the top's M6 to M7 via arrays (14,918 markers); whole
-runs of the partitions on their current layouts; setup at SS in the bank (-26.6 ps),
-the core (-1.3 ps) and the top (-13.4 ps on the command inputs into the
-core); hold in mode `shift` on the top's scan inputs after routing
-(-21.2 ps), which the flow repairs only up to global route; slew at bank 3's
-`scan_en` pin (261.5 ps against 225.1 ps); clock pin slew at the `pre_*`
-registers behind their new buffers (90.7 ps against 60 ps at TT); the
-testbench's run time (over its 40 s budget on a loaded machine); and the
-core's timing audit on its rebuilt layout. The figures below come from the layouts of commit 3945865
-unless the run named says otherwise.
+`pms_top`: its whole run on the closure layouts (runs/022, commit d0c8bba) had
+not ended when this round closed, with DRC still running. Of the checks that
+reported, 22 pass, among them LVS, crossings, mutants (28 of 30) and the
+timing audit. Clocks meets every item and failed only on the pending row of
+the old slew miss, which is now removed. Setup into the core misses through the core's view, bank 3's
+`scan_en` pin slew stays over its limit, and IR drop fails at 2.31%.
+
+Closed in this round: the partitions' minimum input delays and re-split
+budgets, the bank's request enables, the bank's and the core's output
+registers at their edges (runs/018); the core's outline at 64.2% placed
+(runs/019); the precoder clock pins' slew and shift-mode hold from the top's
+scan ports (runs/020); flat timing in both modes at SS and FF (runs/022); the mutant survivors that could be shown (core 27 of 30, top 28
+of 30); the reset tests of the specification; a strobe in the cycle in which
+`rst_n` rises, which the interface now defines as ignored.
+
+Open, each in `signoff/pending` with its figure: the core's recording run;
+at the top, setup into the core through the core's view (-20.7 ps, where flat timing meets every
+path), bank 3's `scan_en` pin slew (264.6 ps against 242.9 ps), static IR
+drop (2.31% against 2%), DRC at the top (not reported when the round closed), and the levels check, which needs a
+passing run of the core; the acceptance run on all final netlists together,
+where every tone vector comes one cycle late because the testbench changes
+its inputs at the clock edge (runs/017); the hand-off read-back (the core's
+views up to 25.2 ps pessimistic, the top's view optimistic on `rst_n` and
+`presetn`); and the testbench's run time on a loaded machine (up to 44.6 s
+against 40 s).
+
+The figures below come from the layouts of commit 0ef1e50 unless the run
+named says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | WNS bank -33.9 ps, core -23.7 ps, top met | runs/015 |
-| Core clock, sign-off's own extraction | 707.6 ps | bank -26.6 ps, core -1.3 ps, top -13.4 ps | runs/015, runs/016 |
-| Flat timing across both levels, mode `func` | no miss | setup -2.1 ps (4 endpoints, lane adders in the banks); every path through a partition edge met (2.4 ps); hold met at SS and FF; in mode `shift` hold misses by 27.2 ps on 12 scan inputs of the top, against the subsystem-wide mean | doc/integration.rst, Flat timing |
-| Crossbar read, any port to any bank | 8 cycles | 8, on RTL and on each level's final netlist in turn, the others as RTL (sign-off gate-level runs) | runs/012, runs/013, runs/016 |
-| Tone vector alignment | one tone of all lines a cycle | checked on every vector, on RTL and on each level's final netlist in turn | runs/012, runs/013, runs/016 |
+| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | met at every level: worst bank +4.2 ps, core +2.6 ps, top +0.4 ps; hold +12.1, +4.7, +11.4 ps | runs/018, runs/020 |
+| Core clock, sign-off's own extraction | 707.6 ps | bank +9.5 ps setup, +11.3 ps hold (PASS); core +5.7 ps, +0.2 ps; top -20.7 ps setup from `cmd_data` into the core through its view, hold met | runs/021, runs/022 |
+| Flat timing across both levels | no miss | met in both modes: setup +1.2 ps at SS, hold +23.8 ps at SS and +10.0 ps at FF, in mode `func` and in mode `shift`; every path through a partition edge met | runs/022 |
+| Crossbar read, any port to any bank | 8 cycles | 8, on RTL and on each level's final netlist in turn (sign-off gate-level runs); 8 on the final netlists of all levels together | runs/021, runs/017 |
+| Tone vector alignment | one tone of all lines a cycle | checked on RTL and on each level's final netlist in turn; on all final netlists together every vector comes one cycle late, because the testbench changes its inputs at the clock edge | runs/021, runs/017 |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
-| Utilization, banks / core | 62% / 64% | placed 62.1% / 65.0%; final 63.0% / 68.7% | `make check`, `make check-final` |
+| Utilization, banks / core | 62% / 64% | placed 62.14% / 64.24% (within half a point); final 63.3% / 67.5% | `make check`, `make check-final` |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.664 um core to banks | doc/plan.rst |
-| SLVT share | 28% of cells | final: bank 8.9%, core 7.1%, top 2.5% | `make check-final` |
-| Clock arrival of the `pre_*` registers | 30 ps from the mean | 26.6 ps | `make check-final-pms_top`, runs/015 |
-| Cells | about 270,000 | 242,286 placed, 296,395 final (207,819 synthesized) at 4 lanes | runs/015 |
-| Router violations | none | bank 0, core 0, top 0 | runs/015 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass (layouts of 0e1af24); top LVS pass, DRC fails (V6 spacing, 14,918 markers) | runs/012, runs/013, runs/016 |
-| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass (layouts of 0e1af24); top pass | runs/012, runs/013, runs/016 |
-| Flat sign-off | SIGNOFF PASS | not reached | |
+| SLVT share | 28% of cells | final: bank 12.5%, core 11.0%, top 2.75% | `make check-final` |
+| Clock arrival of the `pre_*` registers | 30 ps from the mean | 24.0 ps | `make check-final-pms_top` |
+| Cells | about 270,000 | 243,447 placed, 297,200 final (208,913 synthesized) at 4 lanes | runs/018 to runs/020 |
+| Router violations | none | bank 0, core 0, top 0 | runs/018, runs/020 |
+| DRC and LVS (sign-off) | pass | bank pass, core pass; top LVS pass, DRC not reported when the round closed | runs/021, runs/022 |
+| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top fails, 2.31% (VDD) and 2.36% (VSS) | runs/021, runs/022 |
+| Testbench run time | 40 s | 37.7 s (top), 44.6 s (core), 40.6 s (bank) on a loaded machine | doc/verification.rst |
+| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS; core FAIL on a stale pending row only (27 checks pass); top not signed off (IR fails; run not ended) | runs/021, runs/022 |
 
 Each figure comes from the run record or check named in the last column,
 which gives its commit; runs/runs.csv lists every run. Four lanes per bank
@@ -110,6 +125,10 @@ then the project's own checks on the final layouts (`make check-final`),
 which cover what the command does not measure. `make flat-timing` times the
 assembled subsystem across both levels (doc/integration.rst, Flat timing).
 `make model` runs the commit models (needs the Debian package rumur).
+`make acceptance` runs the testbench's workload on the final netlists of all
+levels together (doc/verification.rst, Acceptance on the routed netlist), and
+`make handoff` writes and reads back the hand-off views (doc/integration.rst,
+Hand-off views).
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS signs a level off), OpenROAD, OpenSTA, Yosys, Verilator,
 Python 3, and the synthesis, place-and-route, simulation and equivalence
