@@ -26,7 +26,7 @@ the pending list::
 Commit e05270a removed the row. The record check stays open until a run
 with ``--record`` writes the core's figures, which takes a whole run again
 (about 2 h 50 min on this machine with the other runs beside it). That run
-was not started, because it would not have ended within the session. The
+was not started, because it would not have ended within this round. The
 run's check lines::
 
   PASS  lock         2 of 2 items passed, 0 s
