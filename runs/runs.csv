@@ -67,4 +67,4 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 021,pms_bank,signoff,,6209,,9.5,0.0,11.3,,pass,SIGNOFF PASS: 28 pass; figures recorded in runs/signoff.csv; layout of be7746c; commit 6f49ade
 022,flat,signoff,,,,1.2,0.0,10.0,,,flat timing in both modes at SS and FF: no miss; layouts of 0ef1e50
 022,pms_core,signoff,,12860,,5.7,0.0,0.2,,pass,SIGNOFF FAIL only on the pending row of its old slack miss: 27 pass; record open; layout of 0ef1e50; commit d0c8bba
-022,pms_top,signoff,,6874,,-20.7,-1032.0,,,not run,not ended at the round's close (DRC running): 22 pass; slack open (cmd_data into the core through its view); electrical open; ir fails 2.31%; clocks meets every item; commit d0c8bba
+022,pms_top,signoff,,6874,,-20.7,-1032.0,,,pass,SIGNOFF FAIL: 23 pass; ir fails 2.31%; drc and clocks meet every item (stale pending rows); slack and electrical open; levels waits for the core; commit d0c8bba

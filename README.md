@@ -35,25 +35,25 @@ because the pending list still held the row of its old slack miss (since
 removed), and its record stays open until a run with `--record`; that run
 was not started in this round, since a whole core run takes about 2 h 50 min.
 
-`pms_top`: its whole run on the closure layouts (runs/022, commit d0c8bba) had
-not ended when this round closed, with DRC still running. Of the checks that
-reported, 22 pass, among them LVS, crossings, mutants (28 of 30) and the
-timing audit. Clocks meets every item and failed only on the pending row of
-the old slew miss, which is now removed. Setup into the core misses through the core's view, bank 3's
-`scan_en` pin slew stays over its limit, and IR drop fails at 2.31%.
+`pms_top`: its whole run on the closure layouts (runs/022, commit d0c8bba)
+gave SIGNOFF FAIL with 23 checks passed. DRC (no V6 marker left) and clocks
+meet every item and failed only on the pending rows of their old misses,
+which are now removed. IR drop fails at 2.31% against 2%; setup into the
+core through the core's view and bank 3's `scan_en` pin slew stay open, and
+the levels check waits for a passing run of the core.
 
 Closed in this round: the partitions' minimum input delays and re-split
 budgets, the bank's request enables, the bank's and the core's output
 registers at their edges (runs/018); the core's outline at 64.2% placed
-(runs/019); the precoder clock pins' slew and shift-mode hold from the top's
-scan ports (runs/020); flat timing in both modes at SS and FF (runs/022); the mutant survivors that could be shown (core 27 of 30, top 28
+(runs/019); the top grid's V6 spacing, the precoder clock pins' slew and
+shift-mode hold from the top's scan ports (runs/020, runs/022); flat timing in both modes at SS and FF (runs/022); the mutant survivors that could be shown (core 27 of 30, top 28
 of 30); the reset tests of the specification; a strobe in the cycle in which
 `rst_n` rises, which the interface now defines as ignored.
 
 Open, each in `signoff/pending` with its figure: the core's recording run;
 at the top, setup into the core through the core's view (-20.7 ps, where flat timing meets every
 path), bank 3's `scan_en` pin slew (264.6 ps against 242.9 ps), static IR
-drop (2.31% against 2%), DRC at the top (not reported when the round closed), and the levels check, which needs a
+drop (2.31% against 2%) and the levels check, which needs a
 passing run of the core; the acceptance run on all final netlists together,
 where every tone vector comes one cycle late because the testbench changes
 its inputs at the clock edge (runs/017); the hand-off read-back (the core's
@@ -78,10 +78,10 @@ named says otherwise.
 | Clock arrival of the `pre_*` registers | 30 ps from the mean | 24.0 ps | `make check-final-pms_top` |
 | Cells | about 270,000 | 243,447 placed, 297,200 final (208,913 synthesized) at 4 lanes | runs/018 to runs/020 |
 | Router violations | none | bank 0, core 0, top 0 | runs/018, runs/020 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass; top LVS pass, DRC not reported when the round closed | runs/021, runs/022 |
+| DRC and LVS (sign-off) | pass | bank pass, core pass; top LVS pass, DRC pass (every item) | runs/021, runs/022 |
 | Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top fails, 2.31% (VDD) and 2.36% (VSS) | runs/021, runs/022 |
 | Testbench run time | 40 s | 37.7 s (top), 44.6 s (core), 40.6 s (bank) on a loaded machine | doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS; core FAIL on a stale pending row only (27 checks pass); top not signed off (IR fails; run not ended) | runs/021, runs/022 |
+| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS; core FAIL on a stale pending row only (27 checks pass); top SIGNOFF FAIL, 23 checks pass (IR fails) | runs/021, runs/022 |
 
 Each figure comes from the run record or check named in the last column,
 which gives its commit; runs/runs.csv lists every run. Four lanes per bank
