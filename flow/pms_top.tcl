@@ -32,7 +32,9 @@ set reserved_phase 2
 # grid
 set grid_style top
 set strap_pitch 5.4
-set top_strap_pitch 5.376
+# a VDD and VSS pair on two free M7 tracks every 42 tracks: the V6 cuts to the partitions' M6 straps, 80 nm
+# apart for the spacing rule, read 2.36% of drop at bank 0 with a pair every 84 tracks
+set top_strap_pitch 2.688
 
 # placement; slices 1 and 2 in the channel beside the core's east-edge pins for them
 set place_density 0.60
@@ -67,6 +69,9 @@ set scan_enable_fanout 24
 
 # global route
 set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+
+# the routed layout's repair extracts with every cut's resistance, as sign-off does
+set eco_cut_resistance 1
 
 # detailed route; wall time in seconds after which the router stops and leaves its violations
 set route_time_limit 1500

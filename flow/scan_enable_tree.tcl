@@ -73,6 +73,9 @@ foreach iterm $sinks {
     [$inst findITerm Y] connect $net
     set iterm [$inst findITerm A]
     $iterm connect $scan_enable
+    # held through later repair, which otherwise took such a buffer away and left bank 3's pin on a shared one
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
     incr pin_buffers
   }
   lappend points [list $iterm [$box xCenter] [$box yCenter]]
