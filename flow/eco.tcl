@@ -5,13 +5,7 @@ read_constraints
 set_layers
 set_dont_use $dont_use
 
-# timing on the routed layout's own parasitics, with every cut's resistance where the level sets
-# eco_cut_resistance. The partitions don't: their layouts were signed off with the repair on the
-# extraction without it, and the committed flow rebuilds those layouts
-source $flow_dir/parasitics.tcl
-if {[info exists eco_cut_resistance] && $eco_cut_resistance} {
-  set_cut_resistance
-}
+# timing on the routed layout's own parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_drt.spef
 read_constraints_after_tree [list read_spef $build_dir/5_drt.spef]

@@ -11,11 +11,7 @@ global_connect
 write_verilog $build_dir/6_final.v
 checkpoint 6_final
 
-# timing on extracted parasitics, after the checkpoint because extraction drops the router's patches; every
-# cut with its resistance, as sign-off extracts, so that the timing views and flat timing read these
-# parasitics as sign-off reads its own
-source $flow_dir/parasitics.tcl
-set_cut_resistance
+# timing on extracted parasitics, after the checkpoint because extraction drops the router's patches
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_constraints_after_tree [list read_spef $build_dir/6_final.spef]

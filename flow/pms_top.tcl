@@ -70,8 +70,10 @@ set scan_enable_fanout 24
 # global route
 set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
-# the routed layout's repair extracts with every cut's resistance, as sign-off does
-set eco_cut_resistance 1
+# the routed layout's repair aims above zero, because the router's extraction reads the top's clock nets
+# lighter than sign-off's: the mean register clock came 39 ps later there and the core's clock pin 19 ps,
+# which took 22.7 ps from the command inputs into the core
+set eco_setup_margin 25
 
 # detailed route; wall time in seconds after which the router stops and leaves its violations
 set route_time_limit 1500
