@@ -60,6 +60,7 @@ proc split_groups {points limit} {
 # partition's view and a shared buffer's longer wire left bank 3's pin over it at sign-off
 set pin_buffer_master [[ord::get_db] findMaster [lindex $scan_enable_buffers 0]]
 set pin_buffers 0
+set held {}
 set points {}
 foreach iterm $sinks {
   set box [$iterm getBBox]
@@ -73,9 +74,7 @@ foreach iterm $sinks {
     [$inst findITerm Y] connect $net
     set iterm [$inst findITerm A]
     $iterm connect $scan_enable
-    # held through later repair, which otherwise took such a buffer away and left bank 3's pin on a shared one
-    $inst setDoNotTouch 1
-    $net setDoNotTouch 1
+    lappend held $net
     incr pin_buffers
   }
   lappend points [list $iterm [$box xCenter] [$box yCenter]]
@@ -112,6 +111,11 @@ while {[llength $points] > $scan_enable_fanout} {
   }
   set points $next_points
   incr level
+}
+# the nets from the pin buffers are held through later repair, which otherwise took such a buffer away and
+# left bank 3's pin on a shared one. Held instances would stop repair when it moves their input.
+foreach net $held {
+  $net setDoNotTouch 1
 }
 global_connect
 puts "scan enable tree: [llength $sinks] pins, [llength $old_cells] old cells removed, $pin_buffers partition pin buffers, $buffer_count buffers in $level levels"
