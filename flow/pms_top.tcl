@@ -32,9 +32,7 @@ set reserved_phase 2
 # grid
 set grid_style top
 set strap_pitch 5.4
-# a VDD and VSS pair on two free M7 tracks every 42 tracks: the V6 cuts to the partitions' M6 straps, 80 nm
-# apart for the spacing rule, read 2.36% of drop at bank 0 with a pair every 84 tracks
-set top_strap_pitch 2.688
+set top_strap_pitch 5.376
 
 # placement; slices 1 and 2 in the channel beside the core's east-edge pins for them
 set place_density 0.60
