@@ -6,20 +6,27 @@ HANDOFF_SIGNOFF ?= signoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_JOBS    ?= 3
+HANDOFF_TOP_JOBS ?= 1
+HANDOFF_THREADS ?= 4
 
-# read-back tolerances in ps (Integration notes, Hand-off views): the netlist and its parasitics against the
-# final report, and how much better or worse a Liberty view may time a port than the netlist does
-HANDOFF_FLOW_TOLERANCE ?= 10.0
+# read-back bounds in ps (Integration notes, Hand-off views). The checks take the router's own timing of the
+# netlist and parasitics: the final report's paths within HANDOFF_FLOW_TOLERANCE, and each port of a timing view
+# between HANDOFF_PESSIMISM below and HANDOFF_OPTIMISM above the netlist. OpenSTA's timing of the same netlist is
+# reported against the STA_ bounds, and a figure outside them is listed as open.
+HANDOFF_FLOW_TOLERANCE ?= 1.0
 HANDOFF_OPTIMISM       ?= 1.0
-HANDOFF_PESSIMISM      ?= 15.0
+HANDOFF_PESSIMISM      ?= 2.0
+HANDOFF_STA_FLOW_TOLERANCE ?= 10.0
+HANDOFF_STA_OPTIMISM       ?= 1.0
+HANDOFF_STA_PESSIMISM      ?= 15.0
 
-$(HANDOFF_DIR)/%: override THREADS := 4
+$(HANDOFF_DIR)/%: override THREADS := $(HANDOFF_THREADS)
 
 # the commit, marked when the scripts or constraints that make the views differ from it
 HANDOFF_SCRIPTS := handoff.mk scripts/handoff tools/tools.mk constraints flow/common.tcl
 handoff_commit := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- $(HANDOFF_SCRIPTS) || echo "+changes")
 
-.PHONY: handoff handoff-views handoff-readback handoff-fault $(foreach l,$(LEVELS),handoff-$(l) handoff-readback-$(l))
+.PHONY: handoff handoff-views handoff-readback handoff-fault handoff-tied-inputs $(foreach l,$(LEVELS),handoff-$(l) handoff-readback-$(l))
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -k handoff-readback
@@ -32,7 +39,8 @@ handoff-views:
 # inputs
 # one copy of each final layout, which every session reads, because the levels' build folders are rewritten by
 # every run of their flow. The copy never asks for the layout to be rebuilt: it takes what the build folder holds.
-handoff_input_files = 6_final.odb 6_final.spef 6_final.gds final.inputs reports/6_final.txt reports/6_final_corners.txt
+handoff_input_files = 6_final.odb 6_final.spef 6_final.gds 6_final.def gds.inputs final.inputs reports/6_final.txt \
+  reports/6_final_corners.txt
 
 $(HANDOFF_DIR)/inputs/%: FORCE
 	@test -f $(HANDOFF_SRC)/$* || { echo "handoff inputs: FAIL no $(HANDOFF_SRC)/$*"; exit 1; }
@@ -50,7 +58,9 @@ $(foreach l,$(LEVELS),$(HANDOFF_DIR)/inputs/$(l)/inputs.txt): $(HANDOFF_DIR)/inp
 handoff_in        = $(HANDOFF_DIR)/inputs/$(1)
 handoff_out       = $(HANDOFF_DIR)/$(1)
 handoff_sdc_files = func $(call sdc,$(1)) shift $(call shift_sdc,$(1))
-handoff_block_libs = $(foreach p,$(if $(filter pms_top,$(1)),$(PARTITIONS)),$(HANDOFF_DIR)/$(p)/$(p)_$(2).lib)
+# a timing view of mode func is LEVEL_CORNER.lib, of mode shift LEVEL_shift_CORNER.lib
+handoff_view = $(1)$(if $(filter-out func,$(2)),_$(2))_$(3)
+handoff_block_libs = $(foreach p,$(if $(filter pms_top,$(1)),$(PARTITIONS)),$(HANDOFF_DIR)/$(p)/$(call handoff_view,$(p),$(or $(3),func),$(2)).lib)
 handoff_block_lefs = $(foreach p,$(if $(filter pms_top,$(1)),$(PARTITIONS)),$(HANDOFF_DIR)/$(p)/$(p).lef)
 handoff_env = HANDOFF_SRC=$(abspath $(HANDOFF_DIR)/inputs) HANDOFF_OUT=$(abspath $(HANDOFF_DIR)) \
   HANDOFF_SDC_FILES="$(call handoff_sdc_files,$(1))" \
@@ -69,9 +79,10 @@ $(call handoff_out,$(1))/$(1)_shift.sdc: $(call handoff_view_inputs,$(1)) $(call
   $(call handoff_block_libs,$(1),FF)
 	$$(call run_stage_logged,$(1),scripts/handoff/views.tcl,$(call handoff_out,$(1))/logs,handoff_shift,$(call handoff_env,$(1)) HANDOFF_TASK=mode HANDOFF_MODE=shift)
 
-$(foreach c,$(HANDOFF_CORNERS),
-$(call handoff_out,$(1))/$(1)_$(c).lib: $(call handoff_view_inputs,$(1)) $(call handoff_block_libs,$(1),$(c))
-	$$(call run_stage_logged,$(1),scripts/handoff/views.tcl,$(call handoff_out,$(1))/logs,handoff_timing_$(c),$(call handoff_env,$(1)) HANDOFF_TASK=timing $(call corner_env,$(1),$(c)) MACRO_LIBS="$(call macro_libs,$(1)) $(call handoff_block_libs,$(1),$(c))")
+$(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),
+$(call handoff_out,$(1))/$(call handoff_view,$(1),$(m),$(c)).lib: $(call handoff_view_inputs,$(1)) $(call handoff_block_libs,$(1),$(c),$(m))
+	$$(call run_stage_logged,$(1),scripts/handoff/views.tcl,$(call handoff_out,$(1))/logs,handoff_timing_$(m)_$(c),$(call handoff_env,$(1)) HANDOFF_TASK=timing HANDOFF_MODE=$(m) $(call corner_env,$(1),$(c)) MACRO_LIBS="$(call macro_libs,$(1)) $(call handoff_block_libs,$(1),$(c),$(m))")
+)
 
 # the kit has one extraction corner, so each corner's parasitics are the final stage's extraction
 $(call handoff_out,$(1))/$(1)_$(c).spef: $(call handoff_in,$(1))/inputs.txt
@@ -100,7 +111,8 @@ $(call handoff_out,$(1))/$(1)_pins.csv $(call handoff_out,$(1))/$(1)_budgets.csv
 	@cat $(call handoff_out,$(1))/logs/tables.log
 
 handoff_views_$(1) = $(addprefix $(call handoff_out,$(1))/$(1),.gds .lef .v _pg.v $(foreach m,$(HANDOFF_MODES),_$(m).sdc) \
-  $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef))
+  $(foreach c,$(HANDOFF_CORNERS),_$(c).spef)) \
+  $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(call handoff_out,$(1))/$(call handoff_view,$(1),$(m),$(c)).lib))
 
 $(call handoff_out,$(1))/manifest.txt: $$(handoff_views_$(1)) $(addprefix $(call handoff_out,$(1))/$(1),_pins.csv _budgets.csv) \
   scripts/handoff/manifest.py
@@ -114,17 +126,20 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_level_rules,$(l))))
 
 # read-backs
 # each view is read by another tool than the one that wrote it: the abstract and the netlists are linked in
-# OpenROAD, the timing views and parasitics timed in OpenSTA, and the GDS read by KLayout before it is copied
-handoff_libs = $(LIBS_$(2)) $(call macro_libs,$(1)) $(call handoff_block_libs,$(1),$(2))
+# OpenROAD, the timing views and parasitics timed in OpenSTA, and the GDS read by KLayout before it is copied.
+# The router times the same netlist and parasitics again, as the reference that the timing views are judged by.
+handoff_libs = $(LIBS_$(2)) $(call macro_libs,$(1)) $(call handoff_block_libs,$(1),$(2),$(or $(3),func))
 handoff_obstructed = $(if $(filter pms_top,$(1)),M1 M2 M3 M4 M5 M6 M7,M1 M2 M3 M4 M5 M6)
 handoff_clocks = clk $(if $(filter pms_top,$(1)),pclk)
+handoff_timers = sta -no_splash -exit
+handoff_router = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
-# $(call handoff_sta,LEVEL,KIND,TOP,NETLIST,SDC,LIBS,OUT,ENVIRONMENT)
+# $(call handoff_sta,LEVEL,KIND,TOP,NETLIST,SDC,LIBS,OUT,ENVIRONMENT,TIMER)
 define handoff_sta
 	@mkdir -p $(dir $(7))
 	@READBACK_KIND=$(2) READBACK_TOP=$(3) READBACK_NETLIST=$(4) READBACK_SDC=$(5) READBACK_LIBS="$(6)" \
-	  READBACK_OUT=$(7).tmp $(8) sta -no_splash -exit scripts/handoff/readback_timing.tcl > $(7).log 2>&1; \
-	  status=$$$$?; grep "^readback_timing" $(7).log | sed 's/^/$(1) /'; \
+	  READBACK_OUT=$(7).tmp $(8) $(or $(9),$(handoff_timers)) scripts/handoff/readback_timing.tcl > $(7).log 2>&1; \
+	  status=$$$$?; grep "^readback_timing" $(7).log | sed "s|^|$(1) $$$$(basename $(7) .txt) |"; \
 	  if [ $$$$status -ne 0 ] || ! grep -q "^readback_timing: $(2) done" $(7).log; then \
 	    echo "$(1) readback_timing $(2): FAIL exit $$$$status, see $(7).log"; exit 1; fi
 	@mv $(7).tmp $(7)
@@ -147,74 +162,109 @@ define handoff_readback_rules
 handoff_lefs_$(1) = $(call macro_lefs,$(1)) $(call handoff_block_lefs,$(1)) $(call handoff_out,$(1))/$(1).lef
 
 $(call handoff_out,$(1))/readback/link.rpt: $$(handoff_views_$(1)) scripts/handoff/readback_link.tcl \
-  $(call handoff_out,$(1))/readback/boundary_SS.sdc
+  $(call handoff_out,$(1))/readback/boundary_func_SS.sdc
 	$(call handoff_link,$(1),netlist,$(call handoff_out,$(1))/$(1).v,$$(handoff_lefs_$(1)),$(call handoff_libs,$(1),SS),$$@.netlist)
 	$(call handoff_link,$(1),supply,$(call handoff_out,$(1))/$(1)_pg.v,$$(handoff_lefs_$(1)),$(call handoff_libs,$(1),SS),$$@.supply)
-	$(call handoff_link,$(1),wrapper,$(call handoff_out,$(1))/readback/wrapper_SS.v,$$(handoff_lefs_$(1)),$(call handoff_out,$(1))/$(1)_SS.lib,$$@.wrapper,READBACK_CORNER=SS)
+	$(call handoff_link,$(1),wrapper,$(call handoff_out,$(1))/readback/wrapper_func_SS.v,$$(handoff_lefs_$(1)),$(call handoff_out,$(1))/$(1)_SS.lib,$$@.wrapper,READBACK_CORNER=SS)
 	@cat $$@.netlist $$@.supply $$@.wrapper > $$@
 
 $(foreach c,$(HANDOFF_CORNERS),
-$(call handoff_out,$(1))/readback/boundary_$(c).sdc: $(call handoff_out,$(1))/$(1)_$(c).lib $(call handoff_out,$(1))/$(1).v \
-  scripts/handoff/boundary.py
-	@mkdir -p $$(@D)
-	@$(PYTHON_EXE) scripts/handoff/boundary.py --sdc $(call handoff_out,$(1))/work/$(1)_func_view_$(c).sdc \
-	  --netlist $(call handoff_out,$(1))/$(1).v --top $(1) --out-sdc $$@ --out-wrapper $$(@D)/wrapper_$(c).v \
-	  > $$(@D)/boundary_$(c).log
-
 $(call handoff_out,$(1))/readback/paths_$(c).tsv: $(call handoff_out,$(1))/$(1)_func.sdc $(call handoff_in,$(1))/inputs.txt \
   scripts/handoff/compare.py
 	@mkdir -p $$(@D)
 	@$(PYTHON_EXE) scripts/handoff/compare.py endpoints --report $(call handoff_in,$(1))/reports/6_final.txt \
 	  --corners $(call handoff_in,$(1))/reports/6_final_corners.txt --corner $(c) --sdc $$< --out $$@ > /dev/null
+$(foreach m,$(HANDOFF_MODES),
+$(call handoff_readback_corner,$(1),$(m),$(c),$(call handoff_out,$(1))/readback,$(call handoff_out,$(1))/$(call handoff_view,$(1),$(m),$(c)).lib)))
 
-$(call handoff_out,$(1))/readback/netlist_$(c).txt: $$(handoff_views_$(1)) $(call handoff_out,$(1))/readback/paths_$(c).tsv \
-  scripts/handoff/readback_timing.tcl
-	$(call handoff_sta,$(1),netlist,$(1),$(call handoff_out,$(1))/$(1).v,$(call handoff_out,$(1))/$(1)_func.sdc,$(call handoff_libs,$(1),$(c)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(c).spef READBACK_PATHS=$(call handoff_out,$(1))/readback/paths_$(c).tsv)
-
-$(call handoff_out,$(1))/readback/boundary_$(c).txt: $$(handoff_views_$(1)) $(call handoff_out,$(1))/readback/boundary_$(c).sdc \
-  scripts/handoff/readback_timing.tcl
-	$(call handoff_sta,$(1),boundary,$(1),$(call handoff_out,$(1))/$(1).v,$(call handoff_out,$(1))/readback/boundary_$(c).sdc,$(call handoff_libs,$(1),$(c)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(c).spef)
-
-$(call handoff_out,$(1))/readback/model_$(c).txt: $(call handoff_out,$(1))/$(1)_$(c).lib $(call handoff_out,$(1))/readback/boundary_$(c).sdc \
-  scripts/handoff/readback_timing.tcl
-	$(call handoff_sta,$(1),model,$(1)_wrapper,$(call handoff_out,$(1))/readback/wrapper_$(c).v,$(call handoff_out,$(1))/readback/boundary_$(c).sdc,$(call handoff_out,$(1))/$(1)_$(c).lib,$$@)
-
-$(call handoff_out,$(1))/readback/timing_$(c).rpt: $(addprefix $(call handoff_out,$(1))/readback/,netlist_$(c).txt boundary_$(c).txt model_$(c).txt)
-	@$(PYTHON_EXE) scripts/handoff/compare.py judge --corner $(c) --netlist $(call handoff_out,$(1))/readback/netlist_$(c).txt \
-	  --paths $(call handoff_out,$(1))/readback/paths_$(c).tsv --final $(call handoff_in,$(1))/reports/6_final.txt \
-	  --boundary $(call handoff_out,$(1))/readback/boundary_$(c).txt --boundary-figures $(call handoff_out,$(1))/readback/boundary_$(c).txt.figures \
-	  --boundary-sdc $(call handoff_out,$(1))/readback/boundary_$(c).sdc \
-	  --model $(call handoff_out,$(1))/readback/model_$(c).txt --lib $(call handoff_out,$(1))/$(1)_$(c).lib \
-	  $(foreach k,$(call handoff_clocks,$(1)),--clock $(k)) --flow-tolerance $(HANDOFF_FLOW_TOLERANCE) \
-	  --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) --out $$@.tmp > $$@.log; \
-	  status=$$$$?; sed 's/^/$(1) $(c) /' $$@.log; [ $$$$status -eq 0 ] && mv $$@.tmp $$@
-)
-
-handoff-readback-$(1): $(call handoff_out,$(1))/readback/link.rpt $(foreach c,$(HANDOFF_CORNERS),$(call handoff_out,$(1))/readback/timing_$(c).rpt)
+handoff-readback-$(1): $(call handoff_out,$(1))/readback/link.rpt \
+  $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(call handoff_out,$(1))/readback/timing_$(m)_$(c).rpt))
 endef
+
+# $(call handoff_readback_corner,LEVEL,MODE,CORNER,FOLDER,VIEW): the timing view of one mode and corner, timed
+# through a wrapper in OpenSTA, against the netlist and parasitics timed by the router and by OpenSTA. Only mode
+# func has paths of the final report.
+define handoff_readback_corner
+$(4)/boundary_$(2)_$(3).sdc: $(5) $(call handoff_out,$(1))/$(1).v scripts/handoff/boundary.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) scripts/handoff/boundary.py --sdc $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).sdc \
+	  --netlist $(call handoff_out,$(1))/$(1).v --top $(1) --out-sdc $$@ --out-wrapper $(4)/wrapper_$(2)_$(3).v \
+	  > $(4)/boundary_$(2)_$(3).log
+
+$(4)/netlist_$(2)_$(3).txt: $$(handoff_views_$(1)) $(if $(filter func,$(2)),$(4)/paths_$(3).tsv) scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),netlist,$(1),$(call handoff_out,$(1))/$(1).v,$(call handoff_out,$(1))/$(1)_$(2).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef $(if $(filter func,$(2)),READBACK_PATHS=$(4)/paths_$(3).tsv) READBACK_PORTS="$$$$(cat $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out)")
+
+$(4)/router_netlist_$(2)_$(3).txt: $$(handoff_views_$(1)) $(if $(filter func,$(2)),$(4)/paths_$(3).tsv) scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),netlist,$(1),-,$(call handoff_out,$(1))/$(1)_$(2).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_DB=$(call handoff_in,$(1))/6_final.odb READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef $(if $(filter func,$(2)),READBACK_PATHS=$(4)/paths_$(3).tsv) READBACK_PORTS="$$$$(cat $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out)",$$(handoff_router))
+
+$(4)/boundary_$(2)_$(3).txt: $$(handoff_views_$(1)) $(4)/boundary_$(2)_$(3).sdc scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),boundary,$(1),$(call handoff_out,$(1))/$(1).v,$(4)/boundary_$(2)_$(3).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef)
+
+$(4)/router_boundary_$(2)_$(3).txt: $$(handoff_views_$(1)) $(4)/boundary_$(2)_$(3).sdc scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),boundary,$(1),-,$(4)/boundary_$(2)_$(3).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_DB=$(call handoff_in,$(1))/6_final.odb READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef,$$(handoff_router))
+
+$(4)/model_$(2)_$(3).txt: $(5) $(4)/boundary_$(2)_$(3).sdc scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),model,$(1)_wrapper,$(4)/wrapper_$(2)_$(3).v,$(4)/boundary_$(2)_$(3).sdc,$(5),$$@)
+
+$(4)/timing_$(2)_$(3).rpt: $(addprefix $(4)/,netlist_$(2)_$(3).txt router_netlist_$(2)_$(3).txt boundary_$(2)_$(3).txt \
+  router_boundary_$(2)_$(3).txt model_$(2)_$(3).txt) scripts/handoff/compare.py
+	@$(PYTHON_EXE) scripts/handoff/compare.py judge --mode $(2) --corner $(3) \
+	  --netlist $(4)/netlist_$(2)_$(3).txt --router-netlist $(4)/router_netlist_$(2)_$(3).txt \
+	  $(if $(filter func,$(2)),--paths $(4)/paths_$(3).tsv) --final $(call handoff_in,$(1))/reports/6_final.txt \
+	  --boundary $(4)/boundary_$(2)_$(3).txt --router $(4)/router_boundary_$(2)_$(3).txt \
+	  --boundary-figures $(4)/router_boundary_$(2)_$(3).txt.figures --boundary-sdc $(4)/boundary_$(2)_$(3).sdc \
+	  --left-out $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out \
+	  --model $(4)/model_$(2)_$(3).txt --lib $(5) $(foreach k,$(call handoff_clocks,$(1)),--clock $(k)) \
+	  --flow-tolerance $(HANDOFF_FLOW_TOLERANCE) --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
+	  --sta-flow-tolerance $(HANDOFF_STA_FLOW_TOLERANCE) --sta-optimism $(HANDOFF_STA_OPTIMISM) \
+	  --sta-pessimism $(HANDOFF_STA_PESSIMISM) --out $$@.tmp > $$@.log; \
+	  status=$$$$?; sed 's/^/$(1) $(2) $(3) /' $$@.log; [ $$$$status -eq 0 ] && mv $$@.tmp $$@
+endef
+
 $(foreach l,$(LEVELS),$(eval $(call handoff_readback_rules,$(l))))
 
 handoff-readback:
 	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(foreach p,$(PARTITIONS),handoff-readback-$(p)); status=$$?; \
-	  $(MAKE) --no-print-directory -k -j 1 handoff-readback-pms_top || status=1; \
+	  $(MAKE) --no-print-directory -k -j $(HANDOFF_TOP_JOBS) handoff-readback-pms_top || status=1; \
 	  for level in $(LEVELS); do \
-	    for report in link $(foreach c,$(HANDOFF_CORNERS),timing_$(c)); do \
+	    for report in link $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),timing_$(m)_$(c))); do \
 	      file=$(HANDOFF_DIR)/$$level/readback/$$report.rpt; \
-	      if [ -f $$file ]; then grep -h "^PASS\|^FAIL" $$file | sed "s/^/$$level $$report /"; \
-	      elif [ -f $$file.tmp ]; then grep -h "^PASS\|^FAIL" $$file.tmp | sed "s/^/$$level $$report /"; \
+	      if [ -f $$file ]; then grep -h "^PASS\|^FAIL\|^open" $$file | sed "s/^/$$level $$report /"; \
+	      elif [ -f $$file.tmp ]; then grep -h "^PASS\|^FAIL\|^open" $$file.tmp | sed "s/^/$$level $$report /"; \
 	      else echo "$$level $$report FAIL no report"; fi; \
 	    done; \
 	  done > $(HANDOFF_DIR)/readback.txt; \
 	  echo; echo "read-back of the hand-off views, $(HANDOFF_DIR)/readback.txt:"; \
 	  awk '{print $$1, $$2, $$3, $$4}' $(HANDOFF_DIR)/readback.txt | column -t; \
+	  if grep -q " open " $(HANDOFF_DIR)/readback.txt; then echo; echo "open items:"; grep " open " $(HANDOFF_DIR)/readback.txt; fi; \
 	  if grep -q " FAIL " $(HANDOFF_DIR)/readback.txt; then status=1; fi; exit $$status
 
 # damaged views, each of which its read-back must refuse for its own reason: the top's abstract with M7 closed over
 # the reserved tracks, as the router writes it, and with one piece of its M7 obstruction left out; the bank's
-# abstract without the pin treq_valid, its SS Liberty view cut off halfway, its parasitics without every 50th net,
-# and its GDS cut off halfway
+# abstract without the pin treq_valid, its SS Liberty view cut off halfway, its FF view in place of its SS view,
+# its SS view said to leave out treq_valid, its parasitics without every 50th net, its GDS cut off halfway, and
+# its GDS older than its database with the stamp of another DEF
 handoff_fault_dir = $(HANDOFF_DIR)/fault
 handoff_fault_bank = $(call handoff_out,pms_bank)
+handoff_fault_readback = $(addprefix $(handoff_fault_bank)/readback/,netlist_func_SS.txt router_netlist_func_SS.txt \
+  boundary_func_SS.txt router_boundary_func_SS.txt boundary_func_SS.sdc paths_SS.tsv model_func_SS.txt)
+
+# $(call handoff_fault_judge,NAME,MODEL,LEFT OUT): the bank's SS read-back judged with a model timing and a list
+# of ports left out of the view
+define handoff_fault_judge
+	@! $(PYTHON_EXE) scripts/handoff/compare.py judge --mode func --corner SS \
+	  --netlist $(handoff_fault_bank)/readback/netlist_func_SS.txt \
+	  --router-netlist $(handoff_fault_bank)/readback/router_netlist_func_SS.txt \
+	  --paths $(handoff_fault_bank)/readback/paths_SS.tsv --final $(call handoff_in,pms_bank)/reports/6_final.txt \
+	  --boundary $(handoff_fault_bank)/readback/boundary_func_SS.txt \
+	  --router $(handoff_fault_bank)/readback/router_boundary_func_SS.txt \
+	  --boundary-sdc $(handoff_fault_bank)/readback/boundary_func_SS.sdc --left-out $(3) --model $(2) \
+	  --lib $(handoff_fault_bank)/pms_bank_SS.lib --clock clk \
+	  --flow-tolerance $(HANDOFF_FLOW_TOLERANCE) --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
+	  --sta-flow-tolerance $(HANDOFF_STA_FLOW_TOLERANCE) --sta-optimism $(HANDOFF_STA_OPTIMISM) \
+	  --sta-pessimism $(HANDOFF_STA_PESSIMISM) --out $(handoff_fault_dir)/$(1).rpt > $(handoff_fault_dir)/$(1).log 2>&1 || \
+	  { echo "handoff-fault: FAIL the read-back took $(1)"; false; }
+endef
 
 handoff_fault_top = $(call handoff_out,pms_top)
 
@@ -227,7 +277,7 @@ define handoff_fault_abstract
 	  { echo "handoff-fault: FAIL the top's abstract $(1) was read back"; false; }
 endef
 
-handoff-fault: handoff-pms_bank $(handoff_fault_bank)/readback/boundary_SS.sdc $(handoff_fault_top)/pms_top.lef
+handoff-fault: handoff-pms_bank $(handoff_fault_readback) $(handoff_fault_top)/pms_top.lef
 	@rm -rf $(handoff_fault_dir) && mkdir -p $(handoff_fault_dir)
 	$(call handoff_fault_abstract,closed,$(handoff_fault_top)/work/pms_top.lef)
 	@grep -q "^FAIL lef-reserved .* 2520 of 2520 reserved M7 tracks obstructed" $(handoff_fault_dir)/closed.rpt || \
@@ -248,12 +298,24 @@ handoff-fault: handoff-pms_bank $(handoff_fault_bank)/readback/boundary_SS.sdc $
 	  { cat $(handoff_fault_dir)/lef.rpt; echo "handoff-fault: FAIL the abstract failed for another reason"; false; }
 	@head -c $$(( $$(stat -c %s $(handoff_fault_bank)/pms_bank_SS.lib) / 2 )) $(handoff_fault_bank)/pms_bank_SS.lib \
 	  > $(handoff_fault_dir)/pms_bank_SS.lib
-	@! READBACK_KIND=model READBACK_TOP=pms_bank_wrapper READBACK_NETLIST=$(handoff_fault_bank)/readback/wrapper_SS.v \
-	  READBACK_SDC=$(handoff_fault_bank)/readback/boundary_SS.sdc READBACK_LIBS=$(handoff_fault_dir)/pms_bank_SS.lib \
+	@! READBACK_KIND=model READBACK_TOP=pms_bank_wrapper READBACK_NETLIST=$(handoff_fault_bank)/readback/wrapper_func_SS.v \
+	  READBACK_SDC=$(handoff_fault_bank)/readback/boundary_func_SS.sdc READBACK_LIBS=$(handoff_fault_dir)/pms_bank_SS.lib \
 	  READBACK_OUT=$(handoff_fault_dir)/lib.txt sta -no_splash -exit scripts/handoff/readback_timing.tcl > $(handoff_fault_dir)/lib.log 2>&1 || \
 	  { echo "handoff-fault: FAIL the cut Liberty view was read back"; false; }
 	@grep -q "^readback_timing: FAIL liberty .*pms_bank_SS.lib" $(handoff_fault_dir)/lib.log || \
 	  { tail -5 $(handoff_fault_dir)/lib.log; echo "handoff-fault: FAIL the Liberty view failed for another reason"; false; }
+	@READBACK_KIND=model READBACK_TOP=pms_bank_wrapper READBACK_NETLIST=$(handoff_fault_bank)/readback/wrapper_func_SS.v \
+	  READBACK_SDC=$(handoff_fault_bank)/readback/boundary_func_SS.sdc READBACK_LIBS=$(handoff_fault_bank)/pms_bank_FF.lib \
+	  READBACK_OUT=$(handoff_fault_dir)/corner.txt sta -no_splash -exit scripts/handoff/readback_timing.tcl \
+	  > $(handoff_fault_dir)/corner_model.log 2>&1 || { tail -5 $(handoff_fault_dir)/corner_model.log; false; }
+	@touch $(handoff_fault_dir)/none.left_out
+	$(call handoff_fault_judge,corner,$(handoff_fault_dir)/corner.txt,$(handoff_fault_dir)/none.left_out)
+	@grep -q "^FAIL liberty-setup-input .* outside" $(handoff_fault_dir)/corner.log || \
+	  { cat $(handoff_fault_dir)/corner.log; echo "handoff-fault: FAIL the FF view failed for another reason"; false; }
+	@echo treq_valid > $(handoff_fault_dir)/treq_valid.left_out
+	$(call handoff_fault_judge,left_out,$(handoff_fault_bank)/readback/model_func_SS.txt,$(handoff_fault_dir)/treq_valid.left_out)
+	@grep -q "^FAIL left-out .*treq_valid: bound left out of the view, but the view times" $(handoff_fault_dir)/left_out.log || \
+	  { cat $(handoff_fault_dir)/left_out.log; echo "handoff-fault: FAIL the left-out port failed for another reason"; false; }
 	@awk '/^\*D_NET/ { count++; skip = (count % 50 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(handoff_fault_bank)/pms_bank_SS.spef > $(handoff_fault_dir)/pms_bank_SS.spef
 	@! READBACK_KIND=netlist READBACK_TOP=pms_bank READBACK_NETLIST=$(handoff_fault_bank)/pms_bank.v \
@@ -263,6 +325,17 @@ handoff-fault: handoff-pms_bank $(handoff_fault_bank)/readback/boundary_SS.sdc $
 	  { echo "handoff-fault: FAIL the parasitics without every 50th net were read back"; false; }
 	@grep -q "^readback_timing: FAIL [1-9][0-9]* loaded drivers without parasitics" $(handoff_fault_dir)/spef.log || \
 	  { tail -5 $(handoff_fault_dir)/spef.log; echo "handoff-fault: FAIL the parasitics failed for another reason"; false; }
+	@mkdir -p $(handoff_fault_dir)/inputs && cd $(handoff_fault_dir)/inputs && \
+	  ln $(abspath $(call handoff_in,pms_bank))/6_final.odb $(abspath $(call handoff_in,pms_bank))/6_final.spef \
+	    $(abspath $(call handoff_in,pms_bank))/6_final.def $(abspath $(call handoff_in,pms_bank))/final.inputs . && \
+	  cp $(abspath $(call handoff_in,pms_bank))/6_final.gds . && touch -d @$$(( $$(stat -c %Y 6_final.odb) - 60 )) 6_final.gds && \
+	  sed 's/^[0-9a-f]*\(  .*6_final.def\)$$/0\1/' $(abspath $(call handoff_in,pms_bank))/gds.inputs > gds.inputs
+	@! $(PYTHON_EXE) scripts/handoff/inputs.py --level pms_bank --folder $(handoff_fault_dir)/inputs --source $(HANDOFF_SRC)/pms_bank \
+	  --sdc $(call sdc,pms_bank) $(call shift_sdc,pms_bank) > $(handoff_fault_dir)/inputs.log 2>&1 || \
+	  { echo "handoff-fault: FAIL the GDS of another DEF was taken"; false; }
+	@grep -q "FAIL 6_final.gds is older than 6_final.odb and was made from another 6_final.def" $(handoff_fault_dir)/inputs.log || \
+	  { cat $(handoff_fault_dir)/inputs.log; echo "handoff-fault: FAIL the older GDS failed for another reason"; false; }
+	@rm -rf $(handoff_fault_dir)/inputs
 	@head -c $$(( $$(stat -c %s $(handoff_fault_bank)/pms_bank.gds) / 2 )) $(handoff_fault_bank)/pms_bank.gds > $(handoff_fault_dir)/pms_bank.gds
 	@! $(PYTHON_EXE) scripts/handoff/gds.py --gds $(handoff_fault_dir)/pms_bank.gds --top pms_bank \
 	  --pins $(handoff_fault_bank)/work/pins.tsv > $(handoff_fault_dir)/gds.log 2>&1 || \
@@ -271,3 +344,22 @@ handoff-fault: handoff-pms_bank $(handoff_fault_bank)/readback/boundary_SS.sdc $
 	  { cat $(handoff_fault_dir)/gds.log; echo "handoff-fault: FAIL the GDS failed for another reason"; false; }
 	@echo "handoff-fault: PASS"
 	@grep -h "^FAIL" $(handoff_fault_dir)/closed.rpt $(handoff_fault_dir)/gap.rpt $(handoff_fault_dir)/lef.rpt; grep -h "FAIL" $(handoff_fault_dir)/lib.log $(handoff_fault_dir)/spef.log $(handoff_fault_dir)/gds.log
+	@grep -h "^FAIL" $(handoff_fault_dir)/corner.log $(handoff_fault_dir)/left_out.log | cut -c1-160
+	@cat $(handoff_fault_dir)/inputs.log
+
+# the kit's AO32x1 cell in ngspice, one input alone and tied to a second one, at the slews and loads of the arcs
+# on the core's worst ports (Integration notes, Hand-off views)
+handoff_tied_dir = $(HANDOFF_DIR)/tied_inputs
+handoff_tied_arcs = fall:114.4:1.03:A2,A3:- fall:114.4:1.03:A2:A3 fall:15.35:0.54:A2,A3:- fall:15.35:0.54:A3:A2 \
+  rise:178.05:0.546:A2,A3:- rise:178.05:0.546:A3:A2
+
+handoff-tied-inputs:
+	@mkdir -p $(handoff_tied_dir)
+	@for arc in $(handoff_tied_arcs); do \
+	  set -- $$(echo $$arc | tr : ' '); tied=$$5; [ "$$tied" = - ] && tied=; \
+	  $(PYTHON_EXE) scripts/handoff/tied_inputs.py --cell AO32x1_ASAP7_75t_SL --input A1 --output Y \
+	    --netlist $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_SL.sp --models $(PDK_ROOT)/asap7/models/ngspice/7nm_SS.pm \
+	    --osdi $(PDK_ROOT)/asap7/models/osdi/bsimcmg.osdi --edge $$1 --slew $$2 --load $$3 --high $$4 --tied "$$tied" \
+	    --work $(handoff_tied_dir)/work || exit 1; \
+	done > $(handoff_tied_dir)/arcs.txt.tmp
+	@mv $(handoff_tied_dir)/arcs.txt.tmp $(handoff_tied_dir)/arcs.txt && cat $(handoff_tied_dir)/arcs.txt

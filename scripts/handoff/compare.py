@@ -105,6 +105,45 @@ def clock_tree(lib):
     return found
 
 
+def compare_paths(listed, paths, sta):
+    """(worst difference, rows, missing) of the final report's paths timed again; OpenSTA reads an output's
+    reference pin at the other end of its range, so its slack loses that difference"""
+    worst, rows, missing = 0.0, [], []
+    for (check, start, end, reference, flow, crpr), (_, _, _, slack, late, early) in zip(listed, paths):
+        flow = float(flow)
+        if slack == "none":
+            missing.append(f"no {check} path from {start} to {end}")
+            continue
+        shift = 0.0
+        if sta and reference != "-":
+            shift = value(late) - value(early) - abs(float(crpr))
+        difference = float(slack) - shift - flow
+        worst = max(worst, abs(difference))
+        rows.append(f"     {check} {start} -> {end}: final {flow:.2f}, read back {float(slack):.2f}"
+                    + (f", less {shift:.2f} for the reference pin" if shift else "")
+                    + f", difference {difference:+.2f} ps")
+    return worst, rows, missing
+
+
+def port_differences(reference_ports, model_ports, skipped):
+    """{(check, direction): [(view minus reference, port)]} and the port checks timed on one side only"""
+    differences = {("setup", "input"): [], ("setup", "output"): [], ("hold", "input"): [], ("hold", "output"): []}
+    unmatched = []
+    for name, (direction, setup, hold) in reference_ports.items():
+        if name in skipped:
+            continue
+        if name not in model_ports:
+            unmatched.append(f"{name} missing")
+            continue
+        for index, check in ((1, "setup"), (2, "hold")):
+            mine, theirs = reference_ports[name][index], model_ports[name][index]
+            if (mine == "none") != (theirs == "none"):
+                unmatched.append(f"{name} {check} {mine} against {theirs}")
+            elif mine != "none" and direction in ("input", "output"):
+                differences[(check, direction)].append((float(theirs) - float(mine), name))
+    return differences, unmatched
+
+
 def judge(args):
     lines, failures = [], 0
 
@@ -113,80 +152,92 @@ def judge(args):
         failures += verdict == "FAIL"
         lines.append(f"{verdict:<4} {item:<22} {detail}")
 
-    # netlist and parasitics against the final stage's own report
-    figures, paths = read_figures(args.netlist)
-    compared = 0
-    worst = 0.0
-    table = []
+    # netlist and parasitics against the final stage's own report, in the router and in OpenSTA
     listed = [line.rstrip("\n").split("\t") for line in open(args.paths)] if args.paths else []
-    for (check, start, end, reference, flow, crpr), (_, _, _, slack, late, early) in zip(listed, paths):
-        flow = float(flow)
-        if slack == "none":
-            result("FAIL", "final-paths", f"no {check} path from {start} to {end}")
+    timed = {}
+    for item, source, sta, tolerance in (("final-paths", args.router_netlist, False, args.flow_tolerance),
+                                         ("sta-final-paths", args.netlist, True, args.sta_flow_tolerance)):
+        figures, paths = read_figures(source)
+        timed[item] = figures
+        miss = "FAIL" if item == "final-paths" else "open"
+        if args.mode != "func":
+            result("note", item, f"the final stage reports mode func only, so mode {args.mode} has no paths to compare")
             continue
-        shift = 0.0
-        if reference != "-":
-            shift = value(late) - value(early) - abs(float(crpr))
-        difference = float(slack) - shift - flow
-        worst = max(worst, abs(difference))
-        compared += 1
-        table.append(f"     {check} {start} -> {end}: final {flow:.2f}, read back {float(slack):.2f}"
-                     + (f", less {shift:.2f} for the reference pin" if reference != "-" else "")
-                     + f", difference {difference:+.2f} ps")
-    if len(paths) != len(listed):
-        result("FAIL", "final-paths", f"{len(listed)} paths listed, {len(paths)} timed")
-    elif compared:
-        verdict = "PASS" if worst <= args.flow_tolerance else "FAIL"
-        result(verdict, "final-paths", f"{compared} paths of the final report, worst difference {worst:.2f} ps "
-               f"against {args.flow_tolerance} ps")
-        lines.extend(table)
-    elif args.corner in ("SS", "FF"):
-        result("FAIL", "final-paths", "no path of the final report to compare")
-    else:
-        result("note", "final-paths", f"the final stage reports no {args.corner} corner")
+        if args.corner not in ("SS", "FF"):
+            result("note", item, f"the final stage reports no {args.corner} corner")
+            continue
+        if not listed:
+            result("FAIL", item, "no path of the final report to compare")
+            continue
+        if len(paths) != len(listed):
+            result("FAIL", item, f"{len(listed)} paths listed, {len(paths)} timed")
+            continue
+        worst, rows, missing = compare_paths(listed, paths, sta)
+        for text in missing:
+            result(miss, item, text)
+        verdict = "PASS" if worst <= tolerance else miss
+        timer = "the router" if item == "final-paths" else "OpenSTA"
+        result(verdict, item, f"{len(rows)} paths of the final report timed in {timer}, worst difference "
+               f"{worst:.2f} ps against {tolerance} ps")
+        lines.extend(rows)
 
-    own = final_figures(args.final) if args.corner == "SS" else {}
-    summary = ", ".join(f"{key} {figures[key][0]} ps" for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns") if key in figures)
-    lines.append(f"info {'netlist-timing':<22} {summary}; {figures.get('setup_fails', ['?'])[0]} setup and "
-                 f"{figures.get('hold_fails', ['?'])[0]} hold failing endpoints"
-                 + (f"; final report: wns {own.get('setup_wns')}, tns {own.get('setup_tns')}, "
-                    f"worst hold {own.get('hold_wns')} ps (both corners)" if own else ""))
+    own = final_figures(args.final) if args.corner == "SS" and args.mode == "func" else {}
+    for item, timer in (("final-paths", "router"), ("sta-final-paths", "OpenSTA")):
+        figures = timed[item]
+        summary = ", ".join(f"{key} {figures[key][0]} ps" for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+                            if key in figures)
+        lines.append(f"info {'netlist-' + timer:<22} {summary}; {figures.get('setup_fails', ['?'])[0]} setup and "
+                     f"{figures.get('hold_fails', ['?'])[0]} hold failing endpoints"
+                     + (f"; final report: wns {own.get('setup_wns')}, tns {own.get('setup_tns')}, "
+                        f"worst hold {own.get('hold_wns')} ps (both corners)" if own and timer == "router" else ""))
 
-    # the Liberty view against the netlist, port by port, with the same boundary constraints
-    netlist_ports = read_ports(args.boundary)
+    # ports whose bounds the view leaves out: neither the view nor the port constraints time them, and the
+    # netlist times them with the level's own SDC
+    router_ports = read_ports(args.router)
+    sta_ports = read_ports(args.boundary)
     model_ports = read_ports(args.model)
-    # ports that the constraints hold constant (scan_en, test_mode) carry no timing on either side
+    left_out = [name for name in open(args.left_out).read().split() if name]
+    netlist_figures, _ = read_figures(args.router_netlist)
+    for name in left_out:
+        timed_view = [check for index, check in ((1, "setup"), (2, "hold"))
+                      if name not in model_ports or model_ports[name][index] != "none"]
+        if timed_view:
+            result("FAIL", "left-out", f"{name}: bound left out of the view, but the view times its "
+                   f"{' and '.join(timed_view)} check")
+            continue
+        bound = netlist_figures.get(f"port_{name}")
+        seen = f"; the router reads {bound[0]} ps of setup slack on the netlist with the level's SDC" if bound else ""
+        result("PASS", "left-out", f"{name}: bound left out of the view and of the port constraints{seen}")
+
+    # the Liberty view against the netlist, port by port, with the same boundary constraints: the router's
+    # timing judges, OpenSTA's is reported
     constant = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{([^}]*)\}\]", open(args.boundary_sdc).read(), re.M))
-    for name in constant:
-        netlist_ports.pop(name, None)
-        model_ports.pop(name, None)
-    differences = {("setup", "input"): [], ("setup", "output"): [], ("hold", "input"): [], ("hold", "output"): []}
-    unmatched = []
-    for name, (direction, setup, hold) in netlist_ports.items():
-        if name not in model_ports:
-            unmatched.append(f"{name} missing")
-            continue
-        for index, check in ((1, "setup"), (2, "hold")):
-            mine, theirs = netlist_ports[name][index], model_ports[name][index]
-            if (mine == "none") != (theirs == "none"):
-                unmatched.append(f"{name} {check} {mine} against {theirs}")
-            elif mine != "none" and direction in ("input", "output"):
-                differences[(check, direction)].append((float(theirs) - float(mine), name))
-    if unmatched:
-        result("FAIL", "liberty-ports", f"{len(unmatched)} port checks timed on one side only: {'; '.join(unmatched[:4])}")
-    count = sum(len(values) for values in differences.values())
-    if count == 0:
-        result("FAIL", "liberty-ports", "no port timed on both sides")
-    for (check, direction), values in differences.items():
-        if not values:
-            continue
-        values.sort()
-        low, high = values[0], values[-1]
-        bad = [item for item in values if item[0] > args.optimism or item[0] < -args.pessimism]
-        verdict = "FAIL" if bad else "PASS"
-        result(verdict, f"liberty-{check}-{direction}",
-               f"{len(values)} ports, view minus netlist {low[0]:+.2f} ({low[1]}) to {high[0]:+.2f} ps ({high[1]}), "
-               f"allowed {-args.pessimism:+.1f} to {args.optimism:+.1f} ps" + (f"; {len(bad)} outside" if bad else ""))
+    skipped = constant | set(left_out)
+    cross, _ = port_differences(router_ports, sta_ports, skipped)
+    for item, reference, optimism, pessimism, miss in (
+            ("liberty", router_ports, args.optimism, args.pessimism, "FAIL"),
+            ("sta-liberty", sta_ports, args.sta_optimism, args.sta_pessimism, "open")):
+        differences, unmatched = port_differences(reference, model_ports, skipped)
+        if unmatched:
+            result(miss, item + "-ports", f"{len(unmatched)} port checks timed on one side only: {'; '.join(unmatched[:4])}")
+        if sum(len(values) for values in differences.values()) == 0:
+            result("FAIL", item + "-ports", "no port timed on both sides")
+        for (check, direction), values in differences.items():
+            if not values:
+                continue
+            values.sort()
+            low, high = values[0], values[-1]
+            bad = [entry for entry in values if entry[0] > optimism or entry[0] < -pessimism]
+            detail = (f"{len(values)} ports, view minus netlist {low[0]:+.2f} ({low[1]}) to {high[0]:+.2f} ps ({high[1]}), "
+                      f"allowed {-pessimism:+.1f} to {optimism:+.1f} ps")
+            if bad:
+                detail += f"; {len(bad)} outside: " + ", ".join(f"{name} {difference:+.2f}" for difference, name in
+                                                               sorted(bad, key=lambda entry: -abs(entry[0]))[:6])
+            if item == "sta-liberty" and cross[(check, direction)]:
+                apart = sorted(cross[(check, direction)])
+                detail += (f"; OpenSTA minus router on the netlist {apart[0][0]:+.2f} ({apart[0][1]}) to "
+                           f"{apart[-1][0]:+.2f} ps ({apart[-1][1]})")
+            result(miss if bad else "PASS", f"{item}-{check}-{direction}", detail)
 
     # clock insertion delay
     tree = clock_tree(args.lib)
@@ -215,19 +266,26 @@ listing.add_argument("--corner", required=True)
 listing.add_argument("--sdc", required=True)
 listing.add_argument("--out", required=True)
 judging = commands.add_parser("judge")
+judging.add_argument("--mode", required=True)
 judging.add_argument("--corner", required=True)
-judging.add_argument("--netlist", required=True, help="figures of the netlist session")
+judging.add_argument("--netlist", required=True, help="figures of the netlist in OpenSTA")
+judging.add_argument("--router-netlist", required=True, help="figures of the netlist in the router")
 judging.add_argument("--paths", help="the final report's paths")
 judging.add_argument("--final", required=True, help="the final stage's report")
-judging.add_argument("--boundary", required=True, help="port slacks of the netlist")
+judging.add_argument("--boundary", required=True, help="port slacks of the netlist in OpenSTA")
+judging.add_argument("--router", required=True, help="port slacks of the netlist in the router")
 judging.add_argument("--boundary-figures", help="figures of the boundary session")
-judging.add_argument("--boundary-sdc", required=True, help="the constraints of both port sessions")
+judging.add_argument("--boundary-sdc", required=True, help="the constraints of the port sessions")
+judging.add_argument("--left-out", required=True, help="ports whose bounds the view leaves out")
 judging.add_argument("--model", required=True, help="port slacks of the Liberty view")
 judging.add_argument("--lib", required=True)
 judging.add_argument("--clock", action="append", default=[])
 judging.add_argument("--flow-tolerance", type=float, required=True)
 judging.add_argument("--optimism", type=float, required=True)
 judging.add_argument("--pessimism", type=float, required=True)
+judging.add_argument("--sta-flow-tolerance", type=float, required=True)
+judging.add_argument("--sta-optimism", type=float, required=True)
+judging.add_argument("--sta-pessimism", type=float, required=True)
 judging.add_argument("--out", required=True)
 args = parser.parse_args()
 if args.command == "endpoints":

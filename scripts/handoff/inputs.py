@@ -41,8 +41,23 @@ if mtime["6_final.spef"] < mtime["6_final.odb"]:
     problems.append("6_final.spef is older than 6_final.odb")
 if mtime["6_final.spef"] - mtime["6_final.odb"] > WINDOW_S:
     problems.append("6_final.spef was written more than 15 minutes after 6_final.odb")
+# the GDS stage runs again only when the final layout's DEF changes, so an older GDS serves a database whose DEF
+# is the one that the GDS stage's stamp of inputs lists
+gds_note = ""
 if mtime["6_final.gds"] < mtime["6_final.odb"]:
-    problems.append("6_final.gds is older than 6_final.odb")
+    stamp_of_gds = {}
+    stamp_path = os.path.join(args.folder, "gds.inputs")
+    if os.path.isfile(stamp_path):
+        for line in open(stamp_path):
+            digest, name = line.split()
+            stamp_of_gds[os.path.basename(name)] = digest
+    def_path = os.path.join(args.folder, "6_final.def")
+    if not os.path.isfile(def_path) or os.path.getmtime(def_path) < mtime["6_final.odb"] - WINDOW_S:
+        problems.append("6_final.gds is older than 6_final.odb, and no 6_final.def of the same final stage")
+    elif stamp_of_gds.get("6_final.def") != sha256(def_path):
+        problems.append("6_final.gds is older than 6_final.odb and was made from another 6_final.def")
+    else:
+        gds_note = f"6_final.gds older than 6_final.odb, made from the same 6_final.def {sha256(def_path)}"
 # the views are written from the constraints that the final stage read, as its stamp of inputs lists them
 stamp_of_final = {}
 for line in open(os.path.join(args.folder, "final.inputs")):
@@ -64,3 +79,5 @@ print(f"source {os.path.realpath(args.source)}")
 for name in names:
     path = os.path.join(args.folder, name)
     print(f"{name} {stamp(mtime[name])} {os.path.getsize(path)} {sha256(path)}")
+if gds_note:
+    print(gds_note)

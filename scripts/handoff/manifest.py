@@ -26,7 +26,8 @@ stages = {
     f"{level}_budgets.csv": "scripts/handoff/tables.py",
 }
 for corner in ("SS", "TT", "FF"):
-    stages[f"{level}_{corner}.lib"] = f"{layout}, task timing at {corner} alone (write_timing_model)"
+    stages[f"{level}_{corner}.lib"] = f"{layout}, task timing, mode func at {corner} alone (write_timing_model)"
+    stages[f"{level}_shift_{corner}.lib"] = f"{layout}, task timing, mode shift at {corner} alone (write_timing_model)"
     stages[f"{level}_{corner}.spef"] = "copy of the final stage's 6_final.spef (flow/final.tcl, the kit's one extraction corner)"
 
 

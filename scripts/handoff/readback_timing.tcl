@@ -36,8 +36,13 @@ proc need {what script} {
 foreach lib $::env(READBACK_LIBS) {
   need "liberty $lib" { read_liberty $lib }
 }
-need "netlist $::env(READBACK_NETLIST)" { read_verilog $::env(READBACK_NETLIST) }
-need "link $top" { link_design $top }
+# the router reads the database that the views were written from, OpenSTA the hand-off netlist
+if {[info exists ::env(READBACK_DB)] && $::env(READBACK_DB) ne ""} {
+  need "database $::env(READBACK_DB)" { read_db $::env(READBACK_DB) }
+} else {
+  need "netlist $::env(READBACK_NETLIST)" { read_verilog $::env(READBACK_NETLIST) }
+  need "link $top" { link_design $top }
+}
 
 # leaf cells with pins but without a timing model would leave their paths out; fillers and taps have neither
 set unlinked 0
@@ -171,6 +176,16 @@ if {$kind eq "netlist"} {
       puts $file [join [list path $check $start $end $slack $late $early] "\t"]
     }
   }
+  # ports that the timing views leave out, timed here with the level's own SDC
+  if {[info exists ::env(READBACK_PORTS)]} {
+    foreach name $::env(READBACK_PORTS) {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        stop "port $name is not in the netlist"
+      }
+      puts $file "port_$name [property_ps [get_property $port slack_max]] [property_ps [get_property $port slack_min]]"
+    }
+  }
 } else {
   if {$kind eq "boundary"} {
     set figures [open $out_file.figures w]
@@ -183,8 +198,12 @@ if {$kind eq "netlist"} {
     if {[sta::is_clock_src [sta::get_port_pin $port]]} {
       continue
     }
-    # an input that reaches nothing, as an unread APB bit, has no path, whatever slack the timer gives it
+    # supply ports, which the router's database holds, carry no timing
     set direction [get_property $port direction]
+    if {$direction in {power ground}} {
+      continue
+    }
+    # an input that reaches nothing, as an unread APB bit, has no path, whatever slack the timer gives it
     set net [get_nets -quiet $name]
     if {$direction eq "input" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
       puts $file [join [list $name $direction none none] "\t"]

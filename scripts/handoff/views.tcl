@@ -102,6 +102,7 @@ switch $task {
   timing {
     # one corner a session: with several loaded, a view takes the slow corner's clock to output
     set corner $::env(CORNER)
+    set mode $::env(HANDOFF_MODE)
     foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
       read_liberty $lib
     }
@@ -109,22 +110,51 @@ switch $task {
 
     # every set_driving_cell left out, because the view would otherwise count the driver into every arc, and
     # the level above sets its own drivers
-    set stream [open [dict get $::env(HANDOFF_SDC_FILES) func]]
+    set stream [open [dict get $::env(HANDOFF_SDC_FILES) $mode]]
     set text [read $stream]
     close $stream
     set dropped [regsub -all -line {^[ \t]*set_driving_cell\M.*$} $text {} text]
     if {[regexp {set_driving_cell} $text]} {
-      error "a set_driving_cell in the func SDC of $level is not on a line of its own"
+      error "a set_driving_cell in the $mode SDC of $level is not on a line of its own"
     }
-    set view_sdc $work_dir/${level}_func_view_$corner.in.sdc
+
+    # a port bounded with -ignore_clock_latency is left out of the view, together with its hold cut, because a
+    # clocked arc of the view can't take the clock insertion out of such a bound again. The level above times
+    # these ports with this level's own SDC.
+    set left_out {}
+    set kept {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*set_max_delay\M.*-ignore_clock_latency\M.*-from \[get_ports \{?([^\]\}\s]+)\}?\]\s*$} $line -> port]} {
+        lappend left_out $port
+        continue
+      }
+      lappend kept $line
+    }
+    set lines {}
+    foreach line $kept {
+      if {[regexp {^\s*set_false_path -hold -from \[get_ports \{?([^\]\}\s]+)\}?\]\s*$} $line -> port] && $port in $left_out} {
+        continue
+      }
+      lappend lines $line
+    }
+    set text [join $lines "\n"]
+    if {[regexp -line {^\s*set_max_delay\M.*-ignore_clock_latency\M.*get_ports} $text]} {
+      error "a port bound with -ignore_clock_latency in the $mode SDC of $level is not of the form left out"
+    }
+    set stream [open $work_dir/${level}_${mode}_view_$corner.left_out w]
+    puts $stream [join $left_out "\n"]
+    close $stream
+
+    set view_sdc $work_dir/${level}_${mode}_view_$corner.in.sdc
     set stream [open $view_sdc w]
     puts -nonewline $stream $text
     close $stream
-    puts "view SDC: $dropped set_driving_cell lines dropped"
+    puts "view SDC: $dropped set_driving_cell lines dropped, bounds of [llength $left_out] ports left out ($left_out)"
     set ::sdc_for_views 1
     read_mode $view_sdc
-    write_sdc -digits 4 $work_dir/${level}_func_view_$corner.sdc
-    write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
+    write_sdc -digits 4 $work_dir/${level}_${mode}_view_$corner.sdc
+    set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+    write_timing_model -library_name $name $out_dir/$name.lib
   }
 
   default {
