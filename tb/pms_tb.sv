@@ -39,29 +39,65 @@ module pms_tb;
   logic [CHAINS-1:0]  scan_in = '0;
   wire  [CHAINS-1:0]  scan_out;
 
+  // The design's pins follow the bench's inputs one time step later, so that no input changes in the time
+  // step of a clock edge, and a value set at an edge is taken at the next one in any simulator and behind
+  // a netlist's clock tree. The delay stays at one step because processes resumed by pclk also set clk
+  // inputs, some of them 57 ps ahead of a clk edge. The monitors read the pins, as the design does.
+  localparam realtime DRIVE_DELAY = 1ps;
+
+  wire                pin_rst_n;
+  wire                pin_bearer_valid;
+  wire  [3:0]         pin_bearer_line;
+  wire  [63:0]        pin_bearer_data;
+  wire                pin_cmd_valid;
+  wire                pin_cmd_last;
+  wire  [63:0]        pin_cmd_data;
+  wire                pin_sym_strobe;
+  wire                pin_presetn;
+  wire                pin_apb_psel;
+  wire                pin_apb_penable;
+  wire                pin_apb_pwrite;
+  wire  [11:0]        pin_apb_paddr;
+  wire  [31:0]        pin_apb_pwdata;
+
+  assign #(DRIVE_DELAY) pin_rst_n        = rst_n;
+  assign #(DRIVE_DELAY) pin_bearer_valid = bearer_valid;
+  assign #(DRIVE_DELAY) pin_bearer_line  = bearer_line;
+  assign #(DRIVE_DELAY) pin_bearer_data  = bearer_data;
+  assign #(DRIVE_DELAY) pin_cmd_valid    = cmd_valid;
+  assign #(DRIVE_DELAY) pin_cmd_last     = cmd_last;
+  assign #(DRIVE_DELAY) pin_cmd_data     = cmd_data;
+  assign #(DRIVE_DELAY) pin_sym_strobe   = sym_strobe;
+  assign #(DRIVE_DELAY) pin_presetn      = presetn;
+  assign #(DRIVE_DELAY) pin_apb_psel     = apb_psel;
+  assign #(DRIVE_DELAY) pin_apb_penable  = apb_penable;
+  assign #(DRIVE_DELAY) pin_apb_pwrite   = apb_pwrite;
+  assign #(DRIVE_DELAY) pin_apb_paddr    = apb_paddr;
+  assign #(DRIVE_DELAY) pin_apb_pwdata   = apb_pwdata;
+
   pms_top dut (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .bearer_valid (bearer_valid),
+    .rst_n        (pin_rst_n),
+    .bearer_valid (pin_bearer_valid),
     .bearer_ready (bearer_ready),
-    .bearer_line  (bearer_line),
-    .bearer_data  (bearer_data),
-    .cmd_valid    (cmd_valid),
+    .bearer_line  (pin_bearer_line),
+    .bearer_data  (pin_bearer_data),
+    .cmd_valid    (pin_cmd_valid),
     .cmd_ready    (cmd_ready),
-    .cmd_last     (cmd_last),
-    .cmd_data     (cmd_data),
+    .cmd_last     (pin_cmd_last),
+    .cmd_data     (pin_cmd_data),
     .pre_valid    (pre_valid),
     .pre_sync     (pre_sync),
     .pre_tone     (pre_tone),
     .pre_data     (pre_data),
-    .sym_strobe   (sym_strobe),
+    .sym_strobe   (pin_sym_strobe),
     .pclk         (pclk),
-    .presetn      (presetn),
-    .apb_psel     (apb_psel),
-    .apb_penable  (apb_penable),
-    .apb_pwrite   (apb_pwrite),
-    .apb_paddr    (apb_paddr),
-    .apb_pwdata   (apb_pwdata),
+    .presetn      (pin_presetn),
+    .apb_psel     (pin_apb_psel),
+    .apb_penable  (pin_apb_penable),
+    .apb_pwrite   (pin_apb_pwrite),
+    .apb_paddr    (pin_apb_paddr),
+    .apb_pwdata   (pin_apb_pwdata),
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
@@ -101,24 +137,31 @@ module pms_tb;
   endfunction
 
   // clocks
+  // The cycle count and the monitors move on in the time step of each rising edge of clk but ahead of it,
+  // so they see the outputs that the design holds up to that edge, and every process resumed by the edge
+  // sees their state after it.
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk) begin
+        cyc = cyc + 1;
+        if (cyc > watchdog_cycles) begin
+          fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+          finish_run();
+        end
+        watch_ports();
+        watch_cmd_ready();
+      end
+      clk = ~clk;
+    end
   end
 
   initial begin
     #(1.0 + real'(seed % 97) * 0.0731);
     forever #5.0 pclk = ~pclk;
-  end
-
-  always @(posedge clk) begin
-    cyc = cyc + 1;
-    if (cyc > watchdog_cycles) begin
-      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
-      finish_run();
-    end
   end
 
   task automatic wait_cycles(longint n);
@@ -618,12 +661,12 @@ module pms_tb;
   longint strobe_rise = 0;
   bit     strobe_high = 1'b0;
 
-  always @(posedge clk) begin
+  function automatic void watch_ports();
     c = cyc;
-    if (sym_strobe === 1'b1 && !strobe_high)
+    if (pin_sym_strobe === 1'b1 && !strobe_high)
       strobe_rise = c;
-    strobe_high = (sym_strobe === 1'b1);
-    if (!rst_n) begin
+    strobe_high = (pin_sym_strobe === 1'b1);
+    if (!pin_rst_n) begin
       if (!in_reset)
         rst_fall = c;
       in_reset = 1;
@@ -634,13 +677,13 @@ module pms_tb;
 
     if (judge) begin
       // strobes by the 128-cycle rule
-      if (sym_strobe && (first_strobe || c - last_accept >= STROBE_GAP))
+      if (pin_sym_strobe && (first_strobe || c - last_accept >= STROBE_GAP))
         strobe_accepted(c);
 
       // beats fill the frame
-      if (bearer_valid && bearer_ready) begin
-        fill_sent[bearer_line]++;
-        beats_total[bearer_line]++;
+      if (pin_bearer_valid && bearer_ready) begin
+        fill_sent[pin_bearer_line]++;
+        beats_total[pin_bearer_line]++;
         last_beat = c;
       end
 
@@ -677,7 +720,7 @@ module pms_tb;
         fail($sformatf("pre_valid %b with no tone due", pre_valid));
       end
     end
-  end
+  endfunction
 
   // drivers
 
@@ -1369,13 +1412,13 @@ module pms_tb;
   longint ready_fell = 0;
   bit     ready_seen = 1'b0;
 
-  always @(posedge clk) begin
+  function automatic void watch_cmd_ready();
     if (cmd_ready === 1'b1 && !ready_seen && cyc - ready_fell >= LONG_LOW)
       long_rises.push_back(cyc);
     if (cmd_ready !== 1'b1 && ready_seen)
       ready_fell = cyc;
     ready_seen = (cmd_ready === 1'b1);
-  end
+  endfunction
 
   task automatic wait_rises(int count, int limit = 8000);
     longint start = cyc;
@@ -1666,11 +1709,12 @@ module pms_tb;
   endtask
 
   // lines of the beat sweep complete frame 255 at offsets of -6 to +1 cycles from the rise of cmd_ready
-  // at their arm, and line 7's short frame 255 is closed by a strobe just after its rise.
+  // at their arm, and line 7's short frame 255 is closed by a strobe 3 cycles after its rise.
   // lines 0 and 1 (count 256) settle long after their arms, and line 11 arms after its settle.
   // a beat is placed from the build time of the line before, which varies by a few cycles, so an
   // offset that was missed is tried again on the next line
   localparam int STROBE_LINE = 7;
+  localparam int STROBE_OFFSET = 3;
   int sweep_lines [9] = '{4, 8, 2, 5, 9, 3, 6, 10, STROBE_LINE};
   int sweep_id [LINES];
   int sweep_offset [LINES];
@@ -1723,6 +1767,7 @@ module pms_tb;
           wait_rises(k + 2);
           if (l == STROBE_LINE) begin
             wait_rises(k + 3);
+            wait_until(long_rises[k + 2] + STROBE_OFFSET - 2);
             strobe_pulse(1);
             @(posedge clk);
             sweep_offset[l] = int'(last_accept - long_rises[k + 2]);

@@ -304,8 +304,6 @@
     wait_until(target - 1);
     strobe_pulse(1);
     @(posedge clk);
-    // the four-state simulator takes the strobe one edge later than Verilator, so there the distance
-    // has the other parity
     if (sym_index != 255)
       fail($sformatf("bench: strobe at cycle %0d started symbol %0d, not 255", last_accept, sym_index));
     $display("info: line %0d's short frame 255 closed %0d cycles after the rise of cmd_ready at its arm",
