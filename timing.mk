@@ -12,6 +12,12 @@ FLAT_SESSIONS    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$
 # loaded drivers without parasitics allowed in each partition instance and in the top (Integration notes, Flat timing)
 FLAT_UNANNOTATED_LIMIT ?= 0
 
+# parasitics: the flow's final extraction (one for all corners), or with FLAT_PARASITICS = signoff the sign-off
+# command's own extraction of each corner from its last whole run of each level, which reads the top's clock
+# nets 10 to 15% heavier than the router's extraction
+FLAT_PARASITICS ?= flow
+flat_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),$(B)/signoff/$(1)/parasitics/$(2).spef,$(3))
+
 # timer
 # OpenSTA itself, because openroad's hierarchical link leaves the nets of the partitions' output ports without
 # their partition's parasitics; FLAT_TIMER = openroad runs the same script there
@@ -23,16 +29,18 @@ flat_timer_openroad = openroad -exit -no_splash -threads 1
 # every session reads one copy, taken at the start, because the levels' build folders are rewritten by each run
 # of their flow, and a session can start several minutes after another
 flat_inputs     = $(FLAT_DIR)/inputs
-flat_sources    = pms_top.v=$(FLAT_TOP_NETLIST) $(if $(FLAT_TOP_SPEF),pms_top.spef=$(FLAT_TOP_SPEF)) \
-                  $(foreach p,$(PARTITIONS),$(p).v=$(B)/$(p)/6_final.v $(p).spef=$(B)/$(p)/6_final.spef)
-flat_partitions = $(foreach p,$(PARTITIONS),$(p) {$(flat_inputs)/$(p).v $(flat_inputs)/$(p).spef})
+flat_sources    = pms_top.v=$(FLAT_TOP_NETLIST) \
+                  $(if $(FLAT_TOP_SPEF),$(foreach c,$(FLAT_CORNERS),pms_top_$(c).spef=$(call flat_spef,pms_top,$(c),$(FLAT_TOP_SPEF)))) \
+                  $(foreach p,$(PARTITIONS),$(p).v=$(B)/$(p)/6_final.v \
+                    $(foreach c,$(FLAT_CORNERS),$(p)_$(c).spef=$(call flat_spef,$(p),$(c),$(B)/$(p)/6_final.spef)))
+flat_partitions = $(foreach p,$(PARTITIONS),$(p) {$(flat_inputs)/$(p).v $(flat_inputs)/$(p)_$(1).spef})
 flat_sram_libs  = $(foreach l,$(LEVELS),$(call macro_libs,$(l)))
 flat_sram_lefs  = $(foreach l,$(LEVELS),$(call macro_lefs,$(l)))
 
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_SDC=$(SDC_DIR)/pms_top_$(1).sdc \
   FLAT_LIBS="$(LIBS_$(2)) $(flat_sram_libs)" FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(flat_sram_lefs)" \
-  FLAT_TOP_NETLIST=$(flat_inputs)/pms_top.v FLAT_TOP_SPEF=$(if $(FLAT_TOP_SPEF),$(flat_inputs)/pms_top.spef) \
-  FLAT_PARTITIONS="$(flat_partitions)" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+  FLAT_TOP_NETLIST=$(flat_inputs)/pms_top.v FLAT_TOP_SPEF=$(if $(FLAT_TOP_SPEF),$(flat_inputs)/pms_top_$(2).spef) \
+  FLAT_PARTITIONS="$(call flat_partitions,$(2))" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
   FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
 
 .PHONY: flat-timing flat-timing-fault flat-inputs $(foreach s,$(FLAT_SESSIONS),flat-session-$(s))
@@ -74,14 +82,14 @@ flat-timing: flat-inputs
 flat_fault_dir = $(B)/flat/fault
 flat-timing-fault:
 	@$(MAKE) --no-print-directory FLAT_DIR=$(flat_fault_dir) flat-inputs
-	@mv $(flat_fault_dir)/inputs/pms_bank.spef $(flat_fault_dir)/pms_bank.spef
+	@mv $(flat_fault_dir)/inputs/pms_bank_SS.spef $(flat_fault_dir)/pms_bank.spef
 	@awk '/^\*D_NET/ { count++; skip = (count % 50 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
-	  $(flat_fault_dir)/pms_bank.spef > $(flat_fault_dir)/inputs/pms_bank.spef
+	  $(flat_fault_dir)/pms_bank.spef > $(flat_fault_dir)/inputs/pms_bank_SS.spef
 	@! $(MAKE) --no-print-directory FLAT_DIR=$(flat_fault_dir) flat-session-func_SS > $(flat_fault_dir)/spef.log 2>&1 || \
 	  { cat $(flat_fault_dir)/spef.log; echo "flat-timing-fault: FAIL the session passed on a bank SPEF without some nets"; false; }
 	@grep -q "FAIL parasitics over the limit .*u_bank0: [1-9][0-9]* loaded drivers without parasitics" $(flat_fault_dir)/spef.log || \
 	  { cat $(flat_fault_dir)/spef.log; echo "flat-timing-fault: FAIL the session failed for another reason"; false; }
-	@mv $(flat_fault_dir)/pms_bank.spef $(flat_fault_dir)/inputs/pms_bank.spef
+	@mv $(flat_fault_dir)/pms_bank.spef $(flat_fault_dir)/inputs/pms_bank_SS.spef
 	@! $(MAKE) --no-print-directory FLAT_DIR=$(flat_fault_dir) FLAT_INSTANCES="$(subst u_bank3,u_bank4,$(FLAT_INSTANCES))" \
 	  flat-session-func_SS > $(flat_fault_dir)/path.log 2>&1 || \
 	  { cat $(flat_fault_dir)/path.log; echo "flat-timing-fault: FAIL the session passed with a wrong instance path"; false; }
