@@ -39,7 +39,7 @@ module pms_tb;
   logic [CHAINS-1:0]  scan_in = '0;
   wire  [CHAINS-1:0]  scan_out;
 
-  // The design's pins follow the bench's inputs one time step later, so that no input changes in the time
+  // the design's pins follow the bench's inputs one time step later, so that no input changes in the time
   // step of a clock edge, and a value set at an edge is taken at the next one in any simulator and behind
   // a netlist's clock tree. The delay stays at one step because processes resumed by pclk also set clk
   // inputs, some of them 57 ps ahead of a clk edge. The monitors read the pins, as the design does.
@@ -136,10 +136,9 @@ module pms_tb;
     $finish;
   endfunction
 
-  // clocks
-  // The cycle count and the monitors move on in the time step of each rising edge of clk but ahead of it,
-  // so they see the outputs that the design holds up to that edge, and every process resumed by the edge
-  // sees their state after it.
+  // clocks; the cycle count and the monitors move on in the time step of each rising edge of clk but
+  // ahead of it, so they see the outputs that the design holds up to that edge, and every process resumed
+  // by the edge sees their state after it
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
