@@ -14,3 +14,18 @@ pms_bank,setup_slack_ns,0.009481
 pms_bank,synth_cells,28691
 pms_bank,timed_endpoints,41974
 pms_bank,wire_length_um,714736
+pms_core,bench_lanes,4
+pms_core,bench_read_cycles,8
+pms_core,bench_symbol_cycles,4096
+pms_core,cell_area_um2,12860.1
+pms_core,core_area_um2,21269.5
+pms_core,die_area_um2,22835.3
+pms_core,excepted_endpoints,0
+pms_core,exceptions,4
+pms_core,hold_slack_ns,0.000234
+pms_core,period_ns,0.7076
+pms_core,power_mw,38.4335
+pms_core,setup_slack_ns,0.005717
+pms_core,synth_cells,61934
+pms_core,timed_endpoints,86440
+pms_core,wire_length_um,682004
