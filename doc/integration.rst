@@ -145,6 +145,11 @@ to ``build/handoff/LEVEL/`` (``HANDOFF_DIR``). They are built, not committed.
        corner's libraries alone, from the level's SDC without its driving
        cells. The clock pins carry their insertion delay as minimum and
        maximum clock tree paths.
+   * - ``LEVEL_shift_SS.lib``, ``LEVEL_shift_TT.lib``,
+       ``LEVEL_shift_FF.lib``
+     - Timing views of mode ``shift``, written in the same way from the
+       level's ``shift`` SDC. The top's are written over the partitions'
+       ``shift`` views.
    * - ``LEVEL.v``, ``LEVEL_pg.v``
      - Final netlist without and with the supply pins ``VDD`` and ``VSS``
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
@@ -176,41 +181,66 @@ both sides, and obstructs the rest of M7, where the top's own routes and
 supply straps run.
 
 At the chip, each of the three instances is placed from ``pms_top.lef`` and
-timed through the timing view of the corner, with the chip's drivers and
-loads on its pins, since the views carry none. The clock tree of the chip
-balances ``clk`` and ``pclk`` at the insertion delays that the views give.
-Timing across the subsystem's edge at sign-off links ``pms_top.v`` with
-``pms_core.v`` and ``pms_bank.v`` and reads each level's SPEF at its
-instances, as under Flat timing. The SDC files time a level on its own, for
-example to check a view against its netlist. Pin positions are measured from
-the outline's lower left corner, unrotated.
+timed through the timing view of the corner and mode, with the chip's
+drivers and loads on its pins, since the views carry none. The clock tree of
+the chip balances ``clk`` and ``pclk`` at the insertion delays that the
+views give. Timing across the subsystem's edge at sign-off links
+``pms_top.v`` with ``pms_core.v`` and ``pms_bank.v`` and reads each level's
+SPEF at its instances, as under Flat timing. The SDC files time a level on
+its own, for example to check a view against its netlist. Pin positions are
+measured from the outline's lower left corner, unrotated.
+
+The top's views carry no check on ``rst_n`` and ``presetn``. The subsystem's
+SDC bounds each of them from the pin to the first stage of its synchronizer
+with ``set_max_delay -ignore_clock_latency`` (707.6 ps for ``rst_n`` and 10
+ns for ``presetn`` in mode ``func``, 10 ns for both in mode ``shift``). A
+check in a timing view is made against the clock pin, so it takes the clock
+insertion delay into such a bound, and a view written with these bounds was
+577.9 ps optimistic on ``rst_n`` at SS. Chip integration must time these two
+pins with ``pms_top_func.sdc`` and ``pms_top_shift.sdc`` on ``pms_top.v``
+with its parasitics, and the read-back reports the slack that they have
+there.
 
 Making the views
 ----------------
 
-The first step copies each level's final database, parasitics, GDS, final
-stage reports and stamp of inputs to ``build/handoff/inputs``, so that every
-session reads one layout while the levels are rebuilt. The copy is refused
-when its parasitics or GDS are older than its database, or when the level's
-constraints differ from those that the final stage read. ``HANDOFF_SRC``
+The first step copies each level's final database, DEF, parasitics, GDS,
+final stage reports and the stamps of inputs of the final and GDS stages to
+``build/handoff/inputs``, so that every session reads one layout while the
+levels are rebuilt. The copy is refused when its parasitics are older than
+its database, or when the level's constraints differ from those that the
+final stage read. A GDS older than the database is taken only when the GDS
+stage's stamp lists the DEF that the final stage wrote with the database,
+because that stage runs again only when the DEF changes. ``HANDOFF_SRC``
 names the folder that the copy is taken from (``build`` by default).
 
-The router then reads the copy in five sessions for each level: one with the
-slow and fast corners, as the final stage reads them, for the abstract, the
-netlists and the ``func`` SDC, one for the ``shift`` SDC, and one for each
-corner's timing view. The top's sessions read the partitions' hand-off
-timing views of the same corner. The partitions' constraints leave out their
-driving cells when ``::sdc_for_views`` is set, and the top's do not, so the
-timing view sessions read a copy of every level's SDC with each
-``set_driving_cell`` line taken out.
+The router then reads the copy in eight sessions for each level: one with
+the slow and fast corners, as the final stage reads them, for the abstract,
+the netlists and the ``func`` SDC, one for the ``shift`` SDC, and one for
+the timing view of each mode and corner. The top's sessions read the
+partitions' hand-off timing views of the same mode and corner. The
+partitions' constraints leave out their driving cells when
+``::sdc_for_views`` is set, and the top's do not, so the timing view
+sessions read a copy of every level's SDC with each ``set_driving_cell``
+line taken out. The copy also loses every ``set_max_delay
+-ignore_clock_latency`` from a port, together with the port's hold cut, and
+the ports so left out are listed beside the view's SDC in
+``LEVEL/work``. ``HANDOFF_THREADS`` sets the router's threads (4).
 
 Read-back
 ---------
 
 Every view is read back by another tool than the one that wrote it, and
-``make handoff`` fails when a read-back fails. The partitions are read back
-side by side (``HANDOFF_JOBS``), then the top alone, whose sessions take up
-to 6 GB each. The views are written in the same order. Reports go to ``build/handoff/LEVEL/readback/``.
+``make handoff`` fails when a read-back fails. A timing view is judged
+against the level's own timing, that is, the router's timing of the netlist
+and parasitics that the view was written from. OpenSTA times the same
+netlist and parasitics as well, and its figures are reported against bounds
+of their own. A figure of OpenSTA outside its bound is listed as open in the
+report and in the summary, and does not fail the read-back. The partitions
+are read back side by side (``HANDOFF_JOBS``), then the top
+(``HANDOFF_TOP_JOBS``, 1 by default). The views are written in the same
+order. Reports go to ``build/handoff/LEVEL/readback/``, one for the links
+and one for each mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -238,17 +268,22 @@ to 6 GB each. The views are written in the same order. Reports go to ``build/han
      - One instance of the level links through its abstract and SS timing
        view, with every signal pin connected
    * - parasitics
-     - OpenSTA
+     - OpenSTA, the router
      - No loaded driver lacks parasitics in ``LEVEL_CORNER.spef``
    * - ``final-paths``
-     - OpenSTA
+     - the router
      - Each path of the final stage's timing report, at SS and FF, times
-       within 10 ps of the report on the hand-off netlist, SPEF and SDC
+       within 1 ps of the report on the hand-off database, SPEF and SDC
    * - ``liberty-CHECK-DIRECTION``
-     - OpenSTA
+     - OpenSTA, the router
      - At every data port, the worst setup and hold slack through the timing
-       view lies between 15 ps below and 1 ps above that through the
-       netlist with its parasitics
+       view in OpenSTA lies between 2 ps below and 1 ps above the router's
+       through the netlist with its parasitics, in both modes
+   * - ``left-out``
+     - OpenSTA, the router
+     - The view has no check at a port whose bound it leaves out. The
+       router's slack at the port on the netlist with the level's SDC is
+       reported.
    * - ``insertion-CLOCK``
      - the timing view
      - Every clock pin has minimum and maximum clock tree paths
@@ -257,133 +292,223 @@ to 6 GB each. The views are written in the same order. Reports go to ``build/han
      - The file reads, with one top cell of the level's name over the die,
        layout in every cell but the SRAMs, and at the top each partition's
        cells equal to those of its own GDS
+   * - ``sta-final-paths`` (reported)
+     - OpenSTA
+     - As ``final-paths``, within 10 ps
+   * - ``sta-liberty-CHECK-DIRECTION`` (reported)
+     - OpenSTA
+     - As ``liberty-CHECK-DIRECTION`` against OpenSTA's timing of the
+       netlist, between 15 ps below and 1 ps above
 
 A timing view is compared with its netlist through the same constraints: the
-view's own SDC, without the reference pins, which lie inside the level. A
-view should be no more optimistic than the netlist at any port. The 1 ps
-allows for the interpolation of its output delay tables, and 0.26 ps was the
-most seen. A pessimistic view hides no failure but costs the level above
-margin, and the 15 ps bound keeps that cost small beside the port budgets. It
-was set after the first read-back of the bank, which read up to 11.1 ps, and
-before the core was read back.
+view's own SDC, without the reference pins, which lie inside the level. The
+router times both the final report and the view, so the two checks that it
+judges differ only by what the view itself loses. The router timed every
+path of the final reports of the layouts under Results to within 0.00 ps,
+and the 1 ps of ``final-paths`` leaves room for the report's rounding and
+little else. A view interpolates its output delay tables at the load of the
+port, which makes it slightly pessimistic on outputs. On the layouts under
+Results this reached 1.68 ps (the top's ``scan_out[17]`` in mode ``shift``
+at SS), and no view was more than 0.12 ps optimistic at a port outside the
+core's inputs listed there. The bound of 2 ps below the netlist holds that
+error with margin, and the 1 ps above it still shows a view that loses a
+path.
 
-The paths of the final report are compared in another timer than the one
-that wrote it, so they agree only to the differences of delay calculation
-between the two. On the same netlist and parasitics these reached 8.1 ps on
-an input hold path of the bank, through an ``AO32x1`` cell whose delay the
-two timers put 6.8 ps apart, and 4.5 ps on another. The 10 ps was set after
-the bank's read-back. The two timers also read an output's reference pin
-at opposite ends of its arrival range: the router's timer counts the output
+The bounds of OpenSTA's figures are those that the read-back had before it
+took the router's timing, set after the first read-back of the bank, which
+read up to 11.1 ps. The two timers also read an output's reference pin at
+opposite ends of its arrival range: the router's timer counts the output
 delay from the end that is pessimistic for the check, less the common path
 pessimism, and OpenSTA from the other end. The comparison takes that
-difference, measured at the reference pin and in the report, off the
-OpenSTA slack. OpenSTA, and with it
-the flat timing below, therefore reads such output paths more optimistically
-than the flow, by the amounts under Results.
+difference, measured at the reference pin and in the report, off the OpenSTA
+slack.
+
+The two timers
+--------------
+
+On the core the timing views were up to 21.3 ps more pessimistic than
+OpenSTA's timing of the netlist, while the router's timing of the netlist
+matched the views. The paths of the two timers were read side by side at the
+worst ports of a read-back of the core's layout of 05:16 on 2026-12-26, and
+the router's arcs were taken apart with ``report_dcalc``. Both timers read
+the same Liberty table values, within 0.03 ps of a bilinear interpolation by
+hand at the reported slew and load. The router then adds a term for inputs
+that switch together: where two inputs of a gate carry one net, it times the
+arc as if both inputs switch at once. Every ``AO32x1`` cell on these paths
+has two inputs of its AND term on one net (``A1`` and ``A3`` of
+``_082234_``, for example). OpenSTA takes the table of each arc alone, whose
+side condition (the other AND inputs held high) can't occur on such a cell.
+A router session with the term turned off timed every port of the core
+within 0.3 ps of OpenSTA, so the term is the whole difference.
+
+The kit's extracted netlist of the cell was simulated in ngspice at the slow
+corner (0.63 V, 100 C) with a linear input ramp (``make
+handoff-tied-inputs``), once with the other AND inputs high and once with
+the second input tied to the first.
+
+.. list-table:: ``AO32x1_ASAP7_75t_SL``, arc from ``A1`` to ``Y``, before derating (ps)
+   :header-rows: 1
+
+   * - Arc (slew, load)
+     - Table
+     - Router
+     - SPICE, one input
+     - SPICE, tied
+   * - ``A1`` falling, tied to ``A3`` (114.4 ps, 1.03 fF)
+     - 35.81
+     - 22.44
+     - 36.68
+     - 19.86
+   * - ``A1`` falling, tied to ``A2`` (15.35 ps, 0.54 fF)
+     - 20.66
+     - 13.52
+     - 20.94
+     - 16.24
+   * - ``A1`` rising, tied to ``A2`` (178.05 ps, 0.546 fF)
+     - 33.88
+     - 48.97
+     - 37.21
+     - 55.15
+
+SPICE with one input switching lies within 0.9 ps of the table on the
+falling arcs and 3.3 ps above it on the rising arc, whose slew lies past the
+table's last index of 160 ps. Tying the second input moves the three arcs by
+-16.8, -4.7 and +17.9 ps in SPICE. The router's term moves them the same way
+by -13.4, -7.1 and +15.1 ps, and OpenSTA not at all. The router's timer is
+therefore the one to follow on these cells, though it reads the first arc
+2.6 ps slower than SPICE, which is optimistic for hold, and adds 2.9 ps less
+than SPICE to the rising arc. OpenSTA
+reads hold and setup on such paths optimistically by the whole effect, up
+to 21 ps at the core's ports, and so does every timing of these netlists in
+OpenSTA, the flat timing of the subsystem among them.
+
+The views also lose a path. The router's view writer leaves the ``FAx1`` arc
+from ``CON`` to ``SN``, an arc between two outputs of the cell, out of the
+setup checks of a view, so each input of the core whose worst setup path
+runs through that arc (into the crossbar slices' ``outstanding`` counters,
+from ``xrsp_valid[*]`` and ``xrsp_tag[*]``) takes the next worst path
+instead. A router session with that arc disabled timed the setup of every
+input of the core between 0.16 ps above and 0.01 ps below its SS view. Both
+timers time the arc on the netlist.
 
 ``make handoff-fault`` passes only when every one of these damaged views is
 refused for its own reason: the top's abstract as the router writes it, with
 M7 closed over the reserved tracks, and with one piece of its M7 obstruction
 left out; the bank's abstract without the pin ``treq_valid``, its SS timing
-view and its GDS cut off halfway, and its SS parasitics without every 50th
-net.
+view and its GDS cut off halfway, its FF view in place of its SS view, its
+SS view said to leave out ``treq_valid``, which it times, and its SS
+parasitics without every 50th net.
 
 Results
 -------
 
-The run below is ``make handoff`` at commit 0cce2db on copies of the final
-layouts that commit 3945865 builds (runs/015), bank and core of 23:09 and
-23:11 and the top of 23:57 on 2026-12-25, with the constraints that their
-final stages read and the sign-off configurations of commit a679df5. The
-netlist figures rest on the typical-only SRAM views and are estimates on
-every SRAM path. Its manifests read 0cce2db+changes, because a comment of
-the make include was edited during the run. It took 30 minutes, and no
-session took more than 6 GB. Every abstract,
-netlist and GDS was read back without a fault, and at the top every one of
-the 2,520 reserved M7 tracks is open. Every loaded driver had parasitics.
-``make handoff-fault`` passed on the same views in 1.5 minutes, each damaged
-view refused for its own reason (902 loaded drivers without parasitics in the
-cut SPEF, for example).
+The run below is ``make handoff`` with the hand-off scripts of commit
+b0f8d6c (the manifests name fe9da51, whose scripts are the same) on copies
+of the final layouts in the top's build folder: the bank and the core of
+10:19 and 10:20 and the top of 10:53 on 2026-12-26, whose final stages read
+the flow of commit 93acf05. The GDS of the bank and the core are those of
+04:50 and 05:20, which the GDS stage made from the same DEF. It ran with
+``HANDOFF_JOBS=4``, ``HANDOFF_THREADS=1`` and ``HANDOFF_TOP_JOBS=2``. The
+partitions took 15.6 minutes and the rest 19.3 minutes more, in which no
+session took more than 5.9 GB. Every abstract, netlist and GDS was read back
+without a fault, every reserved M7 track of the top is open, and every
+loaded driver had parasitics in both timers. ``make handoff`` failed, on the
+core's views alone. ``make handoff-fault`` passed on the same views in 1.6
+minutes, each damaged view refused for its own reason (905 loaded drivers
+without parasitics in the cut SPEF, and the FF view in place of the SS view
+read up to 322.05 ps optimistic, for example).
 
-.. list-table:: Timing views against the netlist: worst port, view minus netlist (ps)
+The router timed every path of the final reports within 0.00 ps of the
+report, at SS and FF and at every level. OpenSTA timed them within 0.71 ps
+(bank), 6.43 ps (core, from ``cmd_data[26]``) and 4.27 ps (top).
+
+.. list-table:: Timing views against the router's timing of the netlist: lowest and highest port, view minus netlist at SS / TT / FF (ps)
    :header-rows: 1
 
-   * - Level
-     - Corner
+   * - Level, mode
      - Input setup
      - Input hold
      - Output setup
      - Output hold
-   * - ``pms_bank``
-     - SS / TT / FF
-     - -6.8 / -6.2 / -5.0
-     - -11.1 / -8.1 / -6.0
-     - -1.2 / -0.9 / -0.7
-     - -0.6 / -0.5 / -0.4
-   * - ``pms_core``
-     - SS / TT / FF
-     - -20.2 / -12.9 / -9.2
-     - -25.2 / -19.3 / -15.1
-     - -1.0 / -0.7 / -0.7
-     - -0.7 / -0.5 / -0.3
-   * - ``pms_top``
-     - SS / TT / FF
-     - +577.9 / +435.6 / +353.5 (``rst_n``)
-     - -0.7 / -0.6 / -0.3
-     - -1.4 / -0.8 / -0.7
-     - -0.6 / -0.4 / -0.4
+   * - ``pms_bank``, func
+     - 0.00 to 0.00 / 0.00 to 0.00 / 0.00 to +0.01
+     - 0.00 to +0.01 / 0.00 to 0.00 / 0.00 to 0.00
+     - -0.84 to -0.31 / -0.41 to -0.01 / -0.49 to -0.16
+     - -0.50 to 0.00 / -0.44 to 0.00 / -0.29 to +0.01
+   * - ``pms_bank``, shift
+     - -0.01 to +0.01 at each corner
+     - 0.00 to +0.01 / 0.00 to 0.00 / 0.00 to 0.00
+     - as func
+     - as func
+   * - ``pms_core``, func
+     - -0.16 to **+6.29** / -0.09 to **+3.71** / -0.07 to +0.01
+     - -0.03 to +0.01 / -0.02 to 0.00 / -0.01 to 0.00
+     - -0.99 to +0.12 / -0.52 to +0.04 / -0.61 to -0.02
+     - -0.59 to 0.00 / -0.45 to +0.01 / -0.37 to +0.01
+   * - ``pms_core``, shift
+     - -0.16 to **+6.28** / -0.09 to **+3.71** / -0.07 to +0.01
+     - as func
+     - as func
+     - as func
+   * - ``pms_top``, func
+     - -0.01 to +0.01 / 0.00 to +0.01 / 0.00 to +0.01
+     - 0.00 to 0.00 at each corner
+     - -1.20 to +0.02 / -0.68 to -0.02 / -0.72 to -0.06
+     - -0.80 to 0.00 / -0.57 to 0.00 / -0.45 to 0.00
+   * - ``pms_top``, shift
+     - -0.01 to +0.01 at each corner
+     - -0.01 to +0.01 / 0.00 to 0.00 / -0.01 to 0.00
+     - -1.68 to +0.02 / -1.48 to -0.02 / -1.64 to -0.06
+     - -1.37 to 0.00 / -1.00 to 0.00 / -0.76 to 0.00
 
-No view was more than 0.26 ps optimistic at any data port but the top's
-reset pins. The read-back fails on the first two of these counts, and all
-three are open:
+The read-back fails on the core's SS and TT views in both modes. They time
+the setup of seven inputs at SS (``xrsp_valid[0]`` +6.29 ps, ``xrsp_tag[7]``
++6.28, ``xrsp_tag[1]`` +4.07, ``xrsp_tag[0]`` +3.85, ``xrsp_valid[2]``
++3.27, ``xrsp_tag[8]`` +2.15 and ``xrsp_tag[6]`` +1.04) and of
+``xrsp_valid[0]`` at TT (+3.71 ps) better than the netlist, because their
+worst paths run through the ``FAx1`` arc that the view writer leaves out. A
+router session on this layout with that arc disabled timed the setup of
+every input of the core between 0.16 ps above and 0.01 ps below the SS view.
+At FF the worst paths of these inputs take another way, and the view agrees
+within 0.07 ps. The top is timed through these views, so it reads the paths
+from the banks' responses into these core inputs up to 6.29 ps too
+optimistic.
 
-* The core's views are more pessimistic than 15 ps on input hold at every
-  corner (107 ports at SS, worst ``xrsp_data[66]``) and on input setup at SS
-  (3 ports, worst ``bearer_data[47]``). A probe in the router's timer, on the
-  same netlist, parasitics and port constraints, read -173.33 ps of hold
-  slack at ``xrsp_data[66]``, where the SS view reads -173.34 ps and OpenSTA
-  -148.16 ps. The view therefore follows the timer that wrote it, and the
-  difference lies between the two timers, which take different worst paths
-  through ``AO32x1`` cells. Whether the router's timer or OpenSTA is right
-  on those cells has not been settled. The top was built against these
-  views, so if OpenSTA is right, the top's repair saw those core inputs as
-  harder to meet than they are.
-* The top's view is optimistic on ``rst_n`` by 577.9 ps at SS and on
-  ``presetn`` by 86.5 ps. Both pins are bounded with ``set_max_delay
-  -ignore_clock_latency``, and the view folds the clock insertion delay into
-  their setup checks, where such a bound can't take it out again. These two
-  pins must be timed with the subsystem's SDC and netlist, not through the
-  view.
-* The budget tables of the partitions find their SDC budgets apart from
-  their sign-off configurations: the bank's SDC gives the crossbar request
-  inputs 0 to 440 ps and the configuration 25 to 400 ps, and the core's SDC
-  starts its input budgets at 0 ps where the configuration starts them at
-  25 ps. Commit e951c42 changed these budgets after the layouts were built,
-  and the views of layouts built with it have not been made.
+The top's views leave out ``rst_n`` and ``presetn``, and neither the views
+nor the port constraints time them. On the netlist with the subsystem's SDC
+the router reads 250.78 ps of setup slack on ``rst_n`` and 9,842.78 ps on
+``presetn`` at SS in mode ``func``, and over 9.3 ns on both in mode
+``shift``.
 
-The paths of the final reports agreed within 8.1 ps (bank, SS), 0.1 ps
-(core) and 3.7 ps (top). Each reference pin correction was 33.8 ps on the
-bank's outputs, 29.1 to 34.2 ps on the core's and 64.6 ps on the top's
-``pre_data`` outputs at SS. The clock pins' insertion delays in the views lie
-below the netlist's register arrivals by about the 5% late derate, which the
-views leave out of their clock tree paths (bank at SS: 272.2 to 330.6 ps in
-the view, 295.4 to 347.1 ps at the registers).
+OpenSTA's figures are listed as open where they lie outside their bounds:
 
-The same make rules, run at commit ecf4bee, with the output hold correction
-of commit 8d81d7d, on the shared build folder as it stood at 05:52 on
-2026-12-26, refused the bank's copy, because
-``constraints/pms_bank_shift.sdc`` in the working tree differed from the
-one that its final stage had read. The core's final layout of 05:16 was
-handed off and read back. Its final paths agreed within 6.4 ps, after
-reference pin corrections of 38.8 ps (SS) and 21.3 ps (FF) on output setup
-and hold paths alike, and its views were up to 21.3 ps pessimistic on input
-hold and 6.4 ps optimistic on input setup at SS (``xrsp_valid[0]``), so the
-read-back failed again on the core.
+* The core's views are up to 21.27 ps more pessimistic than OpenSTA on input
+  hold (65 ports beyond 15 ps at SS, worst ``xrsp_data[204]``, and 3 at TT)
+  and up to 19.40 ps on input setup (23 ports at SS, worst
+  ``xrsp_data[245]``), the bank's up to 15.19 ps on the hold of
+  ``treq_wdata[105]`` at SS. OpenSTA's timing of the netlists lies the same
+  amounts from the router's, which is the effect of tied inputs described
+  above. The top's views lie within 2.33 ps of OpenSTA.
+* In mode ``shift``, OpenSTA finds no path at some ports that the router
+  and the views time: 5 scan outputs of the core, 15 scan inputs of the bank
+  and 536 ports of the top. A probe found none in OpenSTA even without
+  constraints through the port buffer of the core's ``scan_out[18]``, and
+  the cause has not been followed further.
+* The core's FAx1 optimism reads the same in OpenSTA (+6.35 ps at
+  ``xrsp_valid[0]``).
 
-Not covered: the timing views are of mode ``func`` alone, so scan shift at
-chip level has no view. The three SPEF files of a level are one extraction,
-because the kit has one extraction corner. The SRAM cells of every GDS are
-empty. The views have not been read by the sign-off command.
+The router's own timing of the core in mode ``shift`` at FF misses hold by
+2.75 ps at two registers (from ``cfg_pilot_seq[142]`` through an ``AO332x1``
+cell to ``g_port[0].u_framing.g_line[2].pilot_q``), where OpenSTA reads
+10.02 ps of slack at the worst endpoint. The final stage reports mode
+``func`` only, so nothing else of the flow shows this.
+
+Not covered: the final stage reports mode ``func`` alone, so the ``shift``
+views have no paths of a final report to compare. The three SPEF files of a
+level are one extraction, because the kit has one extraction corner. The
+SRAM cells of every GDS are empty. The views have not been read by the
+sign-off command. The AO32x1 comparison with SPICE covers three arcs at the
+slow corner, with a linear input ramp.
 
 Project checks on the final layout
 ==================================
