@@ -257,17 +257,17 @@ page of the following data symbols, must be flagged in this superframe for
 every offset at or above one threshold and in the next superframe below it,
 and each inverted sync symbol must be followed by the new page and L in
 exactly data symbol c - 1 of the next superframe (c = 1 and 256). In the run
-recorded here, offsets of -155, -7, -4 and -3 cycles counted for the next
-superframe and -2, -1, +3 and +152 for this one, so the threshold is found to
-the cycle.
+of the run record Testbench inputs away from the clock edge, offsets of -155,
+-7, -4, -3 and -2 cycles counted for the next superframe and -1, +3 and +152
+for this one, so the threshold is found to the cycle at -1.
 
 A strobe reaches the framing ports 5 cycles after it is given, and a beat
 counts from 1 to 8 cycles after it is accepted. A strobe that closes a short
 frame 255 therefore settles after the arm if it is given at least 4 cycles
 after the beat threshold, and before the arm if at least 5 cycles ahead of
 it. Line 7 has no beat in frame 255, and its frame is closed by a strobe
-given 2 cycles after the rise of ``cmd_ready`` at its arm. With the beat
-threshold at -2 this must flag the line and commit it in the next data
+given 3 cycles after the rise of ``cmd_ready`` at its arm. With the beat
+threshold at -1 this must flag the line and commit it in the next data
 symbol 0. The check fails if the strobe lands between the two bounds, where
 the specification does not decide the outcome.
 
@@ -689,24 +689,69 @@ domain's reset has been high for 16 cycles and has fallen, because the reset
 synchronizer and pipeline start with random bits that can give short reset
 pulses in the first seven cycles. In the bank's whole sign-off run of
 runs/012 all runs passed on both netlists. The netlists are simulated
-without delays, and no run yet holds all the routed netlists together.
+without delays. Only the acceptance run below holds all the routed netlists
+together.
 
-The testbench relies on Verilator's order of processes at a clock edge: it
-drives inputs from processes resumed at the edge, and the design samples
-them at that edge. Under the four-state simulator, which samples them one
-edge later, ``resets`` fails 10 strobe-gap checks and ``commands`` 5 sweep
-offset checks by one cycle each, with no assertion firing. The other four
-runs pass there. For the same reason line 8's short frame 255 in
-``registers_and_commands`` closes an even number of cycles after its arm in
-the four-state simulator. Inputs driven away from the clock edge would remove
-this dependence; it is not done yet.
+The testbench sets its inputs in processes resumed at edges of ``clk`` and
+``pclk``, and the design's pins follow them one time step (1 ps) later. No
+input changes in the time step of a clock edge, so the design takes a value
+set at one edge at the next edge in every simulator, and a routed netlist
+takes it at the same edge as the RTL, although its flip-flops are clocked
+through the clock tree. The cycle count and the monitors of the strobes, the
+beats, ``cmd_ready`` and the precoder port run in the clock process, in the
+time step of each rising edge of ``clk`` but ahead of it. They read the pins
+as the design takes them at that edge and the outputs as the design holds
+them up to it, and every process resumed by the edge sees the same cycle
+count and the monitors' state after the edge.
+
+The delay is one time step and not more because processes resumed by
+``pclk`` also set inputs of the ``clk`` domain (a read command that follows an
+APB access, for example), some of them 57 ps ahead of a ``clk`` edge. A
+longer delay would move such an input past that edge, or lose a one-cycle
+pulse altogether. A trial with 100 ps lost read commands in this way.
+
+Before this change the inputs changed in the time step of the edge at which
+they were set, and the outcome depended on the simulator's order of
+processes. Verilator let the RTL take ``sym_strobe`` at that edge but the
+handshake inputs (``bearer_valid``, ``cmd_valid``) at the next, while the
+monitors saw all of them at that edge. The beat sweep of Arms around frame
+255 therefore counted each beat one cycle before the design took it, and
+found the threshold at -2 where the design's is -1. The four-state simulator
+took every input at the next edge, and there the driving processes saw the
+cycle count before its increment. The run record Testbench inputs away from
+the clock edge gives the runs before and after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - Four-state simulator, before
+     - Four-state simulator, after
+   * - ``workload``, ``pilots``, ``apb``
+     - pass
+     - pass
+   * - ``resets``
+     - fails 10 strobe-gap checks by one cycle
+     - pass
+   * - ``commands``
+     - fails 5 sweep-offset checks
+     - fails 1 check, see Open failures
+   * - ``registers_and_commands``
+     - passes, but line 8's short frame 255 closes an even number of cycles
+       (17,052) after its arm
+     - pass, line 8's frame 255 closes 16,607 cycles after its arm
+
+In Verilator all six runs pass before and after. Every run simulates the
+same time as before (26 us to 139 us), and the testbench's lines in the logs
+of ``workload`` and ``pilots`` are unchanged.
 
 The sign-off command runs the RTL from zeros. The ``resets`` run, whose
-first resets are at their minimum lengths, was also run by hand in Verilator
-from random start states (``+verilator+rand+reset+2`` with seeds 2 and 3) and
-from all ones, and in the four-state simulator from X and from two random
-start states. It passed in each in Verilator, and failed only the 10
-strobe-gap checks above in the four-state simulator.
+first resets are at their minimum lengths, was also run by hand with this
+testbench in Verilator from random start states (``+verilator+rand+reset+2``
+with seeds 2 and 3) and from all ones, and in the four-state simulator from X
+and from two random start states of the design (seeds 2 and 3). It passed in
+each.
 
 Acceptance on the routed netlist
 ================================
@@ -726,8 +771,9 @@ testbench imports. The step also runs in ``make signoff``.
    * - Part
      - Source in the run
    * - ``pms_top``, ``pms_core``, ``pms_bank``
-     - ``build/LEVEL/6_final.v`` (``ACCEPT_SRC``), 296,395 cells in all with
-       the four banks, less the fill and tap cells, which have no pins
+     - ``build/LEVEL/6_final.v`` (``ACCEPT_SRC``), 297,200 cells in all with
+       the four banks in the run below, less the fill and tap cells, which
+       have no pins
    * - Standard cells
      - Models derived when the run starts from the PDK's TT Liberty files of
        RVT, LVT and SLVT (each cell's function, flip-flops as plain
@@ -750,17 +796,23 @@ at 6.5 GB, and a build with each partition as a block of its own
 the read figure after 21 minutes, where the flat build with the Liberty
 models reached its first tone vector in 57 s. Both were dropped.
 
-The testbench changes its inputs in processes resumed at a clock edge and
-expects the design to take them at that edge, as the RTL does in this
-simulator (see Gate-level runs). The netlist's flip-flops are clocked through
-the clock tree's buffers and take such an input one edge later, which puts
-every tone vector one cycle behind the testbench's schedule. The script can
-wrap the netlist's top in a ``pms_top`` that delays ``clk`` and ``pclk``
-(``ACCEPT_CLOCK_SKEW``, in ns), so that the netlist takes each input at the
-edge at which it is driven. The default is no delay, because the one run with
-50 ps lost the read from port 3 to bank 3 (no ``read_done`` event, then
-``READ_LATENCY`` 0), which passes without the delay. That failure has not
-been looked into.
+The testbench's pins follow its inputs one time step after they are set
+(see Gate-level runs), so the netlist takes every input at the edge that the
+testbench's model assumes, although its flip-flops are clocked through the
+clock tree. With the testbench before that change the netlist took each
+input one edge later than the RTL in Verilator, and every tone vector left
+one cycle behind the schedule (run record Acceptance on the routed netlist).
+
+The script can wrap the netlist's top in a ``pms_top`` that delays ``clk``
+and ``pclk`` (``ACCEPT_CLOCK_SKEW``, in ns). With this testbench the delay
+must stay at 0, because clocks that trail the pins by more than one time step
+make the netlist take every input one edge early. The one run with 50 ps, on
+the testbench before the change, lost the read from port 3 to bank 3 (no
+``read_done`` event, then ``READ_LATENCY`` 0). A command that a process
+resumed by ``pclk`` sets less than the delay ahead of a ``clk`` edge is
+withdrawn at that edge before the delayed clock reaches the netlist, which is
+the likely cause. A trial of the testbench's pin delay at 100 ps lost reads
+in the same way.
 
 The run is ``workload`` (``ACCEPT_TESTS``), once from a two-state random
 start (``+verilator+rand+reset+2``, seed 1) and once from all ones
@@ -810,9 +862,25 @@ limit of 7 cycles, and passes only when it fails on ``read_cycles``.
 Results
 -------
 
-The figures come from the acceptance run of runs/017, on the final netlists
-in the build folder at 03:43 on 2026-12-26 and the testbench of commit
-5e6483a, without a clock delay.
+The figures come from the run of the run record Testbench inputs away from
+the clock edge, with the testbench of commit bcdcdf8 and no clock delay, on
+copies of these final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Written
+     - MD5 of ``6_final.v``
+   * - ``pms_top``
+     - 05:32 on 2026-12-26
+     - ``20c40905161a9975106fc21b7e49e8cc``
+   * - ``pms_core``
+     - 05:16 on 2026-12-26
+     - ``6011348dec6fc807d4552f3f3a72cd0d``
+   * - ``pms_bank``
+     - 04:14 on 2026-12-26
+     - ``bbf84834b89be008fdc0a63c4debc9f6``
 
 .. list-table::
    :header-rows: 1
@@ -824,32 +892,58 @@ in the build folder at 03:43 on 2026-12-26 and the testbench of commit
      - 8
      - 8
    * - First tone vector after the strobe
-     - 101 cycles, 100 expected
-     - 101 cycles, 100 expected
+     - 100 cycles, every vector in its scheduled cycle
+     - 100 cycles, every vector in its scheduled cycle
+   * - Symbols compared by CRC, delivered whole, cut
+     - 6, 7, 258
+     - 6, 7, 258
+   * - ``symbol_cycles``
+     - 4,096
+     - 4,096
    * - Verdict
-     - fail, 40 checks (the run stops there)
-     - fail, 40 checks
+     - pass
+     - pass
    * - Cycles run
-     - 41,636
-     - 41,636
+     - 93,273
+     - 93,273
    * - Run time
-     - 57 s
-     - 55 s
+     - 145 s
+     - 91 s
 
-The build took 1,850 s (1,370 s of it compiling with 4 jobs) at 6.6 GB peak,
+The build took 1,863 s (1,400 s of it compiling with 3 jobs) at 6.7 GB peak,
 summed over its processes. Each run's simulator took about 20 MB.
 
-The read latency is shown on the routed netlist. The aligned tone vectors
-are not: ``pre_valid`` rises one cycle after the testbench's schedule, for
-the reason given above, so no vector or symbol was compared and the
-acceptance check fails. It stays a listed miss until the
-testbench drives its inputs away from the clock edge or a run with a clock
-delay passes. ``make acceptance-fault-latency`` on this build failed on
-``read_cycles 8, the limit is 7``, as it must. ``make acceptance-fault`` has
-not been run.
+The acceptance check passes on these netlists: the 8-cycle read and the
+aligned tone vectors are shown on the routed netlist of all three levels
+together. ``make acceptance-fault-latency`` on this build failed on
+``read_cycles 8, the limit is 7`` and so passed (61 s). ``make
+acceptance-fault`` built the same netlists with an inverter in place of the
+buffer that drives ``pre_data[5]`` (2,040 s with 2 jobs) and failed on line
+0's CRC and tone words from the first checked symbol on, and so passed.
 
 Open failures
 =============
+
+The ``commands`` run fails in the four-state simulator with the run's own
+seed (run record Testbench inputs away from the clock edge)::
+
+    ERROR cycle 172116: strobe trial at offset 3 is not clear of the beat threshold 1, so the rule does not decide it
+
+``$urandom`` gives other values there than in Verilator, so the pages and
+with them the build times differ. The sweep of Arms around frame 255 places
+each beat from the build before it, and with these builds it measured -158,
+-155, -4, -4 and -2 cycles for the next superframe and +1, +149 and +149 for
+this one. No beat landed at -1 or 0, so the threshold is only known to lie
+between -1 and +1. With ``+seed=2`` and ``+seed=4`` the run passes there and
+finds the threshold at -1, as Verilator does with the run's own seed. The
+sweep is as sensitive in Verilator. With ``+seed=2`` and ``+seed=5`` it
+passes at -1, with ``+seed=3`` it leaves the threshold between -1 and 0, and
+with ``+seed=4`` it measures nothing between -2 and +149. The check then
+takes +149 as the threshold and fails line 7, whose strobe at +3 in fact
+settles after the arm, as it must with the threshold at -1. The check does
+not tell a threshold found to the cycle from a wider bracket, and the
+placement from the build before misses offsets whenever the builds of
+neighbouring lines differ. Both stay open.
 
 In one mutants check of the top on the RTL after the crossbar's port
 registers were clocked from the tree, run while the testbench's new checks
