@@ -913,8 +913,8 @@ copies of these final netlists:
 The build took 1,863 s (1,400 s of it compiling with 3 jobs) at 6.7 GB peak,
 summed over its processes. Each run's simulator took about 20 MB.
 
-The acceptance check passes on these netlists: the 8-cycle read and the
-aligned tone vectors are shown on the routed netlist of all three levels
+The acceptance check passes on these netlists, so the 8-cycle read and the
+aligned tone vectors are shown on the routed netlists of all three levels
 together. ``make acceptance-fault-latency`` on this build failed on
 ``read_cycles 8, the limit is 7`` and so passed (61 s). ``make
 acceptance-fault`` built the same netlists with an inverter in place of the
