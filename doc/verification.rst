@@ -339,11 +339,16 @@ the checks above it catches 30 of 30 faults drawn over all modules and 16 of
 20 in control logic. With the short frames on banks 2 and 3 and the read
 sweeps of ``registers_and_commands``, ``signoff run signoff/pms_bank.toml
 --only mutants`` on the RTL before the crossbar's port registers were
-clocked from the tree gave the same 30 of 30 and 16 of 20. The four below
-survive every run. For the first three, reasoning from the
-specification and the RTL finds no input sequence at the subsystem's ports
-that changes an output. This has not been proved. The fourth does change
-behaviour, and no run reaches it.
+clocked from the tree gave the same 30 of 30 and 16 of 20. On the current
+RTL, with the testbench of commit bcdcdf8, the check caught 29 of 30 and 18
+of 20 (run record Testbench inputs away from the clock edge). Its survivors
+are the first two faults below and bit 61 of the target's response data held
+high in the branch of response 2 (fault 23 of the draw), which also survived
+the bank's whole run with the testbench before and has no reason given yet.
+The four below, from the earlier draws, survive every run. For the first
+three, reasoning from the specification and the RTL finds no input sequence
+at the subsystem's ports that changes an output. This has not been proved.
+The fourth does change behaviour, and no run reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +557,11 @@ the new stimuli add the two control catches.
      - 16 of 20
      - 18 of 20
      - 14
+
+With the testbench of commit bcdcdf8, whose inputs reach the pins away from
+the clock edge (see Gate-level runs), the same draws gave the same figures
+and survivors, 27 of 30 and 19 of 20 for the core and 28 of 30 and 18 of 20
+for the top (run record Testbench inputs away from the clock edge).
 
 The stimuli, each from what the pins show:
 

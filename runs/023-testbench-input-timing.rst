@@ -73,9 +73,32 @@ The top's mutants check, in the same draw as before::
           note: survivor 105 (control): rtl/pms_xbar_port.sv:132: ...outstanding_bank[1] stuck at 0 ...
 
 It caught 28 of 30 over all modules and 18 of 20 in control logic, with the
-same survivors as the testbench before, against bars of 26 and 14. The
-core's and the bank's mutants checks were still running when this record
-was written.
+same survivors as the testbench before, against bars of 26 and 14. The core
+and the bank, in their own draws as before::
+
+  signoff run signoff/pms_core.toml -j 1 --only mutants
+  PASS  mutants      2 of 2 items passed, 2108 s
+          note: survivor 16 (all): rtl/pms_framing_port.sv:279: ...desc_left[0] stuck at 0 in 'desc_left == 2'd2' ...
+          note: survivor 23 (all): rtl/pms_framing_port.sv:254: ...desc_pop stuck at 0 in 'desc_count - 2'(desc_pop)' ...
+          note: survivor 28 (all): rtl/pms_xbar_port.sv:57: g_xbar[1].u_xbar.outstanding[0] stuck at 0 ...
+          note: survivor 106 (control): rtl/pms_framing_port.sv:229: 'underrun && chunk_q[0]' stuck at 1 ...
+
+  signoff run signoff/pms_bank.toml -j 1 --only mutants
+  PASS  mutants      2 of 2 items passed, 1719 s
+          note: survivor 23 (all): rtl/pms_bank_target.sv:247: u_target.trsp_data[61] stuck at 1 ...
+          note: control: set aside by rule, without proof, and redrawn: 96. ...
+          note: survivor 94 (control): rtl/pms_word_queue.sv:36: ...u_frame_queue.push stuck at 1 ...
+          note: survivor 101 (control): rtl/pms_bank_sequencer.sv:77: u_sequencer.symbol_index[4] inverted ...
+
+The core caught 27 of 30 and 19 of 20, as with the testbench before. The bank
+caught 29 of 30 and 18 of 20. Its whole run of 07:44 on 2026-12-26 (run
+record Bank sign-off), with the testbench before, caught 29 of 30 and 17 of
+20 in the same draw, with the same survivors and with fault 96 (the target's
+reset held low in its head data load) as a fourth. This run set that fault
+aside by the command's rule for RAM-only changes and caught its
+replacement, so the difference is the command's analysis and not the
+testbench. Survivor 23, a bit of the target's response data, survives with
+both testbenches and is not yet explained in Verification.
 
 In Verilator every run simulates the same time as with the testbench
 before (26 us to 139 us). The logs of ``workload`` and ``pilots`` are the

@@ -69,6 +69,6 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 022,pms_core,signoff,,12860,,5.7,0.0,0.2,,pass,SIGNOFF FAIL only on the pending row of its old slack miss: 27 pass; record open; layout of 0ef1e50; commit d0c8bba
 022,pms_top,signoff,,6874,,-20.7,-1032.0,,,pass,SIGNOFF FAIL: 23 pass; ir fails 2.31%; drc and clocks meet every item (stale pending rows); slack and electrical open; levels waits for the core; commit d0c8bba
 023,pms_top,bench,,,,,,,,,testbench inputs one time step after each edge and monitors ahead of each clk edge (commit bcdcdf8): design bench and coverage pass; mutants 28 of 30 and 18 of 20; four-state simulator: resets and registers_and_commands pass and commands fails one sweep check with its own draws
-023,pms_core,bench,,,,,,,,,same testbench: design bench and coverage pass
-023,pms_bank,bench,,,,,,,,,same testbench: design bench and coverage pass
+023,pms_core,bench,,,,,,,,,same testbench: design bench and coverage pass; mutants 27 of 30 and 19 of 20
+023,pms_bank,bench,,,,,,,,,same testbench: design bench and coverage pass; mutants 29 of 30 and 18 of 20
 023,pms_top,acceptance,297200,,,,,,,,workload on the final netlists of all levels (top 05:32 md5 20c40905; core 05:16 md5 6011348d; bank 04:14 md5 bbf84834) from random seed 1 and all ones: read_cycles 8; first tone vector 100 cycles after its strobe; pass after 93273 cycles; build 1863 s at 6.7 GB with 3 jobs; runs 145 s and 91 s; fault and latency runs fail as they must; testbench of commit bcdcdf8
