@@ -61,7 +61,11 @@ The sign-off command's checks on the committed testbench, one core each
 Coverage reached 98.7% of lines and 98.0% of branches at the top, 97.7% and
 97.8% in the core, and 99.5% and 98.2% in the bank. The six runs took 51 s,
 37 s and 35 s of processor time in the three bench checks, on a machine at a
-load of about 14.
+load of about 14, so the top's is over the 40 s of Run times in
+Verification, as it was before on a loaded machine. Run back to back at a
+load of about 7, ``commands`` took 10.3 s of processor time with the
+testbench before and 10.4 s with this one (a second pair gave 10.3 s and
+11.9 s).
 
 The top's mutants check, in the same draw as before::
 
