@@ -63,6 +63,8 @@ set port_clock_threshold 15
 set port_clock_fanout 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# a bank's scan_en pin loads 31 fF, and bank 3's nearest free site lies 100 um from it
+set scan_enable_pin_buffer BUFx16f_ASAP7_75t_R
 set scan_enable_fanout 24
 
 # global route

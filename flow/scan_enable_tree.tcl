@@ -58,7 +58,10 @@ proc split_groups {points limit} {
 
 # a partition's pin gets a buffer of its own beside it, because the pin's slew limit comes from the
 # partition's view and a shared buffer's longer wire left bank 3's pin over it at sign-off
-set pin_buffer_master [[ord::get_db] findMaster [lindex $scan_enable_buffers 0]]
+if {![info exists scan_enable_pin_buffer]} {
+  set scan_enable_pin_buffer [lindex $scan_enable_buffers 0]
+}
+set pin_buffer_master [[ord::get_db] findMaster $scan_enable_pin_buffer]
 set pin_buffers 0
 set held {}
 set points {}
