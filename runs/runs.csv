@@ -72,3 +72,4 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 023,pms_core,bench,,,,,,,,,same testbench: design bench and coverage pass; mutants 27 of 30 and 19 of 20
 023,pms_bank,bench,,,,,,,,,same testbench: design bench and coverage pass; mutants 29 of 30 and 18 of 20
 023,pms_top,acceptance,297200,,,,,,,,workload on the final netlists of all levels (top 05:32 md5 20c40905; core 05:16 md5 6011348d; bank 04:14 md5 bbf84834) from random seed 1 and all ones: read_cycles 8; first tone vector 100 cycles after its strobe; pass after 93273 cycles; build 1863 s at 6.7 GB with 3 jobs; runs 145 s and 91 s; fault and latency runs fail as they must; testbench of commit bcdcdf8
+025,pms_top,acceptance,298033,,,,,,,,workload on the final netlists of all levels (top of 93acf05 md5 4addb758; core md5 6011348d; bank md5 bbf84834) from random seed 1 and all ones: read_cycles 8; first tone vector 100 cycles after its strobe; pass after 93273 cycles; build 1491 s at 7.1 GB with 3 jobs; runs 50 s and 97 s; latency fault run fails as it must; testbench of commit ac8f1ac
