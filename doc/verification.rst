@@ -931,6 +931,16 @@ acceptance-fault`` built the same netlists with an inverter in place of the
 buffer that drives ``pre_data[5]`` (2,040 s with 2 jobs) and failed on line
 0's CRC and tone words from the first checked symbol on, and so passed.
 
+The same check ran again on the rebuilt top (runs/025): ``pms_top`` of
+commit 93acf05 (``6_final.v`` MD5 ``4addb758908b6505a56cb8c4ce4ec1bc``)
+with the core and banks above, and the testbench of commit ac8f1ac. It
+passed from both starts with the same figures (reads in 8 cycles, the first
+tone vector 100 cycles after its strobe, 93,273 cycles, 6 symbols compared
+by CRC). The build took 1,491 s at 7.1 GB with 3 jobs, and the runs 50 s and
+97 s. ``make acceptance-fault-latency`` on that build failed on
+``read_cycles 8, the limit is 7`` and so passed. ``make acceptance-fault``
+was not run on it.
+
 Open failures
 =============
 
