@@ -83,9 +83,13 @@ Power
 The partitions' grids run M1 and M2 rails and M5 and M6 straps, with M5
 straps over each SRAM tied to its M4 supply pins and the partitions' supply
 pins on M6. The top adds minimum-width VDD and VSS straps on neighbouring
-free M7 tracks every 5.376 um, which the chip's M8 straps feed. Static IR
-drop is shared out as 2% for the top grid and 1% inside each partition.
-Drop has not been analysed yet.
+free M7 tracks every 5.376 um, which the chip's M8 straps feed. The top's
+M7 straps meet the partitions' M6 straps through four V6 cuts at each
+crossing (78 nm pitch). Static IR drop is shared out as 2% for the top grid
+and 1% inside each partition. The sign-off command feeds the top over its
+M7 straps and counts each partition's power at its pins, so the drop that
+it reports at a partition is that of the top's straps and cuts into it
+(runs/024).
 
 Clocks and resets
 =================
@@ -635,7 +639,9 @@ joined into one network.
    * - Parasitics
      - ``6_final.spef`` of ``pms_top``, then that of ``pms_core`` for
        ``u_core`` and that of ``pms_bank`` for each of ``u_bank0`` to
-       ``u_bank3``
+       ``u_bank3``; with ``FLAT_PARASITICS=signoff``, the sign-off command's
+       own extraction of each level at the session's corner, from its last
+       whole run (``build/signoff/LEVEL/parasitics``)
    * - Constraints
      - ``pms_top_func.sdc`` or ``pms_top_shift.sdc``
 
@@ -735,6 +741,64 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 
 Results
 -------
+
+The run below timed the final layouts of the whole sign-off runs of
+runs/021 and runs/025 (the bank of commit be7746c, the core of 0ef1e50 and
+the top of 93acf05) on the sign-off command's own parasitics, one session at
+a time (``make flat-timing FLAT_PARASITICS=signoff``, started at 12:58 on
+2026-12-26 from commit bf06d16). The figures rest on the typical-only SRAM
+views and are estimates on every SRAM path.
+
+.. list-table:: Flat timing on sign-off's parasitics, worst slack (ps) and failing endpoints
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Hold fails
+     - Worst edge path, hold
+   * - func
+     - SS
+     - 25.4
+     - 9.0
+     - 0
+     - 9.0 (``top > u_core``)
+   * - func
+     - FF
+     - not timed
+     - -1.4
+     - 3
+     - -1.4 (``top > u_core``)
+   * - shift
+     - SS
+     - 4,595.5
+     - 14.9
+     - 0
+     - 14.9 (``top > u_core``)
+   * - shift
+     - FF
+     - not timed
+     - 1.2
+     - 0
+     - 1.2 (``top > u_core``)
+
+Hold fails at FF in mode ``func`` by 1.4 ps on three endpoints, from
+``cmd_valid`` into the core's skid registers
+(``u_engine.u_skid.g_entry[0].data[25]``). The top's routed repair, which
+now aims at 25 ps of setup, leaves that input with a ``BUFx6f`` port buffer
+and no delay cell, and the input's minimum delay counts from the mean clock
+arrival of the flat design (here a bank register at 386.8 ps at FF), which
+lies later than that of the top's own registers. The top alone, as the flow and the
+sign-off command time it, meets this path. The mean clock arrival at the
+registers of each region (mode ``func`` at SS) is 737.1 ps at the top,
+715.8 ps in the core and 697.1 to 713.8 ps in the banks.
+
+The same sessions on the layouts of commit 0ef1e50 (runs/022) met every
+path on both extractions: setup +9.7 ps on sign-off's parasitics against
++1.2 ps on the flow's, and hold +23.3 ps (SS) and +9.5 ps (FF) against
++23.8 and +10.0 ps (runs/024). The flow's extraction reads the clock tree's
+nets lighter than sign-off's, which moves every region's clock earlier.
 
 The run below timed the final layouts of commit 0ef1e50 (runs/022): the
 bank's netlist and SPEF of 04:14, the core's of 05:16 and the top's of 05:32
