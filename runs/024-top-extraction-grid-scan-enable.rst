@@ -39,13 +39,13 @@ FLAT_PARASITICS=signoff``) was run on the layouts of runs/022 for comparison.
 It meets every path, with more setup slack than on the flow's parasitics,
 because the partitions' registers move later with the same tree:
 
-==========================  ===================  ===================
+===========================  ====================  ===============
 Figure (layouts of 0ef1e50)  Flow SPEF (runs/022)  Sign-off SPEF
-==========================  ===================  ===================
-func setup, SS               +1.2 ps              +9.7 ps
-func hold, SS / FF           +23.8 / +10.0 ps     +23.3 / +9.5 ps
-shift hold, SS / FF          +23.8 / +10.0 ps     +23.3 / +9.5 ps
-==========================  ===================  ===================
+===========================  ====================  ===============
+func setup, SS               +1.2 ps               +9.7 ps
+func hold, SS / FF           +23.8 / +10.0 ps      +23.3 / +9.5 ps
+shift hold, SS / FF          +23.8 / +10.0 ps      +23.3 / +9.5 ps
+===========================  ====================  ===============
 
 Flat timing meets the command paths that fail through the core's view, so
 the view is also pessimistic on them (doc/integration.rst, Hand-off views).

@@ -73,3 +73,10 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 023,pms_bank,bench,,,,,,,,,same testbench: design bench and coverage pass; mutants 29 of 30 and 18 of 20
 023,pms_top,acceptance,297200,,,,,,,,workload on the final netlists of all levels (top 05:32 md5 20c40905; core 05:16 md5 6011348d; bank 04:14 md5 bbf84834) from random seed 1 and all ones: read_cycles 8; first tone vector 100 cycles after its strobe; pass after 93273 cycles; build 1863 s at 6.7 GB with 3 jobs; runs 145 s and 91 s; fault and latency runs fail as they must; testbench of commit bcdcdf8
 025,pms_top,acceptance,298033,,,,,,,,workload on the final netlists of all levels (top of 93acf05 md5 4addb758; core md5 6011348d; bank md5 bbf84834) from random seed 1 and all ones: read_cycles 8; first tone vector 100 cycles after its strobe; pass after 93273 cycles; build 1491 s at 7.1 GB with 3 jobs; runs 50 s and 97 s; latency fault run fails as it must; testbench of commit ac8f1ac
+024,pms_top,final,49902,7041,79.7,0.0,0.0,2.6,0,0,rebuilt top: V6 cuts at 78 nm (four a crossing); scan_en pin nets held; routed repair aims at 25 ps (reached +22.7 ps); global route -29.0 ps and detailed route -27.1 ps before it; commit 93acf05
+024,pms_top,grt,,,,-40.4,-2646.7,-13.1,,,trial: M7 pairs every 42 tracks; routed repair left -52.5 ps on 95 endpoints; dropped
+024,flat,signoff,,,,9.7,0.0,9.5,,,flat timing of the layouts of 0ef1e50 on the sign-off command's parasitics: no miss in either mode (flow parasitics gave +1.2 ps)
+024,pms_top,signoff,,7041,,3.5,0.0,10.5,,,timing-only run (electrical and slack) on the top of bf06d16 (BUFx16f scan_en pin buffers): slack passes; electrical fails on load_slew19773/A (test_mode tree) 346.9 ps and output4961/A 331.9 ps against 320 ps
+025,pms_core,signoff,,12860,,5.7,0.0,0.2,,pass,SIGNOFF PASS: 28 pass; figures recorded in runs/signoff.csv; layout of 0ef1e50; commit 518034f
+025,pms_top,signoff,,7041,,6.5,0.0,9.4,,pass,SIGNOFF FAIL: 27 pass; electrical fails (u_bank3/scan_en 332.3 ps against 242.9 ps; output4960/A 329.7 ps against 320 ps) and ir fails (2.01% and 2.06% against 2%); levels passes; layout of 93acf05; commit fe9da51
+025,flat,signoff,,,,25.4,0.0,-1.4,,,flat timing on the sign-off command's parasitics of runs/021 and runs/025: func hold at FF -1.4 ps on 3 endpoints (cmd_valid into the core); setup +25.4 ps; shift hold +14.9 ps (SS) and +1.2 ps (FF)

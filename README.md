@@ -21,67 +21,93 @@ channel between them.
 
 Closure round on the frozen RTL (commit 21aebdc, with one change to the
 bank's request queue in commit 4396c64, see runs/018) and the locked outline
-(die 483.84 x 774.144 um, 1.6:1). Every level meets setup and hold at SS and
-FF in the flow after the ECO stage, on the layouts of commit 0ef1e50 (the
-bank's layout is that of be7746c, which later commits leave unchanged).
+(die 483.84 x 774.144 um, 1.6:1). The partitions' layouts are those of
+runs/021 and runs/022 (bank of commit be7746c, core of 0ef1e50); the top was
+rebuilt at commit 93acf05 (runs/024). A clean checkout of commit ac8f1ac
+rebuilt all three layouts exactly (same DEF checksums, in a rehearsal of
+continuous integration). Since commit bf06d16 the flow drives the top's
+`scan_en` pins for the partitions with `BUFx16f`, so the top that `make`
+builds now differs from the one that the whole run judged; it has only had
+a timing-only run (runs/024).
 
-Signed off: `pms_bank`, SIGNOFF PASS with 28 checks (runs/021, run on
-commit 6f49ade), setup slack +9.5 ps and hold +11.3 ps at sign-off.
+Signed off:
 
-`pms_core`: its whole run on the closure layouts (runs/022, run on commit
-d0c8bba) passed 27 checks, with setup +5.7 ps and hold +0.2 ps at sign-off,
-DRC, LVS, IR, the timing audit and the mutant bar (27 of 30). It failed only
-because the pending list still held the row of its old slack miss (since
-removed), and its record stays open until a run with `--record`; that run
-was not started in this round, since a whole core run takes about 2 h 50 min.
+* `pms_bank`: SIGNOFF PASS, 28 checks (runs/021, commit 6f49ade), setup
+  +9.5 ps and hold +11.3 ps at sign-off.
+* `pms_core`: SIGNOFF PASS, 28 checks (runs/025, commit 518034f), setup
+  +5.7 ps and hold +0.2 ps at sign-off, 38.4 mW; its figures are recorded in
+  `runs/signoff.csv`.
 
-`pms_top`: its whole run on the closure layouts (runs/022, commit d0c8bba)
-gave SIGNOFF FAIL with 23 checks passed. DRC (no V6 marker left) and clocks
-meet every item and failed only on the pending rows of their old misses,
-which are now removed. IR drop fails at 2.31% against 2%; setup into the
-core through the core's view and bank 3's `scan_en` pin slew stay open, and
-the levels check waits for a passing run of the core.
+`pms_top` is not signed off. Its whole run on the rebuilt layout (runs/025,
+commit fe9da51) gave SIGNOFF FAIL with 27 checks passed: setup +6.5 ps and
+hold +9.4 ps at sign-off, DRC, LVS, clocks and the levels check pass, and
+the electrical limits (two pins of bank 3's scan wiring) and the static IR
+drop (2.06% against 2%) fail.
 
-Closed in this round: the partitions' minimum input delays and re-split
-budgets, the bank's request enables, the bank's and the core's output
-registers at their edges (runs/018); the core's outline at 64.2% placed
-(runs/019); the top grid's V6 spacing, the precoder clock pins' slew and
-shift-mode hold from the top's scan ports (runs/020, runs/022); flat timing in both modes at SS and FF (runs/022); the mutant survivors that could be shown (core 27 of 30, top 28
-of 30); the reset tests of the specification; a strobe in the cycle in which
-`rst_n` rises, which the interface now defines as ignored.
+Closed in this round: the core's recording run; the top's setup into the
+core (the flow's extraction reads the top's clock nets lighter than
+sign-off's, and the top's routed repair now aims at 25 ps, runs/024); the
+top grid's V6 cuts (four a crossing); the testbench's inputs away from the
+clock edge, after which the acceptance run on the final netlists of all
+levels together shows the 8-cycle read and every tone vector in its cycle
+(runs/023, and on the rebuilt top runs/025); and flat timing on the sign-off command's own parasitics
+(`make flat-timing FLAT_PARASITICS=signoff`).
 
-Open, each in `signoff/pending` with its figure: the core's recording run;
-at the top, setup into the core through the core's view (-20.7 ps, where flat timing meets every
-path), bank 3's `scan_en` pin slew (264.6 ps against 242.9 ps), static IR
-drop (2.31% against 2%) and the levels check, which needs a
-passing run of the core; the acceptance run on all final netlists together,
-where every tone vector comes one cycle late because the testbench changes
-its inputs at the clock edge (runs/017); the hand-off read-back (the core's
-views up to 25.2 ps pessimistic, the top's view optimistic on `rst_n` and
-`presetn`); and the testbench's run time on a loaded machine (up to 44.6 s
-against 40 s).
+Open, each in `signoff/pending` or listed in the document named:
 
-The figures below come from the layouts of commit 0ef1e50 unless the run
-named says otherwise.
+* `pms_top` electrical: bank 3's `scan_en` pin (332.3 ps against 242.9 ps)
+  and one of its scan outputs (`output4960/A`, 329.7 ps against 320 ps) in
+  the whole run. Bank 3's scan pins lie mid-way along its south edge with no
+  free site within 100 to 180 um. The flow at commit bf06d16 drives the
+  `scan_en` pins with `BUFx16f`, which clears that pin in a timing-only run,
+  and there reads 346.9 ps on the `test_mode` tree and 331.9 ps on another of
+  bank 3's scan outputs (runs/024). The cure is in the bank (scan pins off
+  the middle of its south edge, or stronger scan output buffers) and needs
+  the bank's layout and sign-off again.
+* `pms_top` IR drop: 2.01% (VDD) and 2.06% (VSS) against 2% at bank 0's
+  pins, from 2.31% and 2.36% before the fourth V6 cut at each crossing.
+* Flat timing on sign-off's parasitics: hold -1.4 ps at FF in mode `func`
+  on three endpoints from `cmd_valid` into the core (doc/integration.rst,
+  Flat timing); every other figure is met.
+* Hand-off read-back (`make handoff`): the core's SS and TT views read up to
+  seven inputs' setup up to 6.29 ps better than the router's timing of its
+  netlist, because the router's view writer leaves out the `FAx1` arc from
+  CON to SN (doc/integration.rst, Hand-off views).
+* The sign-off command's timer (OpenSTA) times an `AO32x1` whose inputs share
+  a net as if one input switched. The kit's cell in SPICE moves those arcs by
+  -16.8 to +17.9 ps when the inputs are tied. The router models this, and
+  the flow meets every level in the router's timing. OpenSTA reads the core's inputs
+  up to 21.3 ps more optimistically than the router. The router also reads
+  the core's shift-mode hold at FF at -2.75 ps on two registers
+  (`cfg_pilot_seq[142]` to `pilot_q` of line 2), where OpenSTA reads
+  +10.0 ps (doc/integration.rst, The two timers).
+* The testbench's `commands` run fails one sweep check in the four-state
+  simulator with its own random draws, and with Verilator seeds 3 and 4
+  (doc/verification.rst, Open failures).
+* The testbench's six runs took 44 s in the top's bench check on a loaded
+  machine, against 40 s.
+* Release 1.0 has not been made: it needs `make signoff` from a clean
+  checkout with every level passing.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | met at every level: worst bank +4.2 ps, core +2.6 ps, top +0.4 ps; hold +12.1, +4.7, +11.4 ps | runs/018, runs/020 |
-| Core clock, sign-off's own extraction | 707.6 ps | bank +9.5 ps setup, +11.3 ps hold (PASS); core +5.7 ps, +0.2 ps; top -20.7 ps setup from `cmd_data` into the core through its view, hold met | runs/021, runs/022 |
-| Flat timing across both levels | no miss | met in both modes: setup +1.2 ps at SS, hold +23.8 ps at SS and +10.0 ps at FF, in mode `func` and in mode `shift`; every path through a partition edge met | runs/022 |
-| Crossbar read, any port to any bank | 8 cycles | 8, on RTL and on each level's final netlist in turn (sign-off gate-level runs); 8 on the final netlists of all levels together | runs/021, runs/017 |
-| Tone vector alignment | one tone of all lines a cycle | checked on RTL and on each level's final netlist in turn; on all final netlists together every vector comes one cycle late, because the testbench changes its inputs at the clock edge | runs/021, runs/017 |
+| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | met at every level: worst bank +4.2 ps, core +2.6 ps, top +22.7 ps (its repair aims at 25 ps); hold +12.1, +4.7, +2.6 ps | runs/018, runs/024 |
+| Core clock, sign-off's own extraction | 707.6 ps | bank +9.5 ps setup, +11.3 ps hold; core +5.7 ps, +0.2 ps; top met at every corner in both modes (the partitions through their views) | runs/021, runs/025 |
+| Flat timing across both levels, on sign-off's parasitics | no miss | mode `func`: setup +25.4 ps at SS, hold +9.0 ps at SS; hold -1.4 ps at FF on 3 endpoints (`cmd_valid` into the core's skid registers); mode `shift`: hold +14.9 ps at SS and +1.2 ps at FF | runs/025 |
+| Crossbar read, any port to any bank | 8 cycles | 8, on RTL, on each level's final netlist in turn (sign-off gate-level runs) and on the final netlists of all levels together | runs/025, runs/023 |
+| Tone vector alignment | one tone of all lines a cycle | every vector in its cycle, on RTL, on each level's final netlist in turn and on the final netlists of all levels together | runs/025, runs/023 |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
 | Utilization, banks / core | 62% / 64% | placed 62.14% / 64.24% (within half a point); final 63.3% / 67.5% | `make check`, `make check-final` |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.664 um core to banks | doc/plan.rst |
-| SLVT share | 28% of cells | final: bank 12.5%, core 11.0%, top 2.75% | `make check-final` |
-| Clock arrival of the `pre_*` registers | 30 ps from the mean | 24.0 ps | `make check-final-pms_top` |
-| Cells | about 270,000 | 243,447 placed, 297,200 final (208,913 synthesized) at 4 lanes | runs/018 to runs/020 |
-| Router violations | none | bank 0, core 0, top 0 | runs/018, runs/020 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass; top LVS pass, DRC pass (every item) | runs/021, runs/022 |
-| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top fails, 2.31% (VDD) and 2.36% (VSS) | runs/021, runs/022 |
-| Testbench run time | 40 s | 37.7 s (top), 44.6 s (core), 40.6 s (bank) on a loaded machine | doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS; core FAIL on a stale pending row only (27 checks pass); top SIGNOFF FAIL, 23 checks pass (IR fails) | runs/021, runs/022 |
+| SLVT share | 28% of cells | final: bank 12.5%, core 11.0%, top 5.2% | `make check-final` |
+| Clock arrival of the `pre_*` registers | 30 ps from the mean | 24.3 ps | `make check-final-pms_top` |
+| Cells | about 270,000 | 243,447 placed, 298,033 final (208,913 synthesized) at 4 lanes | runs/024 |
+| Router violations | none | bank 0, core 0, top 0 | runs/018, runs/024 |
+| DRC and LVS (sign-off) | pass | bank pass, core pass; top pass (DRC on the deck's sampled windows, every item) | runs/021, runs/025 |
+| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top fails, 2.01% (VDD) and 2.06% (VSS) at bank 0's pins | runs/021, runs/025 |
+| Electrical limits (sign-off) | no pin over its limit | bank pass, core pass; top fails on two pins: bank 3's `scan_en` 332.3 ps against 242.9 ps, `output4960/A` 329.7 ps against 320 ps | runs/025 |
+| Testbench run time | 40 s | 44 s in the top's bench check (all six runs) on a loaded machine | runs/025 |
+| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS; core SIGNOFF PASS; top SIGNOFF FAIL, 27 checks pass (electrical and IR fail) | runs/021, runs/025 |
 
 Each figure comes from the run record or check named in the last column,
 which gives its commit; runs/runs.csv lists every run. Four lanes per bank
@@ -123,7 +149,9 @@ the pictures, and the floorplan and equivalence checks. `make signoff` runs
 the sign-off command on each level, partitions first, one run at a time, and
 then the project's own checks on the final layouts (`make check-final`),
 which cover what the command does not measure. `make flat-timing` times the
-assembled subsystem across both levels (doc/integration.rst, Flat timing).
+assembled subsystem across both levels (doc/integration.rst, Flat timing),
+on the flow's parasitics or, with `FLAT_PARASITICS=signoff`, on those of
+each level's last whole sign-off run.
 `make model` runs the commit models (needs the Debian package rumur).
 `make acceptance` runs the testbench's workload on the final netlists of all
 levels together (doc/verification.rst, Acceptance on the routed netlist), and
