@@ -30,7 +30,7 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 007,pms_top,cts,34316,5735,,-75.6,-2643.8,-1.4,not run,not run,placed on the placed partition views and timed with the routed ones; 7120 hold buffers
 007,pms_top,grt,,,,,,,GRT-0116,not run,1949 nets across 1366 tracks between the core and banks 1 and 2
 008,pms_top,place,28548,5024,,-1929.7,-42580.9,,not run,not run,trial: slices 1 and 2 grouped in channel regions beside the core's pins; groups not honoured; rejected
-009,pms_bank,signoff,40376,6004,63,-54.7,-5448,1.0,0,0,whole sign-off: FAIL with 19 checks passed (drc and lvs pass); slack, clocks, electrical, gatesim open
+009,pms_bank,signoff,40376,6004,63,-54.7,-5448,1.0,0,0,whole sign-off: FAIL with 19 checks passed (drc and lvs pass); slack; clocks; electrical; gatesim open
 010,pms_bank,place,31633,5325,62.1,-6.5,-16.3,,not run,not run,landing checks on a clean checkout of 42d0299
 010,pms_bank,final,40376,6004,63,-60.2,-6220.3,,0,0,landing checks on a clean checkout of 42d0299
 010,pms_core,place,64568,,64.0,-1.2,-1.2,,not run,not run,landing checks on a clean checkout of 42d0299; input buffers without clock gates
