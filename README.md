@@ -13,9 +13,9 @@ table bank partition (`pms_bank`), with 98 SRAMs.
 
 ![Routed top level](doc/images/pms_top_routed.png)
 
-The picture shows the routed top: the core in the west column, the four
-banks stacked on the east, and the crossbar slices of banks 1 and 2 in the
-channel between them.
+The picture shows the routed top of commit 93acf05: the core in the west
+column, the four banks stacked on the east, and the crossbar slices of banks
+1 and 2 in the channel between them.
 
 ## Status
 
