@@ -1,18 +1,23 @@
 # sign-off of every level, then the project's own checks on the final layouts
 
-SIGNOFF_JOBS   ?= 6
-SIGNOFF_RECORD ?=
-SIGNOFF_BUILD  ?= gds
-FINAL_DIR      ?= $(B)/checks/final
-FINAL_THREADS  ?= 3
+SIGNOFF_JOBS           ?= 6
+SIGNOFF_PARTITION_JOBS ?= 5
+SIGNOFF_TOP_JOBS       ?= 11
+SIGNOFF_RECORD         ?=
+SIGNOFF_RELEASE        ?=
+SIGNOFF_BUILD          ?= gds
+FINAL_DIR              ?= $(B)/checks/final
+FINAL_THREADS          ?= 3
 
-.PHONY: signoff check-final check-final-fault $(foreach l,$(LEVELS),signoff-$(l) check-final-$(l))
+.PHONY: signoff check-final check-final-fault flat-timing-signoff $(foreach l,$(LEVELS),signoff-$(l) check-final-$(l))
 
 # a whole run of the sign-off command on the level's built layout; SIGNOFF_RECORD=1 writes runs/signoff.csv,
-# which is done only for a run clean enough to record
+# which is done only for a run clean enough to record; SIGNOFF_RELEASE=1 applies the command's release bars.
+# Within make signoff, each partition's run takes SIGNOFF_PARTITION_JOBS cores and the top's SIGNOFF_TOP_JOBS.
 define signoff_rule
 signoff-$(1):
-	signoff run signoff/$(1).toml --out $(B)/signoff/$(1) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
+	signoff run signoff/$(1).toml --out $(B)/signoff/$(1) -j $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS)) \
+	  $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 endef
 $(foreach l,$(LEVELS),$(eval $(call signoff_rule,$(l))))
 
@@ -68,25 +73,19 @@ check-final-fault:
 	  { echo "check-final-fault: FAIL an item failed for another reason"; exit 1; }
 	@echo "check-final-fault: PASS"
 
-# sign-off of the partitions, then of the top, one run at a time, then the own checks; every step runs, and the
-# summary lists each. The design is signed off only where every level says SIGNOFF PASS and every check passes.
-STEP_DIR      := $(B)/signoff/steps
-SIGNOFF_STEPS := $(foreach l,$(PARTITIONS) pms_top,signoff-$(l)) $(foreach l,$(LEVELS),check-final-$(l)) check xcheck scan-sim acceptance
+# flat timing on the sign-off command's own parasitics of each level, from the whole runs just made
+flat-timing-signoff:
+	@$(MAKE) --no-print-directory flat-timing FLAT_PARASITICS=signoff FLAT_DIR=$(B)/flat/signoff
+
+# make signoff: the build; then the partitions' whole runs side by side, beside the own checks on the final
+# layouts, which read only the build; then the top's whole run, whose levels check reads the partitions' verdicts;
+# then flat timing on the three runs' parasitics. Every step runs, and the summary lists each (scripts/signoff_steps.sh).
+# The design is signed off only where every level says SIGNOFF PASS and every step passes.
+STEP_DIR     := $(B)/signoff/steps
+OWN_CHECKS   := $(foreach l,$(LEVELS),check-final-$(l)) check xcheck scan-sim acceptance
+SIGNOFF_PLAN := $(if $(SIGNOFF_BUILD),build ;) $(foreach p,$(PARTITIONS),signoff-$(p) |) $(OWN_CHECKS) ; \
+                signoff-pms_top ; flat-timing-signoff
 
 signoff:
-	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR)
-	@for step in $(if $(SIGNOFF_BUILD),build) $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if [ $$step = build ]; then target="-k $(SIGNOFF_BUILD)"; else target=$$step; fi; \
-	  ( $(MAKE) --no-print-directory $$target; echo $$? > $(STEP_DIR)/$$step.status ) 2>&1 | tee $(STEP_DIR)/$$step.log; \
-	  status=$$(cat $(STEP_DIR)/$$step.status); \
-	  case $$step in \
-	    signoff-*) verdict=$$(grep -o "SIGNOFF [A-Z]*" $(STEP_DIR)/$$step.log | tail -1 | cut -d' ' -f2); \
-	               [ -n "$$verdict" ] || verdict=ERROR; \
-	               [ $$status -eq 0 ] || [ $$verdict != PASS ] || verdict=FAIL ;; \
-	    *) if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi ;; \
-	  esac; \
-	  printf "%-24s %-8s %6d s\n" $$step $$verdict $$(( $$(date +%s) - start )) >> $(STEP_DIR)/summary.txt; \
-	done
-	@echo; printf "%-24s %-8s %8s\n" step result time; cat $(STEP_DIR)/summary.txt
-	@! awk '$$2 != "PASS"' $(STEP_DIR)/summary.txt | grep -q .
+	@SIGNOFF_BUILD=$(SIGNOFF_BUILD) MAKE="$(MAKE)" bash scripts/signoff_steps.sh $(STEP_DIR) '$(strip $(SIGNOFF_PLAN))' \
+	  $(foreach p,$(PARTITIONS),SIGNOFF_JOBS_$(p)=$(SIGNOFF_PARTITION_JOBS)) SIGNOFF_JOBS_pms_top=$(SIGNOFF_TOP_JOBS)

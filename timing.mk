@@ -43,7 +43,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_S
   FLAT_PARTITIONS="$(call flat_partitions,$(2))" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
   FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
 
-.PHONY: flat-timing flat-timing-fault flat-inputs $(foreach s,$(FLAT_SESSIONS),flat-session-$(s))
+.PHONY: flat-timing flat-timing-fault flat-timing-verdict-fault flat-inputs $(foreach s,$(FLAT_SESSIONS),flat-session-$(s))
 
 flat-inputs:
 	@rm -rf $(flat_inputs) && mkdir -p $(flat_inputs)
@@ -75,12 +75,18 @@ flat-timing: flat-inputs
 	    for s in $(FLAT_SESSIONS); do \
 	      if [ -s $(FLAT_DIR)/$$s/summary.txt ]; then cat $(FLAT_DIR)/$$s/summary.txt; \
 	      else echo "$$s FAIL" | tr ' _' '\t\t'; fi; done; } > $(FLAT_DIR)/summary.txt; \
-	  column -t -s "$$(printf '\t')" $(FLAT_DIR)/summary.txt; exit $$status
+	  column -t -s "$$(printf '\t')" $(FLAT_DIR)/summary.txt; \
+	  if [ $$status -ne 0 ]; then echo "flat_timing: FAIL a session did not finish"; exit $$status; fi; \
+	  $(call flat_verdict,$(FLAT_DIR)/summary.txt)
 
-# two bad inputs, each of which must stop a session for its own reason: a bank's parasitics with every
-# 50th net left out, as from an extraction older than its netlist, and an instance path that does not exist
+# the verdict on a summary table: every session's row present, and no setup or hold figure below 0 ps
+flat_verdict = awk -F '\t' -v sessions="$(FLAT_SESSIONS)" -f scripts/flat_verdict.awk $(1)
+
+# two bad inputs, each of which must stop a session for its own reason: a bank's parasitics with every 50th net
+# left out, as from an extraction older than its netlist, and an instance path that does not exist; and first
+# the verdict's own bad table (flat-timing-verdict-fault)
 flat_fault_dir = $(B)/flat/fault
-flat-timing-fault:
+flat-timing-fault: flat-timing-verdict-fault
 	@$(MAKE) --no-print-directory FLAT_DIR=$(flat_fault_dir) flat-inputs
 	@mv $(flat_fault_dir)/inputs/pms_bank_SS.spef $(flat_fault_dir)/pms_bank.spef
 	@awk '/^\*D_NET/ { count++; skip = (count % 50 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
@@ -95,4 +101,20 @@ flat-timing-fault:
 	  { cat $(flat_fault_dir)/path.log; echo "flat-timing-fault: FAIL the session passed with a wrong instance path"; false; }
 	@grep -q "FAIL instance u_bank4 not found" $(flat_fault_dir)/path.log || \
 	  { cat $(flat_fault_dir)/path.log; echo "flat-timing-fault: FAIL the session failed for another reason"; false; }
-	@echo "flat-timing-fault: PASS"; grep -h "FAIL" $(flat_fault_dir)/spef.log $(flat_fault_dir)/path.log | grep "^flat_timing"
+	@echo "flat-timing-fault: PASS"; grep -h "FAIL" $(flat_fault_dir)/spef.log $(flat_fault_dir)/path.log $(flat_fault_dir)/verdict.log \
+	  | grep "^flat_timing"
+
+# the verdict on a table with a hold miss at FF and without the row of mode shift at FF: it must name both
+flat-timing-verdict-fault:
+	@mkdir -p $(flat_fault_dir)
+	@printf 'mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\tsetup_fails\tedge_setup_ps\tedge_setup_regions\thold_wns_ps\thold_tns_ps\thold_fails\tedge_hold_ps\tedge_hold_regions\n' \
+	  > $(flat_fault_dir)/verdict.txt
+	@printf 'func\tSS\t3.0\t0.0\t0\t3.0\ttop > u_core\t2.0\t0.0\t0\t2.0\ttop > u_core\nfunc\tFF\t-\t-\t-\t-\t-\t-0.4\t-0.4\t1\t-0.4\ttop > u_core\n' \
+	  >> $(flat_fault_dir)/verdict.txt
+	@printf 'shift\tSS\t9.0\t0.0\t0\t9.0\ttop > u_core\t1.0\t0.0\t0\t1.0\ttop > u_core\n' >> $(flat_fault_dir)/verdict.txt
+	@! $(call flat_verdict,$(flat_fault_dir)/verdict.txt) > $(flat_fault_dir)/verdict.log 2>&1 || \
+	  { cat $(flat_fault_dir)/verdict.log; echo "flat-timing-fault: FAIL the verdict passed a hold miss and a missing row"; false; }
+	@grep -q "FAIL func_FF hold -0.4 ps on 1 endpoints" $(flat_fault_dir)/verdict.log && \
+	  grep -q "FAIL shift_FF has 0 rows" $(flat_fault_dir)/verdict.log || \
+	  { cat $(flat_fault_dir)/verdict.log; echo "flat-timing-fault: FAIL the verdict failed for another reason"; false; }
+	@echo "flat-timing-verdict-fault: PASS"
