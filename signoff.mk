@@ -12,10 +12,12 @@ FINAL_THREADS          ?= 3
 .PHONY: signoff check-final check-final-fault flat-timing-signoff $(foreach l,$(LEVELS),signoff-$(l) check-final-$(l))
 
 # a whole run of the sign-off command on the level's built layout; SIGNOFF_RECORD=1 writes runs/signoff.csv,
-# which is done only for a run clean enough to record; SIGNOFF_RELEASE=1 applies the command's release bars.
+# which is done only for a run clean enough to record; SIGNOFF_RELEASE=1 applies the command's release bars, which
+# compare each level's figures with runs/signoff.csv, and so takes no SIGNOFF_RECORD.
 # Within make signoff, each partition's run takes SIGNOFF_PARTITION_JOBS cores and the top's SIGNOFF_TOP_JOBS.
 define signoff_rule
 signoff-$(1):
+	$(if $(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),$(error SIGNOFF_RELEASE compares with the record and takes no SIGNOFF_RECORD))
 	signoff run signoff/$(1).toml --out $(B)/signoff/$(1) -j $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS)) \
 	  $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 endef
