@@ -588,13 +588,20 @@ design review row P3 failed on the top's first final layout, where every
 arrival. The flow now balances those registers at global route, and the
 check passes.
 
-``make signoff`` builds every level, runs the sign-off command on the
-partitions and then on the top, one run at a time, and then the final layout
-checks, the floorplan check, the four-state reset check and the scan shift
-simulation. Every step runs, and a table of steps and results ends the run.
-It fails unless every level reports SIGNOFF PASS and every check passes. Runs
-are recorded in ``runs/signoff.csv`` (``SIGNOFF_RECORD=1``) only when they are
-clean enough to record.
+``make signoff`` builds every level; then runs the sign-off command on the
+two partitions side by side (five cores each), beside the project's own checks
+on the final layouts (the final layout checks, the floorplan check, the
+four-state reset check, the scan shift simulation and the acceptance run on
+the assembled final netlists), which read only the build; then the sign-off
+command on the top (eleven cores), whose levels check reads the partitions'
+verdicts; and last flat timing on the three runs' own parasitics
+(``make flat-timing-signoff``), which fails on any setup or hold miss. Every
+step runs, and a table of steps, results and times ends the run
+(``scripts/signoff_steps.sh``). It fails unless every level reports SIGNOFF
+PASS and every step passes. ``SIGNOFF_RELEASE=1`` gives the sign-off command
+its release bars, which compare each level's figures with
+``runs/signoff.csv``; runs are recorded there (``SIGNOFF_RECORD=1``, never
+with a release) only when they are clean enough to record.
 
 The 8-cycle crossbar read and the alignment of the tone vectors are shown by
 the system testbench in the sign-off command's gate-level simulation, which
@@ -680,8 +687,10 @@ and 2,944 in the core, one for every output port bit, and 1,722 top drivers
 whose networks missed their loads inside a partition.
 
 A session stops with ``FAIL`` and a non-zero exit when any of the following
-holds. Negative slack does not stop it, and its figures are printed and
-tabled.
+holds. Negative slack does not stop a session: its figures are printed and
+tabled, and ``make flat-timing`` then fails on the table
+(``scripts/flat_verdict.awk``) when a session's row is missing or any worst
+setup or hold slack is below 0 ps.
 
 * An input is missing.
 * A SPEF is older than its netlist, which the same final stage writes just
@@ -709,7 +718,10 @@ instance without its wire, and such a net is timed early.
 ``make flat-timing-fault`` runs mode ``func`` at SS on two bad inputs and
 passes only when each stops the session for its own reason: a bank SPEF with
 every 50th net left out, and the instance path ``u_bank4`` in place of
-``u_bank3``.
+``u_bank3``. Before them it judges a made-up table with a hold miss of
+-0.4 ps at FF and without the row of mode ``shift`` at FF
+(``make flat-timing-verdict-fault``), and passes only when the verdict fails
+and names both.
 
 Reports
 -------
