@@ -59,6 +59,7 @@ FLOW_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(B) PLATFORM_DIR=$(PLATF
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" THREADS=$(THREADS) \
   $(if $(SETTINGS_HOOK),SETTINGS_HOOK=$(CURDIR)/$(SETTINGS_HOOK))
 corner_env = $(call stage_env,$(1)) CORNER=$(2) CORNER_LIBS="$(LIBS_$(2))"
+abstract_env = $(call corner_env,$(1),$(2)) VIEW_SPEF=$(call view_spef,$(1))
 stage_env = MACRO_LEFS="$(call macro_lefs,$(1)) $(call block_lefs,$(1))" \
   MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1)) SHIFT_SDC_FILE=$(call shift_sdc,$(1)) \
   MACRO_LIBS_FF="$(call macro_libs,$(1)) $(call block_libs_ff,$(1))"
@@ -78,7 +79,8 @@ inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) f
                    flow/partition_inputs.tcl $(ECO_HOOK) $(SETTINGS_HOOK)
 inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
 inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
-inputs_abstract  = $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl
+inputs_views     = $(B)/$(1)/6_final.def $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call block_lefs,$(1)) flow/view_parasitics.tcl
+inputs_abstract  = $(B)/$(1)/6_final.odb $(call view_spef,$(1)) $(call sdc,$(1)) flow/common.tcl flow/abstract.tcl
 inputs_picture   = $(B)/$(1)/3_place.def $(call block_lefs,$(1)) flow/picture.tcl
 inputs_equiv_synth = $(B)/$(1)/synth.v $(RTL_FILES) tools/tools.mk
 inputs_equiv_final = $(B)/$(1)/6_final.v $(B)/$(1)/synth.v $(B)/$(1)/equiv_synth/passed tools/tools.mk \
@@ -135,7 +137,7 @@ $(B)/$(1)/$(2).inputs: $$(call inputs_$(2),$(1)) FORCE
 	@sha256sum $$(call inputs_$(2),$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach l,$(LEVELS),$(foreach s,synth floorplan pdn place cts grt drt eco final gds abstract picture check equiv_synth equiv_final,$(eval $(call stamp_rule,$(l),$(s)))))
+$(foreach l,$(LEVELS),$(foreach s,synth floorplan pdn place cts grt drt eco final gds views abstract picture check equiv_synth equiv_final,$(eval $(call stamp_rule,$(l),$(s)))))
 
 $(B)/%/synth.v: $(B)/%/synth.inputs
 	$(call synthesize,$*,$(RTL_FILES),$(call sdc,$*),$(call blackboxes,$*),$(call macro_libs,$*) $(call block_libs,$*))
@@ -173,11 +175,24 @@ $(B)/%/6_final.gds: $(B)/%/gds.inputs
 	  --out $@.tmp > $(B)/$*/logs/6_gds.log 2>&1
 	@mv $@.tmp $@
 
+# the partitions' parasitics for their timing views: the router's final extraction, or with VIEW_PARASITICS =
+# openroad OpenROAD's extraction of the final DEF (flow/view_parasitics.tcl), which reads a partition's clock
+# insertion about 10 ps later than the router's (runs/027). Release 1.0 was built with the router's.
+VIEW_PARASITICS ?= router
+view_spef = $(B)/$(1)/$(if $(filter openroad,$(VIEW_PARASITICS)),6_views,6_final).spef
+$(B)/%/6_views.spef: $(B)/%/views.inputs
+	@echo "6_views $*"
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*) $(call block_lefs,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_DEF=$(B)/$*/6_final.def VIEW_SPEF=$@.tmp /usr/bin/time -f "%e s wall, %M kB peak" -o $(B)/$*/logs/6_views.time \
+	  openroad -exit -no_splash -threads 1 -log $(B)/$*/logs/6_views.log flow/view_parasitics.tcl > /dev/null
+	@grep -q "^view_parasitics: done" $(B)/$*/logs/6_views.log || { echo "6_views $*: FAIL, see $(B)/$*/logs/6_views.log"; exit 1; }
+	@mv $@.tmp $@
+
 # the abstract and a timing view for each corner, from the routed layout
 $(B)/%.lef $(B)/%_SS.lib $(B)/%_TT.lib $(B)/%_FF.lib: $(B)/$$(call level_of,$$*)/abstract.inputs
-	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_SS,$(call corner_env,$(call level_of,$*),SS))
-	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_TT,$(call corner_env,$(call level_of,$*),TT))
-	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_FF,$(call corner_env,$(call level_of,$*),FF))
+	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_SS,$(call abstract_env,$(call level_of,$*),SS))
+	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_TT,$(call abstract_env,$(call level_of,$*),TT))
+	$(call run_stage,$(call level_of,$*),flow/abstract.tcl,6_abstract_FF,$(call abstract_env,$(call level_of,$*),FF))
 
 doc/images/%_place.png: $(B)/%/picture.inputs
 	@mkdir -p $(@D)

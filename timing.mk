@@ -14,9 +14,10 @@ FLAT_UNANNOTATED_LIMIT ?= 0
 
 # parasitics: the flow's final extraction (one for all corners), or with FLAT_PARASITICS = signoff the sign-off
 # command's own extraction of each corner from its last whole run of each level, which reads the top's clock
-# nets 10 to 15% heavier than the router's extraction
+# nets 10 to 15% heavier than the router's extraction; with FLAT_PARASITICS = openroad, OpenROAD's extraction of
+# each level's final DEF (6_views.spef, flow/view_parasitics.tcl), one for all corners
 FLAT_PARASITICS ?= flow
-flat_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),$(B)/signoff/$(1)/parasitics/$(2).spef,$(3))
+flat_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),$(B)/signoff/$(1)/parasitics/$(2).spef,$(if $(filter openroad,$(FLAT_PARASITICS)),$(B)/$(1)/6_views.spef,$(3)))
 
 # timer
 # OpenSTA itself, because openroad's hierarchical link leaves the nets of the partitions' output ports without
@@ -45,7 +46,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_S
 
 .PHONY: flat-timing flat-timing-fault flat-timing-verdict-fault flat-inputs $(foreach s,$(FLAT_SESSIONS),flat-session-$(s))
 
-flat-inputs:
+flat-inputs: $(if $(filter openroad,$(FLAT_PARASITICS)),$(foreach l,$(LEVELS),$(B)/$(l)/6_views.spef))
 	@rm -rf $(flat_inputs) && mkdir -p $(flat_inputs)
 	@for pair in $(flat_sources); do \
 	  test -f $${pair#*=} || { echo "flat_timing: FAIL missing input $${pair#*=}"; exit 1; }; \

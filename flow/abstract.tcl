@@ -10,7 +10,14 @@ read_db $build_dir/6_final.odb
 # the view leaves the driver of each input to the level above
 set ::sdc_for_views 1
 read_constraints
-read_constraints_after_tree [list read_spef $build_dir/6_final.spef]
+# the router's final extraction, or OpenROAD's (flow/view_parasitics.tcl): VIEW_PARASITICS in the Makefile
+read_constraints_after_tree [list read_spef $::env(VIEW_SPEF)]
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "the parasitic annotation report could not be read: $annotation"
+}
+# reported, not judged: drivers without loads (unused adder carries, SRAM outputs) have no parasitics either
+puts "abstract: $unannotated unannotated drivers"
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
