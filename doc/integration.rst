@@ -412,6 +412,13 @@ parasitics without every 50th net.
 Results
 -------
 
+``make handoff`` ran again on the release 1.0 clone (commit 32f3fd7) on the
+released layouts, from 23:37 on 2026-12-26 to 00:29, beside the top's whole
+run (runs/027). Every view of the three levels was built and read back; it
+failed, as below, only on the core's SS and TT views (``liberty-setup-input``
+up to +6.29 ps at ``xrsp_valid[0]`` at SS and +3.71 ps at TT, in both
+modes).
+
 The run below is ``make handoff`` with the hand-off scripts of commit
 b0f8d6c (the manifests name fe9da51, whose scripts are the same) on copies
 of the final layouts in the top's build folder: the bank and the core of
@@ -654,7 +661,11 @@ joined into one network.
        ``u_core`` and that of ``pms_bank`` for each of ``u_bank0`` to
        ``u_bank3``; with ``FLAT_PARASITICS=signoff``, the sign-off command's
        own extraction of each level at the session's corner, from its last
-       whole run (``build/signoff/LEVEL/parasitics``)
+       whole run (``build/signoff/LEVEL/parasitics``); with
+       ``FLAT_PARASITICS=openroad``, OpenROAD's extraction of each level's
+       final DEF (``6_views.spef``, ``flow/view_parasitics.tcl``), whose
+       body equals the sign-off command's extraction of the same layout
+       (runs/027)
    * - Constraints
      - ``pms_top_func.sdc`` or ``pms_top_shift.sdc``
 
@@ -759,6 +770,14 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 
 Results
 -------
+
+The release 1.0 run of ``make signoff`` (runs/027) timed the same layouts
+on its own three runs' parasitics (``make flat-timing-signoff``) and read
+the same figures as the table below, to the tenth of a picosecond; the step
+failed on the two FF rows. runs/027 traces the gap between the top's own
+timing and flat timing on ``cmd_valid`` to the partitions' views, which the
+flow writes from the router's extraction, and shows a trial top on views
+from OpenROAD's extraction that meets flat timing in both modes.
 
 The run below timed the final layouts of runs/026 (the bank of commit
 69d8834, the core of 0ef1e50 and the top of cf37c15) on the sign-off

@@ -222,6 +222,12 @@ these measurements.
 
 The Verilator build takes about 2 minutes with four compile jobs.
 
+In the release 1.0 run (runs/027), with two sign-off runs and the acceptance
+build sharing the machine, the bench check read ``rtl_simulation_s`` of
+41.2 s in the bank's run (``the runs took 41 s in all``), 39.2 s in the
+core's and 37.8 s in the top's. The bank's is over the 40 s budget by 1.2 s,
+and stays a listed miss.
+
 Rejects in the reference model's cases
 ======================================
 

@@ -93,3 +93,11 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 026,flat,flow,,,,19.9,0.0,1.9,,,flat timing of the same layouts on the flow's parasitics: no miss (shift hold +4.5 ps at FF)
 026,pms_top,acceptance,302323,,,,,,,,workload on the final netlists of all levels (top of cf37c15 md5 ca6e291a; bank of 69d8834 md5 7a262410; core md5 6011348d) from random seed 1 and all ones: read_cycles 8; pass after 93273 cycles; build 1435 s at 6.9 GB with 4 jobs; runs 79 s and 63 s; latency fault run fails as it must
 026,pms_top,signoff,,7128,,7.6,0.0,8.4,,pass,SIGNOFF PASS: 29 pass; levels pass (bank of 69d8834 and core of runs/025); ir 1.04%; recorded in runs/signoff.csv; layout of cf37c15; commit ae33051
+027,pms_bank,signoff,,6174,,16.0,,13.5,,pass,SIGNOFF PASS with the release bars: 29 pass; make signoff SIGNOFF_RELEASE=1 on a clean clone of release commit 32f3fd7; layout of 69d8834; testbench runs 41.2 s
+027,pms_core,signoff,,12860,,5.7,,0.2,,pass,SIGNOFF PASS with the release bars: 29 pass; make signoff of release 1.0 (32f3fd7); layout of runs/025; testbench runs 39.2 s
+027,pms_top,signoff,,7128,,7.6,0.0,8.4,,pass,SIGNOFF PASS with the release bars: 30 pass; levels pass on this run's partitions; ir 1.04%; make signoff of release 1.0 (32f3fd7); layout of cf37c15
+027,flat,signoff,,,,16.0,-130.4,-5.9,,,flat timing on the release run's parasitics: func hold at FF -5.9 ps on 63 endpoints behind u_core/cmd_valid; shift hold at FF -2.5 ps on 13; the step fails
+027,pms_top,acceptance,302323,,,,,,,,workload on the final netlists of all levels in make signoff of release 1.0: read_cycles 8 from random seed 1 and all ones; build 1866 s at 7.0 GB
+027,pms_top,trial,42140,6351,,1.7,,7.45,,,trial 2: partition views from OpenROAD's extraction; timing-only sign-off run: slack pass (setup +1.7 ps hold +7.45 ps); electrical fails on load_slew18519/A 348.6 ps against 320 ps (test_mode tree); 6708 hold cells
+027,flat,openroad,,,,11.4,0.0,9.5,,,flat timing of trial 2 on OpenROAD's extraction of every level: no miss (shift hold +9.5 ps at FF)
+027,pms_top,trial,43872,6528,,-4.2,,7.29,,,trial 3: trial 2 with test_mode's constant lifted in the routed repair: setup -4.20 ps on cmd_data[9]; the same slew miss; dropped
