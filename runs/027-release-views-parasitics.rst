@@ -271,3 +271,13 @@ and clocks, IR drop, DRC and LVS on its layout have not been run. It is the
 candidate for the next round: ``VIEW_PARASITICS=openroad`` as the default,
 the ``test_mode`` tree's repair with more of its slew limit in hand, then the
 top's whole run and flat timing on its parasitics.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 15b7e91 with an empty HOME (01:26 to
+01:59 on 2026-12-27, beside no other run): 16 passed, 0 failed. It rebuilt
+the three layouts from nothing with the release's final DEF checksums (bank
+``45bf9b37``, core ``5182aa9c``, top ``5c40514a``), so the view extraction
+option, off by default, leaves the released layouts as they were. Later
+commits change documents and run records only.
