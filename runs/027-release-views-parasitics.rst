@@ -263,6 +263,15 @@ the timed ``test_mode`` paths made it swap threshold voltages (SLVT 8.5%
 against 2.7%): setup at the top fell to -4.20 ps on ``cmd_data[9]``. It was
 dropped and the ECO stage left as released.
 
+Trial 4 took trial 2 and kept 35% of each slew limit in hand in the scan
+trees' design repair at the top (``scan_repair_slew_margin``, 20 released),
+which the top's whole flow reads from placement on. A timing-only run of the
+sign-off command (02:09 to 02:43, ``-j 6``) read the ``test_mode`` tree's
+worst pin at 322.1 ps (``load_slew16910/A``, mode ``func`` and ``shift`` at
+SS) against 320 ps, and setup at -2.63 ps on ``cmd_valid`` into the core
+(hold +4.97 ps): the extra repeaters moved the placement and the legs, and
+SLVT rose to 7.6%. It was dropped.
+
 Trial 2 meets every timing figure that was judged: the top's own setup and
 hold in both modes (sign-off's slack check) and flat timing in both modes at
 SS and FF. Its setup margin at the top is small (+1.7 ps on the command

@@ -101,3 +101,4 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 027,pms_top,trial,42140,6351,,1.7,,7.45,,,trial 2: partition views from OpenROAD's extraction; timing-only sign-off run: slack pass (setup +1.7 ps hold +7.45 ps); electrical fails on load_slew18519/A 348.6 ps against 320 ps (test_mode tree); 6708 hold cells
 027,flat,openroad,,,,11.4,0.0,9.5,,,flat timing of trial 2 on OpenROAD's extraction of every level: no miss (shift hold +9.5 ps at FF)
 027,pms_top,trial,43872,6528,,-4.2,,7.29,,,trial 3: trial 2 with test_mode's constant lifted in the routed repair: setup -4.20 ps on cmd_data[9]; the same slew miss; dropped
+027,pms_top,trial,44241,6482,,-2.6,,4.97,,,trial 4: trial 2 with 35% of each slew limit kept in the scan trees' repair; timing-only sign-off run: setup -2.63 ps on cmd_valid; test_mode slew 322.1 ps against 320 ps; dropped
