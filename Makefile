@@ -76,7 +76,7 @@ inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call shift_sdc,$(1))
 inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl flow/port_clocks.tcl $(SETTINGS_HOOK)
 inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl $(SETTINGS_HOOK)
 inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl \
-                   flow/partition_inputs.tcl $(ECO_HOOK) $(SETTINGS_HOOK)
+                   flow/partition_inputs.tcl flow/scan_tree_span.tcl $(ECO_HOOK) $(SETTINGS_HOOK)
 inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
 inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
 inputs_views     = $(B)/$(1)/6_final.def $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call block_lefs,$(1)) flow/view_parasitics.tcl
@@ -175,10 +175,11 @@ $(B)/%/6_final.gds: $(B)/%/gds.inputs
 	  --out $@.tmp > $(B)/$*/logs/6_gds.log 2>&1
 	@mv $@.tmp $@
 
-# the partitions' parasitics for their timing views: the router's final extraction, or with VIEW_PARASITICS =
-# openroad OpenROAD's extraction of the final DEF (flow/view_parasitics.tcl), which reads a partition's clock
-# insertion about 10 ps later than the router's (runs/027). Release 1.0 was built with the router's.
-VIEW_PARASITICS ?= router
+# the partitions' parasitics for their timing views: OpenROAD's extraction of the final DEF
+# (flow/view_parasitics.tcl), the same as sign-off's, or with VIEW_PARASITICS = router the router's final
+# extraction, which reads a partition's clock insertion about 10 ps earlier than sign-off's (runs/027).
+# Release 1.0 was built with the router's.
+VIEW_PARASITICS ?= openroad
 view_spef = $(B)/$(1)/$(if $(filter openroad,$(VIEW_PARASITICS)),6_views,6_final).spef
 $(B)/%/6_views.spef: $(B)/%/views.inputs
 	@echo "6_views $*"
