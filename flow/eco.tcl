@@ -47,6 +47,14 @@ if {[info exists partition_input_cells]} {
       -droute_time_limit $route_time_limit]
 }
 
+# long wires of the scan constants' trees get chains of repeaters on rows (flow/scan_tree_span.tcl)
+if {[info exists scan_tree_max_span]} {
+  source $flow_dir/scan_tree_span.tcl
+  split_scan_tree_spans $scan_tree_max_span $scan_tree_span_cell $scan_tree_span_grid \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -droute_time_limit $route_time_limit]
+}
+
 set antenna_violations [check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt]
 puts "eco: $antenna_violations antenna violations"
 if {![design_is_routed]} {

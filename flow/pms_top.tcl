@@ -70,6 +70,11 @@ set scan_enable_fanout 24
 set scan_constant_ports {scan_en test_mode}
 # and with a fifth of each slew limit in hand, since sign-off read a wire of that tree 11% slower than the flow
 set scan_repair_slew_margin 20
+# and on the routed layout, wires of those trees longer than 200 um (test_mode's crossing under bank 3,
+# 363 um with no row) become chains of repeaters on rows, hops of at most 150 um on a 10 um grid of row squares
+set scan_tree_max_span 200
+set scan_tree_span_cell BUFx4_ASAP7_75t_R
+set scan_tree_span_grid 10
 
 # global route
 set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
