@@ -64,6 +64,14 @@ stage_env = MACRO_LEFS="$(call macro_lefs,$(1)) $(call block_lefs,$(1))" \
   MACRO_LIBS="$(call macro_libs,$(1)) $(call block_libs,$(1))" SDC_FILE=$(call sdc,$(1)) SHIFT_SDC_FILE=$(call shift_sdc,$(1)) \
   MACRO_LIBS_FF="$(call macro_libs,$(1)) $(call block_libs_ff,$(1))"
 
+# the partitions' parasitics for their timing views: OpenROAD's extraction of the final DEF
+# (flow/view_parasitics.tcl), the same as sign-off's, or with VIEW_PARASITICS = router the router's final
+# extraction, which reads a partition's clock insertion about 10 ps earlier than sign-off's (runs/027).
+# Release 1.0 was built with the router's. Defined before the stage inputs, which the stamp rules expand as
+# they are read.
+VIEW_PARASITICS ?= openroad
+view_spef = $(B)/$(1)/$(if $(filter openroad,$(VIEW_PARASITICS)),6_views,6_final).spef
+
 # inputs of each stage, by content
 inputs_synth     = $(RTL_FILES) $(call sdc,$(1)) tools/synth.tcl $(call block_libs,$(1))
 inputs_floorplan = $(B)/$(1)/synth.v $(call sdc,$(1)) $(call shift_sdc,$(1)) $(call block_lefs,$(1)) \
@@ -175,12 +183,6 @@ $(B)/%/6_final.gds: $(B)/%/gds.inputs
 	  --out $@.tmp > $(B)/$*/logs/6_gds.log 2>&1
 	@mv $@.tmp $@
 
-# the partitions' parasitics for their timing views: OpenROAD's extraction of the final DEF
-# (flow/view_parasitics.tcl), the same as sign-off's, or with VIEW_PARASITICS = router the router's final
-# extraction, which reads a partition's clock insertion about 10 ps earlier than sign-off's (runs/027).
-# Release 1.0 was built with the router's.
-VIEW_PARASITICS ?= openroad
-view_spef = $(B)/$(1)/$(if $(filter openroad,$(VIEW_PARASITICS)),6_views,6_final).spef
 $(B)/%/6_views.spef: $(B)/%/views.inputs
 	@echo "6_views $*"
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*) $(call block_lefs,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
