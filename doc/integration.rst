@@ -126,7 +126,12 @@ global placement, so their ports, ``scan_en`` and ``test_mode`` are then
 moved to the track nearest their first or last flip-flop within the two
 spans of the south edge that bank 3 does not cover (the west column and the
 east strip). A port under bank 3 would leave a wire of up to 375 um along the
-die edge with no room for a repeater.
+die edge with no room for a repeater. For the same reason, the top's ECO
+stage gives any wire of the ``scan_en`` and ``test_mode`` trees whose loads
+lie over 200 um from its driver a chain of repeaters on rows: the
+``test_mode`` tree reaches the banks' pins on the east strip up the west
+column and through the channel between banks 3 and 2, where it crossed
+under bank 3 before (runs/028).
 
 Hand-off views
 ==============
@@ -411,6 +416,10 @@ parasitics without every 50th net.
 
 Results
 -------
+
+The top was rebuilt after release 1.0 (runs/028), and ``make handoff`` has
+not run on that top: its views and their read-back below are those of
+release 1.0's top. The bank's and the core's layouts are unchanged.
 
 ``make handoff`` ran again on the release 1.0 clone (commit 32f3fd7) on the
 released layouts, from 23:37 on 2026-12-26 to 00:29, beside the top's whole
@@ -771,12 +780,64 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 Results
 -------
 
+The run of ``make signoff`` of runs/028 timed the layouts of commit
+4d68cd3 (the bank and the core of release 1.0 and the top rebuilt on views
+from OpenROAD's extraction) on its own three runs' parasitics (``make
+flat-timing-signoff``, 08:29 to 08:50 on 2026-12-27). The figures rest on the typical-only
+SRAM views and are estimates on every SRAM path.
+
+.. list-table:: Flat timing on sign-off's parasitics, runs/028, worst slack (ps) and failing endpoints
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Hold fails
+     - Worst edge path, hold
+   * - func
+     - SS
+     - 11.4
+     - 21.1
+     - 0
+     - 21.1 (``u_bank2 > top``)
+   * - func
+     - FF
+     - not timed
+     - 9.5
+     - 0
+     - 14.0 (``top > u_core``)
+   * - shift
+     - SS
+     - 4,701.2
+     - 21.1
+     - 0
+     - 21.1 (``u_bank2 > top``)
+   * - shift
+     - FF
+     - not timed
+     - 9.5
+     - 0
+     - 15.1 (``top > u_core``)
+
+No endpoint fails. The command legs into the core, which missed hold at FF
+on release 1.0's top, now hold +14.0 ps (``func``) and +15.1 ps
+(``shift``) at their worst partition-edge path, and the worst hold path of
+the subsystem at FF (+9.5 ps) lies elsewhere. The same sessions on
+OpenROAD's extraction of the same layouts (``make flat-timing
+FLAT_PARASITICS=openroad``, before the whole run) read the same figures.
+The top was repaired against views written from that extraction, so its
+own timing and flat timing now agree on the core's command inputs
+(runs/027, runs/028).
+
+Release 1.0's layouts, below, failed this step.
+
 The release 1.0 run of ``make signoff`` (runs/027) timed the same layouts
 on its own three runs' parasitics (``make flat-timing-signoff``) and read
 the same figures as the table below, to the tenth of a picosecond; the step
 failed on the two FF rows. runs/027 traces the gap between the top's own
 timing and flat timing on ``cmd_valid`` to the partitions' views, which the
-flow writes from the router's extraction, and shows a trial top on views
+flow then wrote from the router's extraction, and shows a trial top on views
 from OpenROAD's extraction that meets flat timing in both modes.
 
 The run below timed the final layouts of runs/026 (the bank of commit
@@ -828,8 +889,9 @@ only +7.6 ps at sign-off; a delay cell large enough for hold at FF would
 take about 13 ps at SS. The window is set by the core's clock pin against
 the mean register clock arrival, from which the input's budget counts, and
 by the timers: on the flow's parasitics the same sessions meet hold (+1.9 ps
-at FF). The chip must give ``cmd_valid`` at least 6 ps of hold at FF beyond
-its budget's minimum of 0 until this is closed. On the layouts of runs/025
+at FF). On those layouts the chip had to give ``cmd_valid`` at least 6 ps of
+hold at FF beyond its budget's minimum of 0; on the layouts of runs/028 no
+such margin is needed. On the layouts of runs/025
 the same sessions missed hold by 1.4 ps at FF on three of these endpoints,
 with setup +25.4 ps.
 

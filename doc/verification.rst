@@ -228,6 +228,13 @@ build sharing the machine, the bench check read ``rtl_simulation_s`` of
 core's and 37.8 s in the top's. The bank's is over the 40 s budget by 1.2 s,
 and stays a listed miss.
 
+In the run of ``make signoff`` of runs/028 (the same RTL and testbench),
+with the partitions' two whole runs, the project's checks and a timing-only
+sign-off run sharing the machine, the bench check read 42.1 s in the bank's
+run, 39.9 s in the core's and 42.5 s in the top's (``the runs took 42 s in
+all``). The bank's and the top's are over the 40 s budget, by 2.1 and
+2.5 s, and stay listed misses.
+
 Rejects in the reference model's cases
 ======================================
 

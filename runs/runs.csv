@@ -102,3 +102,11 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 027,flat,openroad,,,,11.4,0.0,9.5,,,flat timing of trial 2 on OpenROAD's extraction of every level: no miss (shift hold +9.5 ps at FF)
 027,pms_top,trial,43872,6528,,-4.2,,7.29,,,trial 3: trial 2 with test_mode's constant lifted in the routed repair: setup -4.20 ps on cmd_data[9]; the same slew miss; dropped
 027,pms_top,trial,44241,6482,,-2.6,,4.97,,,trial 4: trial 2 with 35% of each slew limit kept in the scan trees' repair; timing-only sign-off run: setup -2.63 ps on cmd_valid; test_mode slew 322.1 ps against 320 ps; dropped
+028,pms_top,final,42145,6352,79.5,0.0,0.0,-2.58,0,0,on views from OpenROAD's extraction (commit 6cd9f06) with the test_mode crossing's five repeaters (commit 4d68cd3); flow timing on the router's extraction: setup met; hold -2.58 ps at FF on cmd_valid's leg into the core; 6708 hold cells; DEF md5 a9ad29ff
+028,pms_top,signoff,,6352,,1.70,,7.45,,,timing-only run (slack electrical) on the top of 4d68cd3: slack and electrical pass; worst slew 204.5 ps at u_bank3/scan_en against 237.2 ps
+028,flat,openroad,,,,11.4,0.0,9.5,,,flat timing of the layouts of 4d68cd3 on OpenROAD's extraction: no miss (shift hold +9.5 ps at FF)
+028,pms_bank,signoff,,6174,,16.0,,13.5,,pass,SIGNOFF PASS: 28 pass; recorded; make signoff SIGNOFF_RECORD=1 on a clean clone of 4d68cd3; layout of 69d8834; testbench runs 42.1 s
+028,pms_core,signoff,,12860,,5.7,,0.2,,pass,SIGNOFF PASS: 28 pass; recorded; make signoff of 4d68cd3; layout of runs/025; testbench runs 39.9 s
+028,pms_top,acceptance,291384,,,,,,,,workload on the final netlists of all levels in make signoff of 4d68cd3: read_cycles 8 from random seed 1 and all ones
+028,pms_top,signoff,,6352,,1.7,0.0,7.5,,pass,SIGNOFF PASS: 29 pass; recorded; levels pass on this run's partitions; ir 1.04%; make signoff of 4d68cd3; layout of 4d68cd3 (DEF a9ad29ff); testbench runs 42.5 s
+028,flat,signoff,,,,11.4,0.0,9.5,,,flat timing on the closure run's parasitics (make signoff of 4d68cd3): no miss in either mode (func setup +11.4 ps at SS; hold +9.5 ps at FF in both modes); the step passes
