@@ -1,7 +1,11 @@
+// sizing parameter: mapper lanes per bank (1, 2 or 4), set by a define for simulation only
+`ifndef PMS_LANES
+`define PMS_LANES 4
+`endif
+
 package pms_pkg;
 
-  // sizing parameter: mapper lanes per bank (1, 2 or 4)
-  localparam int LANES = 4;
+  localparam int LANES = `PMS_LANES;
 
   // lines, banks and slots
   localparam int LINES = 16;
