@@ -21,6 +21,9 @@ endef
 # the routed layout's repair, sourced by the flow's ECO stage
 ECO_HOOK := tools/hooks/eco_repair.tcl
 
+# the router's check of the finished ECO stage, which writes its violations without routing
+ECO_DRC_HOOK := tools/hooks/eco_drc.tcl
+
 # the router's own repair settings, sourced by every stage with the constraints
 SETTINGS_HOOK := tools/hooks/repair_settings.tcl
 
