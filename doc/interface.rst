@@ -486,7 +486,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Two initiators on one bank
-     - Served in round-robin order; each is delayed, none is lost, and writes from one initiator take effect in its order
+     - Framing ports are served before port 4, and in round-robin order among themselves; each is delayed, none is lost, and writes from one initiator take effect in its order
    * - A lane and the crossbar on one memory
      - The lane goes first; the crossbar access waits and is then served
    * - A command for a line with an uncommitted command

@@ -145,8 +145,9 @@ Each initiator port drives one request bus to each of the four slices
 (``xreq_*[p*4+b]``): valid, write, 14-bit address, 128-bit data. The slice
 holds a 2-entry input buffer for each initiator and returns a credit pulse
 (``xreq_credit``) when it frees an entry, so an initiator sends only with a
-credit in hand and starts with 2. The slice arbitrates round-robin over the
-five buffers, bypassing an empty buffer, and loads its request register, which
+credit in hand and starts with 2. The slice serves the four framing ports'
+buffers in round-robin order and port 4's buffer only when none of them
+requests, bypassing an empty buffer, and loads its request register, which
 adds the initiator's number as the 3-bit tag. It sends only while it holds one
 of the bank's 4 credits, which the bank returns (``treq_credit``) when a
 request leaves its request queue.

@@ -24,10 +24,12 @@ module pms_bank_sequencer
   output logic [11:0] map_tone
 );
 
-  // timer is 0 two cycles after the strobe port. A cut symbol takes its last tone at 45, so that
-  // tone leaves 56 cycles after the new strobe and the precoder port is quiet from t' + 64.
+  // timer is 0 two cycles after the strobe port. A cut symbol takes the last phase of its last tone
+  // at 45 at the latest, so that tone leaves 56 cycles after the new strobe and the precoder port is
+  // quiet from t' + 64. A tone is started only if its last phase comes by then.
   // Tone 0 is taken at 82 and leaves through the nine lane stages 93 cycles after the strobe port.
   localparam logic [6:0] STOP_TIME = 7'd45;
+  localparam logic [6:0] HALT_TIME = STOP_TIME - 7'(PHASES) + 7'd1;
   localparam logic [6:0] START_TIME = 7'd63;
   localparam logic [6:0] FIRST_TONE_TIME = 7'd82;
   localparam logic [6:0] TIMER_IDLE = 7'd127;
@@ -116,7 +118,7 @@ module pms_bank_sequencer
   assign last_page_word = last_tone[11:3];
 
   // tone counter; a new strobe stops the running symbol at a tone boundary
-  assign halt = (timer >= STOP_TIME) & (timer < FIRST_TONE_TIME);
+  assign halt = (timer >= HALT_TIME) & (timer < FIRST_TONE_TIME);
   assign tone_end = (phase == 2'(PHASES - 1));
 
   always_comb begin

@@ -328,9 +328,16 @@ module pms_engine
   logic [2:0]  probe_port;
   logic [3:0]  start_line;
 
+  // a staged command waits SETTLE_CYCLES before its build takes LAST_TONE. The register file refuses a
+  // LAST_TONE write from two cycles after the line turns pending, and a write it takes reaches
+  // cfg_last_tone two cycles after its check, so any write not refused is seen by the build.
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
+  logic [1:0][1:0] slot_age;
+
   assign start_line  = slot_line[head_slot];
-  assign build_start = slot_valid[head_slot] && !build_busy && !build_done && !uncommitted[start_line]
-                    && !(probe_active && probe_port == 3'(ENGINE_PORT));
+  assign build_start = slot_valid[head_slot] && slot_age[head_slot] == SETTLE_CYCLES && !build_busy && !build_done
+                    && !uncommitted[start_line] && !(probe_active && probe_port == 3'(ENGINE_PORT));
 
   always_ff @(posedge clk) begin
     if (build_start)
@@ -415,6 +422,15 @@ module pms_engine
       end
       if (stage)
         slot_valid[stage_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (rst || (stage && stage_slot == 1'(m)))
+        slot_age[m] <= '0;
+      else if (slot_age[m] != SETTLE_CYCLES)
+        slot_age[m] <= slot_age[m] + 2'd1;
     end
   end
 
@@ -556,16 +572,66 @@ module pms_engine
     end
   end
 
-  // ready: low in reset, with both staging memories holding a command, and during a read command
-  // a command still being received keeps ready high, because the free memory is its own
+  // ready is decided on the beats taken at the port, since the parser sees each beat a cycle later
+  // from the skid buffer. A command still being received keeps ready high, because the free memory is its own.
+  logic       accept;
+  logic       rx_header;
+  logic       rx_open;
+  logic [8:0] rx_index;
+  logic [8:0] rx_patches;
+  logic       rx_page;
+  logic       rx_count_fault;
+  logic       rx_stage;
+  logic       rx_read;
+  logic [1:0] held;
   logic [1:0] held_next;
-  logic       in_use_next;
+  logic       reading;
+  logic       reading_next;
 
-  assign held_next   = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(stage) - 2'(build_done);
-  assign in_use_next = held_next == 2'd2;
+  assign accept         = cmd_valid && cmd_ready;
+  assign rx_page        = cmd_data[63:60] == 4'd1 || cmd_data[63:60] == 4'd2;
+  assign rx_count_fault = cmd_data[55:47] == '0 || cmd_data[55:47] > 9'd256;
+
+  // the beat completes a command that takes a staging memory, or is a read that will be carried out
+  assign rx_stage = rx_header ? rx_page && cmd_last && cmd_data[46:38] == '0 && !rx_count_fault
+                              : rx_open && cmd_last && rx_index == rx_patches - 1'b1;
+  assign rx_read  = rx_header && cmd_data[63:60] == 4'd3 && cmd_last && cmd_data[55:53] <= 3'd4;
 
   always_ff @(posedge clk) begin
-    cmd_ready <= !rst_in && !rst && cmd_count_next < 2'd2 && !in_use_next && state_next != PARSE_READ;
+    if (rst) begin
+      rx_header <= 1'b1;
+      rx_open   <= 1'b0;
+    end else if (accept) begin
+      rx_header <= cmd_last;
+      if (rx_header)
+        rx_open <= rx_page && !rx_count_fault && cmd_data[46:38] != '0 && cmd_data[46:38] <= 9'd256;
+      else if (rx_index == rx_patches - 1'b1)
+        rx_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      rx_index   <= rx_header ? '0 : rx_index + 1'b1;
+      rx_patches <= rx_header ? cmd_data[46:38] : rx_patches;
+    end
+  end
+
+  assign held_next    = held + 2'(accept && rx_stage) - 2'(build_done);
+  assign reading_next = (reading || (accept && rx_read)) && !read_finish;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held    <= '0;
+      reading <= 1'b0;
+    end else begin
+      held    <= held_next;
+      reading <= reading_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_ready <= !rst_in && !rst && cmd_count_next < 2'd2 && held_next != 2'd2 && !reading_next;
   end
 
   logic [PORTS-1:0] probe_finish;
@@ -575,6 +641,8 @@ module pms_engine
   read_one_port: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) (probe_finish & (probe_finish - 1'b1)) == '0);
   staged_fields: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
     !stage || (slot_count_next != '0 && slot_count_next <= 9'd256 && slot_patches_next <= 9'd256));
+  held_counted: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0)
+    held >= 2'(slot_valid[0]) + 2'(slot_valid[1]) && !(state == PARSE_HEADER && head_valid && needs_slot && queue_full));
   stage_free: assert property (@(posedge clk) disable iff (reset_cycles != 5'd16 || rst !== 1'b0) !(stage && slot_valid[stage_slot] && !(build_done && stage_slot == head_slot)));
 
 endmodule

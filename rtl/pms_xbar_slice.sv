@@ -117,7 +117,9 @@ module pms_xbar_slice
     end
   end
 
-  // round-robin arbiter over non-empty buffers and arriving requests
+  // framing ports first, round robin among them, and the engine port in the slots they leave,
+  // because a framing port at the full link rate can give up none. The engine port is never in the
+  // priority mask, so the unmasked pass reaches it last.
   assign credit_available = bank_credits != '0;
 
   always_comb begin
@@ -142,7 +144,7 @@ module pms_xbar_slice
     if (rst) begin
       priority_mask <= '0;
     end else if (send) begin
-      priority_mask <= mask_next;
+      priority_mask <= mask_next & ~(PORTS'(1) << ENGINE_PORT);
     end
   end
 
