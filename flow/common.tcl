@@ -25,7 +25,8 @@ proc read_libraries {} {
 
 # libraries at the slow and fast corners, for setup at the first and hold at both
 proc read_corner_libraries {} {
-  define_corners slow fast
+  set ::corner_names {slow fast}
+  define_corners {*}$::corner_names
   foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
   }
@@ -454,6 +455,16 @@ proc report_stage {name} {
   report_tns
   report_wns
   report_worst_slack -min
+  if {[info exists ::corner_names]} {
+    foreach corner $::corner_names {
+      set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
+      puts [format "worst slack min %s %s" $corner \
+        [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]]
+    }
+  }
+  if {[string match 5_* $name] || [string match 6_* $name]} {
+    puts "routed [expr {[design_is_routed] ? {yes} : {no}}]"
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
   sta::redirect_file_end

@@ -44,7 +44,7 @@ if {[info exists partition_input_cells]} {
       write_spef $::build_dir/5_eco_legs.spef
       read_spef $::build_dir/5_eco_legs.spef
     }}] [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-      -droute_time_limit $route_time_limit]
+      -droute_time_limit $route_time_limit -output_drc $build_dir/reports/5_eco_legs_drc.rpt]
 }
 
 # long wires of the scan constants' trees get chains of repeaters on rows (flow/scan_tree_span.tcl)
@@ -52,8 +52,11 @@ if {[info exists scan_tree_max_span]} {
   source $flow_dir/scan_tree_span.tcl
   split_scan_tree_spans $scan_tree_max_span $scan_tree_span_cell $scan_tree_span_grid \
     [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-      -droute_time_limit $route_time_limit]
+      -droute_time_limit $route_time_limit -output_drc $build_dir/reports/5_eco_span_drc.rpt]
 }
+
+# the router's check of the whole layout after the last reroute, which the flow's gate counts
+source $::env(ECO_DRC_HOOK)
 
 set antenna_violations [check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt]
 puts "eco: $antenna_violations antenna violations"
