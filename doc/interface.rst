@@ -90,7 +90,7 @@ Ports
      - in, out
      - ``pclk``
      - APB data; every writable field lies in bits 15:0, and write data
-       bits 31:16 are ignored
+       bits outside a register's fields are ignored
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - ``pclk``
@@ -138,7 +138,7 @@ An APB transfer made while the ``clk`` domain is in reset, or interrupted by
 ``rst_n``, ends with ``apb_pslverr`` high and has no effect (reads return 0),
 unless it completed in the ``clk`` domain before the reset, in which case it
 ends normally. Either way it ends within 8 ``pclk`` cycles of the reset
-reaching the bridge. The bridge learns that the ``clk`` domain has left reset
+reaching the bridge, which is at most 4 ``pclk`` cycles after ``rst_n`` falls. The bridge learns that the ``clk`` domain has left reset
 through a synchronizer, so a transfer that starts within 4 ``pclk`` cycles
 after ``rst_n`` rises can still end with ``apb_pslverr``, and later ones end
 normally.
@@ -194,7 +194,8 @@ Precoder port
 For a symbol started by a strobe accepted in cycle t, ``pre_valid`` is high
 for the first tone vector in cycle t + 99 + 4/n (t + 100 with n = 4), and the
 vectors of tones 0 to
-``LAST_TONE`` follow one every 4/n cycles without gaps, where n is the number
+``LAST_TONE`` follow one every 4/n cycles without gaps, each with
+``pre_valid`` high for one cycle, where n is the number
 of mapper lanes per bank (``CONFIG.LANES``). ``pre_tone`` gives the tone and
 ``pre_sync`` is high on every vector of the sync symbol. With n = 4 a
 4,096-tone symbol spans 4,096 cycles, first to last vector inclusive. Every
@@ -297,8 +298,8 @@ with code 2. A command rejected with code 1 also drops its beats up to
 Bitswap and SRA build the line's next page: a copy of its active page (all
 zero entries if it has none) with the patches applied, written to the other
 page. The new L is computed over tones 0 to ``LAST_TONE``. The command is then
-either rejected, with the active page, L and the line left as they were, or
-armed. A rejected command raises the ``reject`` event and records its line and
+either rejected, with the active page, L and the line left as they were
+(the other page's contents are then free), or armed. A rejected command raises the ``reject`` event and records its line and
 code in ``CMD_STATUS``:
 
 .. list-table::
@@ -323,7 +324,9 @@ code in ``CMD_STATUS``:
 
 Codes 1, 2, 4 and 7, and code 3 for P above 256, are found as the command
 is received. It is then rejected at once, takes no staging SRAM and does not
-wait for the line. The other causes are found when the page is built. Where
+wait for the line. Code 1 is reported from the header, code 2 for a late
+``cmd_last`` from the last counted beat, and the others from the beat with
+``cmd_last``. The other causes are found when the page is built. Where
 several causes apply, the code reported is the first in the order 1, 2, 7, 4,
 3, 5, 6. ``LINE_PENDING`` is set for a line from the acceptance of the last beat of a
 bitswap or SRA command that takes a staging SRAM until the command is
@@ -341,7 +344,8 @@ the ``commit`` event is raised and the line may take its next command.
 A line takes one uncommitted command at a time. A later command for the same
 line waits, holding its staging memory, until the first one completes. Two
 commands can be held; ``cmd_ready`` is low while both staging memories are
-in use. Commands are built in arrival order, so a waiting command also holds
+in use and while a read command is carried out, for a read through port 4
+including its wait for a build. Commands are built in arrival order, so a waiting command also holds
 back commands behind it. A read command takes no staging memory and is not
 held back by a waiting command.
 
@@ -371,8 +375,9 @@ Crossbar addresses
 
 Page word w holds tones 8w to 8w + 7, tone 8w + i in bits 16i + 15 to 16i,
 with b in the upper 4 bits. Frame word w holds frame bits 128w to 128w + 127,
-bit j in bit j mod 128. A descriptor is word 0 of its region address and holds valid bits in 15:0,
-page in 16, has page in 17, sync invert in 18 and pilot bit in 19. Addresses
+bit j in bit j mod 128. A descriptor is word 0 of its region address and holds the number of bits
+the frame holds (0 to 32,768) in 15:0, page in 16, has page in 17, sync
+invert in 18 and pilot bit in 19 (both 0 but in frame 255). Addresses
 that name nothing (region 3, a descriptor word other than 0, a frame word with
 bit 8 set) read 0 and ignore writes.
 
@@ -412,7 +417,7 @@ a read-only register, or any access to an address not listed, ends with
      - ``LINE_ACTIVE``
      - RO
      - 0
-     - bit l: line l has a committed page
+     - bit l: line l has a page, set from the start of frame c - 1 of its first commit
    * - 0x010
      - ``LINE_PENDING``
      - RO
@@ -437,7 +442,7 @@ a read-only register, or any access to an address not listed, ends with
      - ``READ_LATENCY``
      - RO
      - 0
-     - 7:0 last read command's round trip, 15:8 largest since reset
+     - 7:0 last read command's round trip, 15:8 largest since reset, each saturating at 255
    * - 0x024
      - ``CMD_STATUS``
      - RO
