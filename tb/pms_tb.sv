@@ -231,6 +231,10 @@ module pms_tb;
   int          pn_frame_id;
   int          pn_sent [LINES];
 
+  longint      cut_strobe = -1;
+  int          cut_index;
+  int          cut_tones;
+  bit          zero_vectors = 1'b0;
   longint      full_symbol_cycles = 0;
   int          vectors_seen = 0;
   int          symbols_complete = 0;
@@ -540,6 +544,8 @@ module pms_tb;
       fail($sformatf("pre_tone %0d, expected %0d (symbol %0d)", pre_tone, sy_next, sy_index));
     if (pre_sync !== (sy_index == SYNC_INDEX))
       fail($sformatf("pre_sync %b on symbol %0d tone %0d", pre_sync, sy_index, sy_next));
+    if (zero_vectors && pre_data !== '0)
+      fail($sformatf("symbol %0d tone %0d: pre_data not 0 with no line holding a page", sy_index, sy_next));
     if (sb_mode == SB_CASE) begin
       for (int l = 0; l < LINES; l++)
         sy_crc[l] = crc32_fast(sy_crc[l], pre_data[32*l +: 32]);
@@ -687,15 +693,22 @@ module pms_tb;
       end
 
       // the old symbol is cut 64 cycles after a new strobe
-      if (sy_on && !sy_done && sy_cut >= 0 && c >= sy_cut + CUT_DELAY)
+      if (sy_on && !sy_done && sy_cut >= 0 && c >= sy_cut + CUT_DELAY) begin
+        cut_strobe = sy_cut;
+        cut_index = sy_index;
+        cut_tones = sy_next;
         close_symbol(0);
+      end
       if (pn_on && (!sy_on || sy_done))
         activate_symbol();
 
       if (sy_on && !sy_done) begin
-        sched = sy_t + FIRST_VECTOR + longint'(sy_next) * phases;
+        sched = sy_t + FIRST_VECTOR - 1 + longint'(sy_next + 1) * phases;
         if (pre_valid === 1'b1) begin
-          if (c != sched) begin
+          if (c != sched && sy_next == 0 && sy_t == cut_strobe) begin
+            fail($sformatf("pre_valid at cycle %0d (pre_tone %0d), %0d cycles after the strobe at %0d that cut symbol %0d after %0d tones: pre_valid must stay low from t' + 64 until the new symbol's first vector at %0d",
+                           c, pre_tone, c - cut_strobe, cut_strobe, cut_index, cut_tones, sched));
+          end else if (c != sched) begin
             fail($sformatf("pre_valid at cycle %0d, tone %0d of symbol %0d is due at %0d (strobe at %0d)",
                            c, sy_next, sy_index, sched, sy_t));
           end else begin
@@ -709,7 +722,11 @@ module pms_tb;
               close_symbol(1);
           end
         end else if (c == sched) begin
-          if (sy_cut >= 0 && c > sy_cut)
+          if (sy_cut >= 0 && c > sy_cut && c < sy_cut + CUT_DELAY) begin
+            fail($sformatf("no vector for tone %0d of symbol %0d at cycle %0d, %0d cycles after the strobe that cuts it: the tones due before t' + 64 must be delivered",
+                           sy_next, sy_index, c, c - sy_cut));
+            close_symbol(0);
+          end else if (sy_cut >= 0 && c > sy_cut)
             close_symbol(0);
           else
             fail($sformatf("no vector for tone %0d of symbol %0d at cycle %0d (strobe at %0d, pre_valid %b)",
@@ -2254,6 +2271,28 @@ module pms_tb;
     strobe_rule();
   endtask
 
+  // strobes 128 to 143 cycles apart on a band of 121 tones, so that each one cuts the symbol before it at
+  // every phase of the vector grid; no line has a page, so every vector carries 0
+  task automatic run_cut_symbols();
+    longint at;
+    watchdog_cycles = 40_000;
+    bring_up();
+    write_last_tone(120);
+    zero_vectors = 1;
+    strobe_now(at);
+    for (int gap = STROBE_GAP; gap < STROBE_GAP + 16; gap++) begin
+      longint previous = at;
+      wait_until(previous + gap - 2);
+      strobe_now(at);
+      if (at != previous + gap)
+        fail($sformatf("bench: strobe accepted %0d cycles after the last, wanted %0d", at - previous, gap));
+    end
+    wait_cycles(FIRST_VECTOR + 121 * phases + 16);
+    if (symbols_cut != 16 || symbols_complete != 1)
+      fail($sformatf("%0d symbols cut and %0d whole, expected 16 and 1", symbols_cut, symbols_complete));
+    $display("info: %0d vectors at %0d lanes, %0d symbols cut and %0d whole", vectors_seen, lanes, symbols_cut, symbols_complete);
+  endtask
+
   // sym_strobe rising exactly gap cycles after the last accepted strobe
   task automatic strobe_at_gap(int gap, int length, int accepted);
     longint previous = last_accept;
@@ -2564,6 +2603,7 @@ module pms_tb;
       "resets":     run_resets();
       "apb":        run_apb();
       "registers_and_commands": run_registers_and_commands();
+      "cut_symbols": run_cut_symbols();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(10);
