@@ -55,3 +55,26 @@ scan-sim-fault: netlist-pms_bank
 	@grep -q "scan_out.* is reached from scan_in" $(CHECK_DIR)/scan-sim-fault.log || \
 	  { cat $(CHECK_DIR)/scan-sim-fault.log; echo "scan-sim-fault: FAIL the check failed for another reason"; false; }
 	@echo "scan-sim-fault: PASS"; grep "^scan-sim" $(CHECK_DIR)/scan-sim-fault.log
+
+# the cut_symbols run of the system testbench at each count of mapper lanes, in the four-state simulator
+BENCH_LANES      ?= 1 2 4
+BENCH_LANES_SEED ?= 1
+LANES_DIR        := $(CHECK_DIR)/lanes
+
+.PHONY: bench-lanes
+
+bench-lanes: $(foreach n,$(BENCH_LANES),bench-lanes-$(n))
+
+bench-lanes-%: FORCE
+	@$(if $(value simulate),true,echo "bench-lanes $*: FAIL no simulator command (simulate, in tools/tools.mk)"; false)
+	@rm -rf $(LANES_DIR)/$* && mkdir -p $(LANES_DIR)/$*
+	@printf '%s\n' +define+PMS_LANES=$* +incdir+$(abspath tb) $(abspath $(sort $(wildcard tb/models/*.sv)) $(RTL_FILES) \
+	  tb/pms_tb_pkg.sv tb/pms_tb.sv) +test=cut_symbols > $(LANES_DIR)/$*/files.f
+	@$(call simulate,$(LANES_DIR)/$*/files.f,pms_tb,$(BENCH_LANES_SEED)) > $(LANES_DIR)/$*/sim.log 2>&1; status=$$?; \
+	  log=$(LANES_DIR)/$*/sim.log; \
+	  if [ $$status -eq 0 ] && grep -q "^FIGURE lanes $*$$" $$log && grep -q "^BENCH PASS" $$log && \
+	     ! grep -q "^ERROR\|BENCH FAIL" $$log; then \
+	    echo "bench-lanes $*: PASS"; grep "^info: .* vectors" $$log; \
+	  else \
+	    grep "^ERROR\|^BENCH\|rror" $$log | head -20; echo "bench-lanes $*: FAIL (exit $$status, log $$log)"; false; \
+	  fi
