@@ -116,6 +116,8 @@ module pms_tb;
 
   longint      cyc = 0;
   int          errors = 0;
+  int          both_count = 0;
+  int          mid_stalls = 0;
   int          lanes = pms_pkg::LANES;
   int          phases = 4 / pms_pkg::LANES;
 
@@ -127,6 +129,9 @@ module pms_tb;
   endfunction
 
   function automatic void finish_run();
+    if (both_count > 3 || mid_stalls > 3)
+      $display("info: cmd_ready high with both staging memories in use %0d times, and low in the middle of a command %0d times",
+               both_count, mid_stalls);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -153,6 +158,7 @@ module pms_tb;
         end
         watch_ports();
         watch_cmd_ready();
+        watch_staging();
       end
       clk = ~clk;
     end
@@ -410,6 +416,7 @@ module pms_tb;
       superframe = (superframe + 1) % 65536;
     strobe_at[next] = c;
     strobe_count++;
+    staged_strobe(c, next);
     if (next == 254 || next == 255)
       for (int l = 0; l < LINES; l++)
         if (next == 254)
@@ -738,6 +745,167 @@ module pms_tb;
     end
   endfunction
 
+  // staging memories as the link's commands take them. A bitswap or SRA that is armed has written its page
+  // of 512 words through the engine's one 128-bit crossbar port, so its build ends at least 512 cycles after
+  // it can start. A reject found at the build may come at once, so such a command counts only while it waits.
+  localparam int     BUILD_MIN = 512;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int     MID_STALL = 16;
+
+  typedef struct {
+    int     line;
+    int     count;
+    int     expect_code;
+    longint header;
+    longint last;
+    longint start;
+    longint finish;
+    longint done;
+    bit     sync_seen;
+  } staged_t;
+
+  typedef struct {
+    logic [63:0] header;
+    int          expect_code;
+  } expected_t;
+
+  staged_t     staged [$];
+  expected_t   link_expect [$];
+  longint      both_until = 0;
+  int          both_lines [2];
+  bit          both_reported = 1'b0;
+  bit          link_in_cmd = 1'b0;
+  bit          link_takes = 1'b0;
+  logic [63:0] link_header;
+  longint      link_header_at = 0;
+  int          link_patches = 0;
+  int          link_beats = 0;
+  int          link_stall = 0;
+
+  // earliest start and end of each build: arrival order, and a command waits for its line's last one
+  function automatic void staged_update();
+    longint previous = 0;
+    longint first = 0;
+    longint second = 0;
+    while (staged.size() > 0 && staged[0].finish <= cyc && staged[0].done <= cyc)
+      void'(staged.pop_front());
+    foreach (staged[i]) begin
+      longint start = (staged[i].header > previous) ? staged[i].header : previous;
+      for (int j = i - 1; j >= 0; j--)
+        if (staged[j].line == staged[i].line) begin
+          if (staged[j].done > start)
+            start = staged[j].done;
+          break;
+        end
+      staged[i].start = start;
+      if (start == NEVER)
+        staged[i].finish = NEVER;
+      else if (staged[i].expect_code == 0)
+        staged[i].finish = start + BUILD_MIN;
+      else
+        staged[i].finish = (start > staged[i].last) ? start : staged[i].last;
+      if (staged[i].expect_code != 0)
+        staged[i].done = staged[i].finish;
+      previous = start;
+      if (staged[i].finish > first) begin
+        second = first;
+        both_lines[1] = both_lines[0];
+        first = staged[i].finish;
+        both_lines[0] = staged[i].line;
+      end else if (staged[i].finish > second) begin
+        second = staged[i].finish;
+        both_lines[1] = staged[i].line;
+      end
+    end
+    both_until = second;
+  endfunction
+
+  // an armed command completes at the strobe of data symbol c - 1 after a sync symbol that follows its arm
+  function automatic void staged_strobe(longint at, int next);
+    bit changed = 0;
+    foreach (staged[i])
+      if (staged[i].expect_code == 0 && staged[i].done == NEVER && staged[i].finish < at) begin
+        if (next == SYNC_INDEX) begin
+          staged[i].sync_seen = 1;
+        end else if (staged[i].sync_seen && next == staged[i].count - 1) begin
+          staged[i].done = at;
+          changed = 1;
+        end
+      end
+    if (changed)
+      staged_update();
+  endfunction
+
+  function automatic void staged_push(longint at);
+    int found = -1;
+    int code = -1;
+    foreach (link_expect[i])
+      if (found < 0 && link_expect[i].header === link_header)
+        found = i;
+    if (found >= 0) begin
+      code = link_expect[found].expect_code;
+      for (int i = 0; i <= found; i++)
+        void'(link_expect.pop_front());
+    end
+    staged.push_back('{line: int'(link_header[59:56]), count: int'(link_header[55:47]), expect_code: code,
+                       header: link_header_at, last: at, start: 0, finish: 0, done: NEVER, sync_seen: 0});
+    staged_update();
+  endfunction
+
+  // cmd_ready against the staging memories in use, and no wait for one in the middle of a command
+  function automatic void watch_staging();
+    if (pin_rst_n !== 1'b1) begin
+      staged.delete();
+      both_until = 0;
+      link_in_cmd = 0;
+      link_stall = 0;
+      return;
+    end
+    if (cmd_ready === 1'b1 && cyc < both_until && !both_reported) begin
+      both_count++;
+      if (both_count <= 3)
+        fail($sformatf("cmd_ready high with both staging memories in use (lines %0d and %0d, in use until %s): cmd_ready must be low while both are in use",
+                       both_lines[0], both_lines[1], (both_until == NEVER) ? "a commit" : $sformatf("cycle %0d at least", both_until)));
+      both_reported = 1;
+    end
+    if (cyc >= both_until)
+      both_reported = 0;
+
+    if (pin_cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+      link_stall = 0;
+      if (!link_in_cmd) begin
+        int opcode = pin_cmd_data[63:60];
+        int count = pin_cmd_data[55:47];
+        link_header = pin_cmd_data;
+        link_header_at = cyc;
+        link_patches = pin_cmd_data[46:38];
+        link_beats = 0;
+        link_takes = (opcode == OP_BITSWAP || opcode == OP_SRA) && count >= 1 && count <= 256 && link_patches <= 256;
+        link_in_cmd = (pin_cmd_last !== 1'b1);
+        if (!link_in_cmd && link_takes && link_patches == 0)
+          staged_push(cyc);
+      end else begin
+        link_beats++;
+        if (pin_cmd_last === 1'b1) begin
+          link_in_cmd = 0;
+          if (link_takes && link_beats == link_patches)
+            staged_push(cyc);
+        end
+      end
+    end else if (link_in_cmd && link_takes && link_beats < link_patches && pin_cmd_valid === 1'b1) begin
+      link_stall++;
+      if (link_stall == MID_STALL) begin
+        string name = "SRA";
+        if (link_header[63:60] == OP_BITSWAP)
+          name = "bitswap";
+        mid_stalls++;
+        if (mid_stalls <= 3)
+          fail($sformatf("cmd_ready low for %0d cycles after %0d of %0d patch beats of a %s for line %0d whose header was taken in cycle %0d: a command whose header is taken must not wait for a staging memory",
+                         MID_STALL, link_beats, link_patches, name, link_header[59:56], link_header_at));
+      end
+    end
+  endfunction
+
   // drivers
 
   task automatic strobe_pulse(int length = 1);
@@ -768,7 +936,12 @@ module pms_tb;
   endtask
 
   // one command of several beats; each beat's cmd_last is given
-  task automatic send_command(logic [63:0] beats[$], bit lasts[$], output longint at, input bit with_strobe = 0);
+  longint header_at = 0;
+
+  task automatic send_command(logic [63:0] beats[$], bit lasts[$], output longint at, input bit with_strobe = 0,
+                              input int expect_code = -1);
+    if (beats.size() > 0)
+      link_expect.push_back('{beats[0], expect_code});
     for (int i = 0; i < beats.size(); i++) begin
       longint start = cyc;
       cmd_valid <= 1'b1;
@@ -789,6 +962,8 @@ module pms_tb;
           finish_run();
         end
       end
+      if (i == 0)
+        header_at = cyc;
     end
     cmd_valid <= 1'b0;
     cmd_last <= 1'b0;
@@ -1068,7 +1243,7 @@ module pms_tb;
         beats.push_back(case_commands[first + b]);
         lasts.push_back(b == n - 1);
       end
-      send_command(beats, lasts, at);
+      send_command(beats, lasts, at, 0, case_table[4 * case_next_cmd + 2][7:4]);
       case_next_cmd++;
     end
   endtask
@@ -1348,7 +1523,7 @@ module pms_tb;
     for (int t = 0; t <= last_tone_reg; t++)
       len += tb[t];
     c_len[id] = len;
-    send_command(beats, lasts, at, with_strobe);
+    send_command(beats, lasts, at, with_strobe, expect_code);
     c_sent[id] = at;
     if (expect_code == 0) begin
       if (hd_id[line] < 0)
@@ -1645,6 +1820,139 @@ module pms_tb;
     frame_zero_after_reset();
     write_last_tone(70);
     apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
+    staging_memories();
+  endtask
+
+  // both staging memories in use: commands that hold them, and the link behind them
+  localparam int STAGE_LINE = 4;
+  localparam int AT_ONCE_PCLK = 8;
+
+  task automatic stage_reset();
+    clk_reset(64);
+    repeat (5) @(posedge pclk);
+  endtask
+
+  task automatic expect_link_closed(longint last, string what);
+    cmd_valid <= 1'b1;
+    cmd_data <= read_header(0, 0, 1, xbar_address(REGION_NONE, 0, 0, 0));
+    cmd_last <= 1'b1;
+    for (int i = 1; i <= 32; i++) begin
+      @(posedge clk);
+      if (cmd_ready === 1'b1) begin
+        fail($sformatf("cmd_ready high in cycle %0d, %0d cycles after %s took the second staging memory in cycle %0d: cmd_ready must be low while both are in use",
+                       cyc, i, what, last));
+        break;
+      end
+    end
+    cmd_valid <= 1'b0;
+    cmd_last <= 1'b0;
+  endtask
+
+  // the first command builds, the second's last beat is taken in cycle k, and a third is offered from k + 1
+  task automatic staging_second_command(int patches, bit third_read);
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    stage_reset();
+    beats = '{cmd_header(OP_SRA, STAGE_LINE, 1, 1), patch_beat(10, 10, 1, 500)};
+    lasts = '{0, 1};
+    send_command(beats, lasts, at, 0, 0);
+    beats = '{cmd_header(OP_SRA, STAGE_LINE + 1, 1, patches)};
+    lasts = '{patches == 0};
+    for (int p = 0; p < patches; p++) begin
+      beats.push_back(patch_beat(20 * p, 20 * p + 5, 1, 700));
+      lasts.push_back(p == patches - 1);
+    end
+    send_command(beats, lasts, at, 0, 0);
+    cmd_valid <= 1'b1;
+    cmd_data <= third_read ? read_header(0, 0, 1, xbar_address(REGION_NONE, 0, 0, 0)) : cmd_header(OP_SRA, STAGE_LINE + 2, 1, 1);
+    cmd_last <= third_read;
+    for (int i = 1; i <= 32; i++) begin
+      @(posedge clk);
+      if (cmd_ready === 1'b1) begin
+        fail($sformatf("cmd_ready high in cycle k + %0d, with the last beat of a second command (P = %0d) taken in cycle k = %0d while the first builds: cmd_ready must be low from k + 1, with both staging memories in use",
+                       i, patches, at));
+        break;
+      end
+    end
+    cmd_valid <= 1'b0;
+    cmd_last <= 1'b0;
+  endtask
+
+  // a read naming port 7 right behind a read through port 4 that waits for a build
+  task automatic port7_behind_port4();
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    logic [31:0] value;
+    stage_reset();
+    apb_write(REG_IRQ_ENABLE, 32'(1 << EV_REJECT));
+    beats = '{cmd_header(OP_BITSWAP, STAGE_LINE, 1, 1), patch_beat(10, 10, 0, 500)};
+    lasts = '{0, 1};
+    send_command(beats, lasts, at, 0, 0);
+    beats = '{read_header(STAGE_LINE, 4, 0, xbar_address(REGION_NONE, 0, 0, 0))};
+    lasts = '{1};
+    send_command(beats, lasts, at);
+    beats = '{read_header(9, 7, 0, 0)};
+    send_command(beats, lasts, at);
+    for (int i = 0; apb_irq !== 1'b1; i++) begin
+      @(posedge pclk);
+      if (i == AT_ONCE_PCLK) begin
+        fail($sformatf("no reject event within %0d pclk cycles of a read naming port 7, taken in cycle %0d behind a read through port 4 that waits for a build: code 7 is found as the command is received, which rejects it at once",
+                       AT_ONCE_PCLK, at));
+        return;
+      end
+    end
+    apb_read(REG_CMD_STATUS, value);
+    if (value !== 32'h79)
+      fail($sformatf("CMD_STATUS 0x%02h after a read naming port 7 for line 9, expected 0x79", value[7:0]));
+    apb_write(REG_IRQ_STATUS, 32'(1 << EV_REJECT));
+  endtask
+
+  // one staging memory held by a command that waits for its line's commit, a read, and a bitswap for another
+  // line whose header follows the read's
+  task automatic staging_waiting_command(int patches);
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    longint read_at;
+    int rises;
+    stage_reset();
+    beats = '{cmd_header(OP_BITSWAP, STAGE_LINE, 1, 1), patch_beat(10, 10, 0, 500)};
+    lasts = '{0, 1};
+    send_command(beats, lasts, at, 0, 0);
+    beats = '{cmd_header(OP_SRA, STAGE_LINE, 1, 1), patch_beat(12, 12, 1, 600)};
+    rises = long_rises.size();
+    send_command(beats, lasts, at, 0, 0);
+
+    // the read once the first build has ended
+    while (long_rises.size() == rises && cyc - at < 4 * ONE_BUILD)
+      @(posedge clk);
+    if (long_rises.size() == rises)
+      fail($sformatf("cmd_ready did not rise within %0d cycles of a command for line %0d that waits behind its build",
+                     4 * ONE_BUILD, STAGE_LINE));
+    beats = '{read_header(0, 1, 2, xbar_address(REGION_NONE, 0, 0, 0))};
+    lasts = '{1};
+    send_command(beats, lasts, read_at);
+    beats = '{cmd_header(OP_BITSWAP, 8, 1, patches)};
+    lasts = '{patches == 0};
+    if (patches > 0) begin
+      beats.push_back(patch_beat(30, 30, 0, 100));
+      lasts.push_back(1);
+    end
+    send_command(beats, lasts, at, 0, 0);
+    if (header_at != read_at + 1)
+      $display("note: bitswap header taken %0d cycles after the read's, not in the next cycle", header_at - read_at);
+    expect_link_closed(at, $sformatf("the last beat of a bitswap (P = %0d) beside a command waiting for its line's commit", patches));
+  endtask
+
+  task automatic staging_memories();
+    staging_second_command(0, 1);
+    staging_second_command(2, 0);
+    staging_waiting_command(0);
+    staging_waiting_command(1);
+    port7_behind_port4();
+    stage_reset();
   endtask
 
   // presetn alone while every line maps and commands wait for their commits: settings and status stay
