@@ -1820,7 +1820,122 @@ module pms_tb;
     frame_zero_after_reset();
     write_last_tone(70);
     apb_expect(REG_LAST_TONE, 70, "LAST_TONE after rst_n cleared the pages");
+    last_tone_against_commands();
     staging_memories();
+  endtask
+
+  // LAST_TONE writes against bitswap and SRA headers. A line without a page and one patch of b = 15 on
+  // every tone give L = 14 (LAST_TONE + 1), so 42,014 at 3000, over the limit, and 28,014 at 2000.
+  localparam int RACE_HIGH = 3000;
+  localparam int RACE_LOW = 2000;
+  localparam int RACE_FIRST = 24;
+  localparam int RACE_LAST = 34;
+  localparam int RACE_LINE = 6;
+
+  function automatic int race_code(int opcode, int last_tone);
+    if (14 * (last_tone + 1) > MAX_L)
+      return 5;
+    return (opcode == OP_BITSWAP) ? 6 : 0;
+  endfunction
+
+  function automatic string outcome(int code);
+    return (code == 0) ? "armed" : $sformatf("rejected with code %0d", code);
+  endfunction
+
+  // offsets count clk cycles from the one in which the write's setup phase begins
+  task automatic last_tone_race(int opcode, int offset, int to_value, output bit refused, output int code);
+    int from_value = last_tone_reg;
+    string name = "SRA";
+    logic [63:0] beats[$];
+    bit lasts[$];
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr;
+    int cycles;
+    int expect_code;
+    longint setup;
+    longint header;
+    longint at;
+    code = 0;
+    if (opcode == OP_BITSWAP)
+      name = "bitswap";
+    fork
+      apb_transfer(1, REG_LAST_TONE, 32'(to_value), rdata, slverr, cycles);
+      begin
+        while (apb_psel !== 1'b1)
+          @(posedge clk);
+        setup = cyc;
+        wait_until(setup + offset - 1);
+        beats = '{cmd_header(opcode, RACE_LINE, 1, 1), patch_beat(0, 4095, 15, 100)};
+        lasts = '{0, 1};
+        send_command(beats, lasts, at);
+        header = header_at;
+        beats = '{read_header(RACE_LINE, 4, RACE_LINE / 4, xbar_address(REGION_NONE, 0, 0, 0))};
+        lasts = '{1};
+        send_command(beats, lasts, at);
+      end
+    join
+    refused = slverr;
+    if (header != setup + offset)
+      fail($sformatf("bench: %s header taken %0d cycles after the LAST_TONE write's setup, wanted %0d", name, header - setup, offset));
+
+    // the write's outcome, then the build's once the read behind it is answered
+    apb_read(REG_LAST_TONE, value);
+    if (value !== 32'(slverr ? from_value : to_value))
+      fail($sformatf("LAST_TONE reads %0d after a write of %0d that ended with pslverr %b (was %0d)", value, to_value, slverr, from_value));
+    last_tone_reg = value[11:0];
+    for (int i = 0; apb_irq !== 1'b1; i++) begin
+      @(posedge pclk);
+      if (i == 400) begin
+        fail($sformatf("no read_done within 400 pclk cycles of a read through port 4 behind a %s", name));
+        break;
+      end
+    end
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[EV_REJECT] === 1'b1) begin
+      apb_read(REG_CMD_STATUS, value);
+      code = value[7:4];
+      if (value[3:0] != RACE_LINE)
+        fail($sformatf("CMD_STATUS 0x%02h after a %s for line %0d", value[7:0], name, RACE_LINE));
+    end
+    apb_write(REG_IRQ_STATUS, 32'((1 << EV_REJECT) | (1 << EV_READ_DONE)));
+
+    expect_code = race_code(opcode, slverr ? from_value : to_value);
+    if (code != expect_code && !slverr && code == race_code(opcode, from_value))
+      fail($sformatf("LAST_TONE write of %0d took effect with a %s header taken %0d cycles after its setup, but the command's L was computed with the old value %0d (%s, expected %s): a LAST_TONE write and a bitswap or SRA header within 4 cycles must be refused or take effect for the command's L",
+                     to_value, name, offset, from_value, outcome(code), outcome(expect_code)));
+    else if (code != expect_code)
+      fail($sformatf("%s header taken %0d cycles after the setup of a LAST_TONE write of %0d (was %0d, pslverr %b): %s, expected %s",
+                     name, offset, to_value, from_value, slverr, outcome(code), outcome(expect_code)));
+  endtask
+
+  // every offset for a bitswap and an SRA; a bitswap is rejected either way, while an SRA armed with 2000
+  // keeps its line pending for a superframe, so rst_n clears it
+  task automatic last_tone_against_commands();
+    int opcodes [2] = '{OP_BITSWAP, OP_SRA};
+    apb_write(REG_IRQ_ENABLE, 32'(1 << EV_READ_DONE));
+    foreach (opcodes[k]) begin
+      string outcomes = "";
+      string name = "SRA";
+      if (opcodes[k] == OP_BITSWAP)
+        name = "bitswap";
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        bit refused;
+        int code;
+        int to_value = (opcodes[k] == OP_SRA || last_tone_reg != RACE_HIGH) ? RACE_HIGH : RACE_LOW;
+        if (opcodes[k] == OP_SRA && last_tone_reg != RACE_LOW)
+          write_last_tone(RACE_LOW);
+        last_tone_race(opcodes[k], offset, to_value, refused, code);
+        outcomes = {outcomes, refused ? "r" : "w"};
+        if (code == 0) begin
+          clk_reset(64);
+          repeat (5) @(posedge pclk);
+          apb_write(REG_IRQ_ENABLE, 32'(1 << EV_READ_DONE));
+        end
+      end
+      $display("info: LAST_TONE writes against %s headers %0d to %0d cycles after their setup: %s (r refused, w taken)",
+               name, RACE_FIRST, RACE_LAST, outcomes);
+    end
   endtask
 
   // both staging memories in use: commands that hold them, and the link behind them
