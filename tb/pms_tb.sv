@@ -237,6 +237,9 @@ module pms_tb;
   int          pn_frame_id;
   int          pn_sent [LINES];
 
+  bit          link_watch = 1'b0;
+  int          link_low = 0;
+  longint      link_first_low = -1;
   longint      cut_strobe = -1;
   int          cut_index;
   int          cut_tones;
@@ -691,6 +694,12 @@ module pms_tb;
       // strobes by the 128-cycle rule
       if (pin_sym_strobe && (first_strobe || c - last_accept >= STROBE_GAP))
         strobe_accepted(c);
+
+      if (link_watch && bearer_ready !== 1'b1) begin
+        if (link_low == 0)
+          link_first_low = c;
+        link_low++;
+      end
 
       // beats fill the frame
       if (pin_bearer_valid && bearer_ready) begin
@@ -1588,6 +1597,57 @@ module pms_tb;
       $display("FIGURE symbol_cycles %0d", full_symbol_cycles);
     if (full_symbol_cycles != 0 && full_symbol_cycles != 4096 * phases - (phases - 1))
       fail($sformatf("4,096-tone symbol spans %0d cycles, expected %0d", full_symbol_cycles, 4096 * phases - (phases - 1)));
+    link_at_full_rate();
+  endtask
+
+  // every line maps its full-band page after the long case, and strobes 128 cycles apart keep every lane
+  // reading. The bearer sends one line's frame after another at one beat a cycle, across the strobes, while
+  // a bitswap copies the first line's page.
+  localparam int LINK_LINE = 0;
+  localparam int LINK_SYMBOLS = 20;
+
+  task automatic link_at_full_rate();
+    logic [63:0] beats[$];
+    bit lasts[$];
+    longint at;
+    longint start;
+    longint sent;
+    bit link_done = 0;
+    strobe_now(at);
+    start = at;
+    link_low = 0;
+    link_watch = 1;
+    fork
+      begin
+        beats = '{cmd_header(OP_BITSWAP, LINK_LINE, 1, 0)};
+        lasts = '{1};
+        send_command(beats, lasts, sent, 0, 0);
+      end
+      begin
+        for (int k = 0; k < LINK_SYMBOLS; k++) begin
+          wait_until(at + STROBE_GAP - 2);
+          strobe_now(at);
+        end
+        link_done = 1;
+      end
+      begin
+        int line = LINK_LINE;
+        int count = 0;
+        while (!link_done) begin
+          send_beat(line, {$urandom, $urandom});
+          count++;
+          if (count >= beats_for(case_params[24 + line][15:0])) begin
+            count = 0;
+            line = (line + 1) % LINES;
+          end
+        end
+      end
+    join
+    link_watch = 0;
+    if (link_low != 0)
+      fail($sformatf("bearer_ready low in %0d of %0d cycles from cycle %0d on, at one beat a cycle with every line active: bearer_ready may fall only around reset and when the crossbar cannot take the frame writes",
+                     link_low, cyc - start, link_first_low));
+    wait_cycles(FIRST_VECTOR + CUT_DELAY);
   endtask
 
   task automatic run_pilots();
