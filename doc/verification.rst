@@ -29,9 +29,10 @@ Testbench runs
        flagged sync symbol without a page, five full 4,096-tone data symbols
        compared by CRC (two also tone by tone), rejects of codes 5 and 6
        with ``CMD_STATUS`` read after each, and the counters at the end.
+       Then the bearer link at full rate (see Bearer link at full rate).
        Prints ``FIGURE symbol_cycles``, ``lanes`` and ``read_cycles``.
      - R7, R4 (lanes against crossbar traffic), P1
-     - 93,000
+     - 96,500
    * - ``pilots``
      - The reference model's short case with a 65-tone band over three
        superframes at the shortest legal strobe gap: every symbol compared by
@@ -72,9 +73,11 @@ Testbench runs
        (five beats and three frame words a symbol), and 52 reads of it
        through port 1 to bank 2, one a symbol at offsets of 12 to 24 cycles
        after the loop's first beat, meet every entry of the line's word
-       queue.
+       queue. At the end, ``LAST_TONE`` writes against bitswap and SRA
+       headers (see LAST_TONE against commands) and the cases of Staging
+       memories.
      - R1, R4, R5, R8, R10, R11, P2, P4, P5
-     - 196,500
+     - 232,200
    * - ``resets``
      - Both resets from the start state at their minimum lengths, ``rst_n``
        for 64 ``clk`` cycles and ``presetn`` for 4 ``pclk`` cycles. Then
@@ -235,6 +238,84 @@ run, 39.9 s in the core's and 42.5 s in the top's (``the runs took 42 s in
 all``). The bank's and the top's are over the 40 s budget, by 2.1 and
 2.5 s, and stay listed misses.
 
+The tests of Staging memories, LAST_TONE against commands and Bearer link at
+full rate add 27.2 us of simulated time, 25.2 us of it in ``commands`` (22 us
+for the ``LAST_TONE`` sweep) and 1.9 us in ``workload``. The table compares
+the testbench of commit 2d5b87e (before) with that of commit 3933dcf
+(after), both on the RTL of commit 2d5b87e. Each run was started alone from
+the binary that ``signoff run signoff/pms_top.toml --only bench`` had built,
+two runs at a time, in two rounds that alternated before and after, at a
+load of 2 to 3. The processor times are those of ``/usr/bin/time``, because
+Verilator prints no report for a run that ends with ``$error``, and the
+command's ``rtl_simulation_s`` counts only the runs that pass (3.3 s with
+four of the six failing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (us)
+     - After (us)
+     - Before (s)
+     - After (s)
+   * - ``workload``
+     - 66.4
+     - 68.3
+     - 3.84, 3.61
+     - 4.04, 3.75
+   * - ``pilots``
+     - 83.5
+     - 83.5
+     - 4.78, 4.40
+     - 4.76, 4.54
+   * - ``commands``
+     - 139.1
+     - 164.3
+     - 7.81, 7.72
+     - 9.72, 9.71
+   * - ``resets``
+     - 6.2
+     - 6.2
+     - 0.32, 0.42
+     - 0.32, 0.31
+   * - ``apb``
+     - 25.6
+     - 25.6
+     - 1.29, 1.30
+     - 1.38, 1.26
+   * - ``registers_and_commands``
+     - 79.7
+     - 79.7
+     - 4.78, 4.46
+     - 4.29, 4.31
+   * - Total
+     - 400.4
+     - 427.6
+     - 22.8, 21.9
+     - 24.5, 23.9
+
+The machine simulated about 18 us a second in these rounds. The bench check
+of commit 2d5b87e on the same machine earlier, at a load of about 6, read
+``rtl_simulation_s=28.156``. At the 10 us a second of a loaded machine the
+six runs would take about 43 seconds, over the 40-second limit by about
+3 seconds. A sweep of 26 to 32 cycles in place of 24 to 34 would save about
+8 us.
+
+Runs at 1 and 2 lanes
+---------------------
+
+The sign-off command builds the design at the planned 4 lanes only. The run
+``cut_symbols``, outside the six, gives 17 strobes with gaps of 128 to 143
+cycles on a band of 121 tones, so that every strobe cuts the symbol before it
+at each phase of the vector grid. Every vector must come in its cycle of
+``t + 99 + 4/n`` onward with the right tone and ``pre_data`` 0 (no line has a
+page), each tone due before ``t' + 64`` must be delivered, and ``pre_valid``
+must stay low from ``t' + 64`` until the next symbol's first vector. ``make
+bench-lanes`` builds the testbench with ``PMS_LANES`` at 1, 2 and 4 and runs
+``cut_symbols`` in the four-state simulator. It fails on a non-zero exit, a
+missing ``BENCH PASS`` or ``FIGURE lanes`` line, or any error. Each run takes
+under a second. Its result on the current RTL is under Open failures.
+
 Rejects in the reference model's cases
 ======================================
 
@@ -283,6 +364,80 @@ given 3 cycles after the rise of ``cmd_ready`` at its arm. With the beat
 threshold at -1 this must flag the line and commit it in the next data
 symbol 0. The check fails if the strobe lands between the two bounds, where
 the specification does not decide the outcome.
+
+Staging memories
+================
+
+A standing monitor follows the command link. A bitswap or SRA that passes
+the checks made on receipt takes a staging memory from the cycle after its
+last beat. An armed command has written its 512 page words through the
+engine's one crossbar port, so its memory is certainly in use until at least
+512 cycles after its build could start. A build can start no earlier than
+the command's header, than the start of the build before it (commands are
+built in arrival order), and than the completion of the line's previous
+command. An armed command completes no earlier than the strobe of data
+symbol c - 1 after a sync symbol that follows its build. A command that is
+expected to be rejected at its build counts only while it waits, since the
+reject can come at once. The expected outcome is given by the bench model or
+the case's command table. While two commands certainly hold the memories,
+``cmd_ready`` must be low. A command whose header was taken must not find
+``cmd_ready`` low for 16 cycles before its last patch beat. The monitor
+reports the first three of each and counts the rest.
+
+At the end of ``commands``, each case after its own ``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Check
+   * - Second command while the first builds
+     - An SRA for line 4, then at once an SRA for line 5 with P = 0 and
+       with P = 2, whose last beat is taken in cycle k. A read (P = 0) or an
+       SRA (P = 2) offered from k + 1 must find ``cmd_ready`` low for 32
+       cycles.
+   * - Command waiting for its line
+     - A bitswap for line 4 that is armed and never committed (no strobes),
+       and an SRA for line 4 that waits for it. Once ``cmd_ready`` rises at
+       the end of the first build, a read, and a bitswap for line 8 with P = 0
+       and with P = 1 whose header follows the read's. ``cmd_ready`` must be
+       low for 32 cycles after the bitswap's last beat.
+   * - Read naming port 7
+     - A bitswap for line 4 being built, a read through port 4, and a read
+       naming port 7 right behind it. With only the ``reject`` interrupt
+       enabled, ``apb_irq`` must rise within 8 ``pclk`` cycles of the second
+       read's acceptance, and ``CMD_STATUS`` must read code 7 for line 9.
+
+LAST_TONE against commands
+==========================
+
+A line without a page and one patch of b = 15 on tones 0 to 4095 give
+L = 14 (``LAST_TONE`` + 1), which is 42,014 at ``LAST_TONE`` 3000 and 28,014
+at 2000. A bitswap of this kind is rejected with code 5 at 3000 and with code
+6 at 2000, and an SRA is rejected with code 5 at 3000 and armed at 2000, so
+the command's outcome shows which ``LAST_TONE`` its L was computed with.
+
+The end of ``commands`` sweeps the header from 24 to 34 ``clk`` cycles after
+the cycle in which the write's setup phase begins, once for bitswaps, which
+alternate the write between 3000 and 2000, and once for SRAs, which always
+write 3000 over 2000. A read through port 4 behind each command is answered
+after the build, and ``IRQ_STATUS`` and ``CMD_STATUS`` then give the outcome.
+The write must end with ``apb_pslverr`` and leave ``LAST_TONE`` unchanged, or
+end normally with the new value, and the command's outcome must follow the
+value that ``LAST_TONE`` reads. An SRA that is armed keeps its line pending
+for a superframe, so ``rst_n`` follows it. The run prints which offsets were
+refused.
+
+Bearer link at full rate
+========================
+
+After the long case every line holds a full-band page (L from 64 to 32,768),
+and the end of ``workload`` gives 20 strobes 128 cycles apart, so that every
+symbol is cut and the lanes read their pages all the time. Meanwhile the
+bearer sends one line's frame after another, from line 0, at one beat a
+cycle across the strobes, and a bitswap with no patch copies line 0's page.
+``bearer_ready`` must stay high in every cycle of the 2,561.
 
 Model counterexamples
 =====================
@@ -967,6 +1122,53 @@ limit is 7`` and so passed. ``make acceptance-fault`` was not run on it.
 Open failures
 =============
 
+Four rules fail on the RTL of commit 2d5b87e with the testbench of commit
+3933dcf, in ``signoff run signoff/pms_top.toml --only bench`` and in ``make
+bench-lanes``. The tests stay in until the RTL meets the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Rule
+     - Run
+     - Failure
+   * - A ``LAST_TONE`` write and a bitswap or SRA header within 4 cycles
+     - ``commands``
+     - The write takes effect and the command's L uses the old value, for
+       bitswap headers 29 and 30 cycles after the write's setup (cycles
+       204,811 and 206,195) and SRA headers 28 to 30 (cycles 219,528 to
+       222,777). Writes were refused up to 28 and 27 cycles.
+   * - ``cmd_ready`` low while both staging memories are in use
+     - ``workload``, ``pilots``, ``commands``, ``registers_and_commands``
+     - ``cmd_ready`` is high in the cycle after the second command's last
+       beat while the first builds (cycles 15,074, 2,910, 11,910 and 17,163),
+       and the third command, taken then, waits for a staging memory after
+       its header. In ``commands`` the cases fail at cycles 229,038 (P = 0),
+       229,181 (P = 2), 230,368 (11 cycles after a bitswap with P = 0 beside
+       a waiting command) and 231,556 (1 cycle after, P = 1).
+   * - Codes found on receipt reject the command at once
+     - ``commands``
+     - No reject event within 8 ``pclk`` cycles of the read naming port 7,
+       taken in cycle 231,792.
+   * - ``bearer_ready`` at the full link rate
+     - ``workload``
+     - Low in 96 of 2,561 cycles, from cycle 93,867.
+   * - ``pre_valid`` low from ``t' + 64``
+     - ``cut_symbols`` at 1 and 2 lanes
+     - At 1 lane 12 of the 16 cut symbols deliver a vector 64 to 66 cycles
+       after the strobe, and at 2 lanes 8 deliver one at 64 cycles. The run
+       passes at 4 lanes.
+
+Some of the messages::
+
+    ERROR cycle 204811: LAST_TONE write of 3000 took effect with a bitswap header taken 29 cycles after its setup, but the command's L was computed with the old value 70 (rejected with code 6, expected rejected with code 5): a LAST_TONE write and a bitswap or SRA header within 4 cycles must be refused or take effect for the command's L
+    ERROR cycle 229038: cmd_ready high in cycle k + 1, with the last beat of a second command (P = 0) taken in cycle k = 229037 while the first builds: cmd_ready must be low from k + 1, with both staging memories in use
+    ERROR cycle 231915: no reject event within 8 pclk cycles of a read naming port 7, taken in cycle 231792 behind a read through port 4 that waits for a build: code 7 is found as the command is received, which rejects it at once
+    ERROR cycle 96286: bearer_ready low in 96 of 2561 cycles from cycle 93867 on, at one beat a cycle with every line active: bearer_ready may fall only around reset and when the crossbar cannot take the frame writes
+    ERROR cycle 1774: pre_valid at cycle 1774 (pre_tone 23), 66 cycles after the strobe at 1708 that cut symbol 1 after 23 tones: pre_valid must stay low from t' + 64 until the new symbol's first vector at 1811
+
+
 The ``commands`` run fails in the four-state simulator with the run's own
 seed (run record Testbench inputs away from the clock edge)::
 
@@ -1090,3 +1292,34 @@ Checks weaker than the specification
        from the pins holds it for long, so a partial word or a descriptor
        that waits until the next frame's first beat is not run (see the
        reasoned faults under Current draws).
+   * - ``LAST_TONE`` write against a command without patches
+     - With no page L is 0 at either value, and with a page the write is
+       always refused, so a command with P = 0 cannot show which value its L
+       used. Only P = 1 is run.
+   * - Offsets of the ``LAST_TONE`` sweep
+     - The cycle in which the register file takes the write is not visible
+       at the pins, and it moves with the phase of ``pclk`` against ``clk``.
+       The sweep counts from the start of the setup phase. On the current
+       RTL refusals end at 27 or 28 cycles, so at least four offsets lie on
+       each side of the window. One line and one pair of values are run.
+   * - Staging memories in use
+     - The monitor works from lower bounds (a 512-cycle build, a commit no
+       earlier than the strobe of data symbol c - 1 after a sync symbol), so
+       a memory held longer than the bound is not checked after it. A
+       command expected to be rejected at its build, or sent without an
+       expected outcome, counts only while it waits.
+   * - A wait for a staging memory in the middle of a command
+     - A wait shorter than 16 cycles is not reported.
+   * - Reject of a read naming port 7 at once
+     - Seen through ``apb_irq``, which may follow ``IRQ_STATUS`` 4 ``pclk``
+       cycles late, against a bound of 8 ``pclk`` cycles, so a reject up to
+       about 50 ``clk`` cycles late passes.
+   * - ``bearer_ready`` at the full link rate
+     - One case: frames of lines 0 to 4 in turn across 20 strobes, beside
+       one bitswap without patches for line 0. The build's end is not
+       visible at the pins, and a slower build could outlast the 2,561
+       cycles. The beats do not keep clear of the strobes, so the frames are
+       not compared.
+   * - Runs at 1 and 2 lanes
+     - Only ``cut_symbols`` runs there, with no page on any line, so tone
+       words other than 0 are not compared at 1 and 2 lanes.

@@ -163,6 +163,10 @@ extraction of their final layouts, which equals sign-off's;
 `VIEW_PARASITICS=router` writes them from the router's, as release 1.0 was
 built (runs/027, runs/028). Release 1.0's note is doc/release.rst.
 `make model` runs the commit models (needs the Debian package rumur).
+`make bench-lanes` runs the testbench's `cut_symbols` run at 1, 2 and 4
+mapper lanes in the simulator (Verification, Runs at 1 and 2 lanes). It is not
+part of `make ci`, and it fails on the current RTL at 1 and 2 lanes
+(Verification, Open failures).
 `make acceptance` runs the testbench's workload on the final netlists of all
 levels together (doc/verification.rst, Acceptance on the routed netlist), and
 `make handoff` writes and reads back the hand-off views (doc/integration.rst,
