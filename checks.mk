@@ -63,7 +63,8 @@ LANES_DIR        := $(CHECK_DIR)/lanes
 
 .PHONY: bench-lanes
 
-bench-lanes: $(foreach n,$(BENCH_LANES),bench-lanes-$(n))
+bench-lanes:
+	@status=0; for n in $(BENCH_LANES); do $(MAKE) --no-print-directory bench-lanes-$$n || status=1; done; exit $$status
 
 bench-lanes-%: FORCE
 	@$(if $(value simulate),true,echo "bench-lanes $*: FAIL no simulator command (simulate, in tools/tools.mk)"; false)
