@@ -142,6 +142,19 @@ module pms_engine
   assign tail_slot  = slot_valid[head_slot] ? !head_slot : head_slot;
   assign queue_full = &slot_valid;
 
+  // a staged command waits SETTLE_CYCLES before its build takes LAST_TONE. The register file refuses a
+  // LAST_TONE write from two cycles after the line turns pending, and a write it takes reaches
+  // cfg_last_tone two cycles after its check, so any write not refused is seen by the build.
+  // A read behind it waits in the parser meanwhile, so that a read through port 4 still follows the build.
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
+  logic [1:0][1:0] slot_age;
+  logic            head_settling;
+  logic            read_command;
+
+  assign head_settling = slot_valid[head_slot] && slot_age[head_slot] != SETTLE_CYCLES;
+  assign read_command  = opcode == 4'd3 && beat_last && header_port <= 3'd4;
+
   // parser
   parse_state_t state;
   parse_state_t state_next;
@@ -166,7 +179,7 @@ module pms_engine
 
   always_comb begin
     case (state)
-      PARSE_HEADER: take = head_valid && (!queue_full || !needs_slot);
+      PARSE_HEADER: take = head_valid && (!queue_full || !needs_slot) && !(read_command && head_settling);
       PARSE_READ:   take = 1'b0;
       default:      take = head_valid;
     endcase
@@ -327,13 +340,6 @@ module pms_engine
   logic        probe_active;
   logic [2:0]  probe_port;
   logic [3:0]  start_line;
-
-  // a staged command waits SETTLE_CYCLES before its build takes LAST_TONE. The register file refuses a
-  // LAST_TONE write from two cycles after the line turns pending, and a write it takes reaches
-  // cfg_last_tone two cycles after its check, so any write not refused is seen by the build.
-  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
-
-  logic [1:0][1:0] slot_age;
 
   assign start_line  = slot_line[head_slot];
   assign build_start = slot_valid[head_slot] && slot_age[head_slot] == SETTLE_CYCLES && !build_busy && !build_done
