@@ -88,11 +88,16 @@ set eco_setup_margin 25
 # the leg's hold aim: against the routed repair's setup aim of 25 ps, no hold margin, since sign-off read
 # cmd_valid's leg 20 ps worse for setup and 7.5 ps better for hold than the flow (runs/026)
 set partition_input_hold_aim 0
+# Delay cells of every threshold voltage: the faster ones add more delay at FF for each ps they take at
+# SS (HB3xp67 SLVT about 6 ps at both against 5 and 11 ps for HB2xp67 RVT, over a BUFx2 RVT), which
+# cmd_valid's leg into the core needs, since its window is about 8 ps wide at sign-off (runs/029).
 set partition_input_cells {
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 }
 
 # detailed route; wall time in seconds after which the router stops and leaves its violations
