@@ -239,67 +239,13 @@ all``). The bank's and the top's are over the 40 s budget, by 2.1 and
 2.5 s, and stay listed misses.
 
 The tests of Staging memories, LAST_TONE against commands and Bearer link at
-full rate add 27.2 us of simulated time, 25.2 us of it in ``commands`` (22 us
-for the ``LAST_TONE`` sweep) and 1.9 us in ``workload``. The table compares
-the testbench of commit 2d5b87e (before) with that of commit 3933dcf
-(after), both on the RTL of commit 2d5b87e. Each run was started alone from
-the binary that ``signoff run signoff/pms_top.toml --only bench`` had built,
-two runs at a time, in two rounds that alternated before and after, at a
-load of 2 to 3. The processor times are those of ``/usr/bin/time``, because
-Verilator prints no report for a run that ends with ``$error``, and the
-command's ``rtl_simulation_s`` counts only the runs that pass (3.3 s with
-four of the six failing).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Before (us)
-     - After (us)
-     - Before (s)
-     - After (s)
-   * - ``workload``
-     - 66.4
-     - 68.3
-     - 3.84, 3.61
-     - 4.04, 3.75
-   * - ``pilots``
-     - 83.5
-     - 83.5
-     - 4.78, 4.40
-     - 4.76, 4.54
-   * - ``commands``
-     - 139.1
-     - 164.3
-     - 7.81, 7.72
-     - 9.72, 9.71
-   * - ``resets``
-     - 6.2
-     - 6.2
-     - 0.32, 0.42
-     - 0.32, 0.31
-   * - ``apb``
-     - 25.6
-     - 25.6
-     - 1.29, 1.30
-     - 1.38, 1.26
-   * - ``registers_and_commands``
-     - 79.7
-     - 79.7
-     - 4.78, 4.46
-     - 4.29, 4.31
-   * - Total
-     - 400.4
-     - 427.6
-     - 22.8, 21.9
-     - 24.5, 23.9
-
-The machine simulated about 18 us a second in these rounds. The bench check
-of commit 2d5b87e on the same machine earlier, at a load of about 6, read
-``rtl_simulation_s=28.156``. At the 10 us a second of a loaded machine the
-six runs would take about 43 seconds, over the 40-second limit by about
-3 seconds. A sweep of 26 to 32 cycles in place of 24 to 34 would save about
-8 us.
+full rate add 27.2 us of simulated time (427.6 us in all), 25.2 us of it in
+``commands`` (22 us for the ``LAST_TONE`` sweep) and 1.9 us in ``workload``,
+about 7% more processor time (runs/029). On the RTL of runs/029, at a load
+of about 1, the bench check read ``rtl_simulation_s=26.796``. At the 10 us
+a second of a loaded machine the six runs would take about 43 seconds, over
+the 40-second limit by about 3 seconds, and the limit stays a listed miss
+there.
 
 Runs at 1 and 2 lanes
 ---------------------
@@ -314,7 +260,8 @@ must stay low from ``t' + 64`` until the next symbol's first vector. ``make
 bench-lanes`` builds the testbench with ``PMS_LANES`` at 1, 2 and 4 and runs
 ``cut_symbols`` in the four-state simulator. It fails on a non-zero exit, a
 missing ``BENCH PASS`` or ``FIGURE lanes`` line, or any error. Each run takes
-under a second. Its result on the current RTL is under Open failures.
+under a second, and continuous integration runs it. It passes at 1, 2 and 4
+lanes (runs/029).
 
 Rejects in the reference model's cases
 ======================================
@@ -1122,53 +1069,6 @@ limit is 7`` and so passed. ``make acceptance-fault`` was not run on it.
 Open failures
 =============
 
-Four rules fail on the RTL of commit 2d5b87e with the testbench of commit
-3933dcf, in ``signoff run signoff/pms_top.toml --only bench`` and in ``make
-bench-lanes``. The tests stay in until the RTL meets the rules.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Rule
-     - Run
-     - Failure
-   * - A ``LAST_TONE`` write and a bitswap or SRA header within 4 cycles
-     - ``commands``
-     - The write takes effect and the command's L uses the old value, for
-       bitswap headers 29 and 30 cycles after the write's setup (cycles
-       204,811 and 206,195) and SRA headers 28 to 30 (cycles 219,528 to
-       222,777). Writes were refused up to 28 and 27 cycles.
-   * - ``cmd_ready`` low while both staging memories are in use
-     - ``workload``, ``pilots``, ``commands``, ``registers_and_commands``
-     - ``cmd_ready`` is high in the cycle after the second command's last
-       beat while the first builds (cycles 15,074, 2,910, 11,910 and 17,163),
-       and the third command, taken then, waits for a staging memory after
-       its header. In ``commands`` the cases fail at cycles 229,038 (P = 0),
-       229,181 (P = 2), 230,368 (11 cycles after a bitswap with P = 0 beside
-       a waiting command) and 231,556 (1 cycle after, P = 1).
-   * - Codes found on receipt reject the command at once
-     - ``commands``
-     - No reject event within 8 ``pclk`` cycles of the read naming port 7,
-       taken in cycle 231,792.
-   * - ``bearer_ready`` at the full link rate
-     - ``workload``
-     - Low in 96 of 2,561 cycles, from cycle 93,867.
-   * - ``pre_valid`` low from ``t' + 64``
-     - ``cut_symbols`` at 1 and 2 lanes
-     - At 1 lane 12 of the 16 cut symbols deliver a vector 64 to 66 cycles
-       after the strobe, and at 2 lanes 8 deliver one at 64 cycles. The run
-       passes at 4 lanes.
-
-Some of the messages::
-
-    ERROR cycle 204811: LAST_TONE write of 3000 took effect with a bitswap header taken 29 cycles after its setup, but the command's L was computed with the old value 70 (rejected with code 6, expected rejected with code 5): a LAST_TONE write and a bitswap or SRA header within 4 cycles must be refused or take effect for the command's L
-    ERROR cycle 229038: cmd_ready high in cycle k + 1, with the last beat of a second command (P = 0) taken in cycle k = 229037 while the first builds: cmd_ready must be low from k + 1, with both staging memories in use
-    ERROR cycle 231915: no reject event within 8 pclk cycles of a read naming port 7, taken in cycle 231792 behind a read through port 4 that waits for a build: code 7 is found as the command is received, which rejects it at once
-    ERROR cycle 96286: bearer_ready low in 96 of 2561 cycles from cycle 93867 on, at one beat a cycle with every line active: bearer_ready may fall only around reset and when the crossbar cannot take the frame writes
-    ERROR cycle 1774: pre_valid at cycle 1774 (pre_tone 23), 66 cycles after the strobe at 1708 that cut symbol 1 after 23 tones: pre_valid must stay low from t' + 64 until the new symbol's first vector at 1811
-
-
 The ``commands`` run fails in the four-state simulator with the run's own
 seed (run record Testbench inputs away from the clock edge)::
 
@@ -1299,9 +1199,10 @@ Checks weaker than the specification
    * - Offsets of the ``LAST_TONE`` sweep
      - The cycle in which the register file takes the write is not visible
        at the pins, and it moves with the phase of ``pclk`` against ``clk``.
-       The sweep counts from the start of the setup phase. On the current
-       RTL refusals end at 27 or 28 cycles, so at least four offsets lie on
-       each side of the window. One line and one pair of values are run.
+       The sweep counts from the start of the setup phase. Refusals end at
+       27 cycles for bitswaps and 28 for SRAs (runs/029), so at least four
+       offsets lie on each side of the window. One line and one pair of
+       values are run.
    * - Staging memories in use
      - The monitor works from lower bounds (a 512-cycle build, a commit no
        earlier than the strobe of data symbol c - 1 after a sync symbol), so

@@ -71,6 +71,9 @@ done
 # reset from an unknown state, and a shift through every scan chain of the placed levels
 make xcheck > "$out/xcheck.log" 2>&1
 record xcheck $?
+# the testbench's cut symbols at 1, 2 and 4 lanes, which the sign-off bench runs at 4 only
+make bench-lanes > "$out/bench-lanes.log" 2>&1
+record bench-lanes $?
 make scan-sim > "$out/scan-sim.log" 2>&1
 record scan-sim $?
 
