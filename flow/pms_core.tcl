@@ -64,6 +64,10 @@ set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 10
 set shift_hold_data_setup_room 100
+
+# the routed repair makes rounds for any gain: on the layout of commit fcaf1ac (runs/029) it stopped 2.7 ps
+# short on cmd_data into the skid registers, undoing rounds that gained too little
+set eco_all_gains 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set scan_enable_fanout 24
