@@ -84,7 +84,8 @@ inputs_cts       = $(B)/$(1)/3_place.odb $(call sdc,$(1)) $(call shift_sdc,$(1))
 inputs_grt       = $(B)/$(1)/4_cts.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/global_route.tcl flow/port_clocks.tcl $(SETTINGS_HOOK)
 inputs_drt       = $(B)/$(1)/5_grt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/detail_route.tcl $(SETTINGS_HOOK)
 inputs_eco       = $(B)/$(1)/5_drt.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/eco.tcl \
-                   flow/partition_inputs.tcl flow/scan_tree_span.tcl $(ECO_HOOK) $(ECO_DRC_HOOK) $(SETTINGS_HOOK)
+                   flow/partition_inputs.tcl flow/scan_tree_span.tcl flow/shift_hold_routed.tcl $(ECO_HOOK) $(ECO_DRC_HOOK) \
+                   $(SETTINGS_HOOK)
 inputs_final     = $(B)/$(1)/5_eco.odb $(call sdc,$(1)) $(call shift_sdc,$(1)) flow/common.tcl flow/$(1).tcl flow/final.tcl
 inputs_gds       = $(B)/$(1)/6_final.def $(call block_lefs,$(1)) $(call block_gds,$(1)) flow/merge_gds.py
 inputs_views     = $(B)/$(1)/6_final.def $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call block_lefs,$(1)) flow/view_parasitics.tcl

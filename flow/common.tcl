@@ -129,32 +129,6 @@ proc repair_shift_hold {parasitics margin cells} {
   read_shift_mode $parasitics
   set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet */scan_in*]]
 
-  # with shift_hold_data_setup_room, flop data pins under the margin in mode shift are padded as well where
-  # mode func leaves them that much setup slack: the core's legs from cfg_pilot_seq into pilot_q met hold in
-  # mode func and missed it by 3.5 ps at FF in mode shift at sign-off (runs/029)
-  if {[info exists ::shift_hold_data_setup_room]} {
-    set candidates {}
-    foreach pin [get_pins -quiet */D] {
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack < $margin} {
-        lappend candidates [get_full_name $pin]
-      }
-    }
-    read_constraints_after_tree $parasitics
-    set roomy {}
-    foreach name $candidates {
-      set setup [get_property [get_pins $name] slack_max]
-      if {$setup ne "" && $setup > $::shift_hold_data_setup_room} {
-        lappend roomy $name
-      }
-    }
-    puts "shift hold: [llength $candidates] data pins under $margin ps, [llength $roomy] with setup room"
-    read_shift_mode $parasitics
-    foreach name $roomy {
-      lappend scan_inputs [get_pins $name]
-    }
-  }
-
   # the first flop of each chain, or a partition's scan input, fed from the level's scan ports, may get a
   # larger margin: at the top they lost 31 ps or more of hold slack between global route and sign-off
   set port_fed {}

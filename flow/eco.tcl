@@ -11,6 +11,20 @@ write_spef $build_dir/5_drt.spef
 read_constraints_after_tree [list read_spef $build_dir/5_drt.spef]
 report_stage 5_drt
 
+# hold in mode shift on legs from input ports, on the routed parasitics (flow/shift_hold_routed.tcl)
+if {[info exists shift_hold_ports]} {
+  source $flow_dir/shift_hold_routed.tcl
+  unset_dont_use $hold_cells
+  repair_routed_shift_hold $shift_hold_ports $hold_margin $hold_cells $shift_hold_port_setup_room \
+    [list read_spef $build_dir/5_drt.spef] [list apply {{} {
+      extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+      write_spef $::build_dir/5_eco_shift.spef
+      read_spef $::build_dir/5_eco_shift.spef
+    }}] [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -droute_time_limit $route_time_limit -output_drc $build_dir/reports/5_eco_shift_drc.rpt]
+  set_dont_use $hold_cells
+}
+
 # the last misses are repaired on the routed layout: each round sizes and buffers, adds hold cells,
 # routes what changed and extracts again, and a round that loses is undone
 unset_dont_use $hold_cells

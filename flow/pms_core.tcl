@@ -63,11 +63,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 10
-set shift_hold_data_setup_room 100
-
-# the routed repair makes rounds for any gain: on the layout of commit fcaf1ac (runs/029) it stopped 2.7 ps
-# short on cmd_data into the skid registers, undoing rounds that gained too little
-set eco_all_gains 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set scan_enable_fanout 24
@@ -77,3 +72,13 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15}
 
 # detailed route; wall time in seconds after which the router stops and leaves its violations
 set route_time_limit 1500
+
+# ECO stage
+# the settings inputs' legs, with a minimum delay of 25 ps in mode func and none in mode shift, are
+# brought to the hold margin in mode shift on the routed layout where func keeps this much setup slack
+set shift_hold_ports {cfg_last_tone[*] cfg_pilot_seq[*] stat_addr[*]}
+set shift_hold_port_setup_room 20
+
+# the routed repair makes rounds for any gain: on the layout of commit fcaf1ac (runs/029) it stopped 2.7 ps
+# short on cmd_data into the skid registers, undoing rounds that gained too little
+set eco_all_gains 1
