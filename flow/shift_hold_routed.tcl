@@ -17,13 +17,8 @@ proc repair_routed_shift_hold {ports margin cells setup_room parasitics extract 
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] != 1} {
       continue
     }
-    set listed 0
-    foreach pattern $ports {
-      if {[string match $pattern [$bterm getName]]} {
-        set listed 1
-      }
-    }
-    if {!$listed} {
+    regsub {\[[0-9]+\]$} [$bterm getName] {} bus
+    if {[lsearch -exact $ports $bus] < 0} {
       continue
     }
     set inst [[lindex [$net getITerms] 0] getInst]
