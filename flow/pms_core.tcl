@@ -78,7 +78,3 @@ set route_time_limit 1500
 # brought to the hold margin in mode shift on the routed layout where func keeps this much setup slack
 set shift_hold_ports {cfg_last_tone cfg_pilot_seq stat_addr}
 set shift_hold_port_setup_room 20
-
-# the routed repair makes rounds for any gain: on the layout of commit fcaf1ac (runs/029) it stopped 2.7 ps
-# short on cmd_data into the skid registers, undoing rounds that gained too little
-set eco_all_gains 1

@@ -146,7 +146,10 @@ coverage and mutant checks at every level, the flow at full size through
 detailed routing, the ECO stage and fill at every level, equivalence of each
 final netlist, early sign-off on each placed layout, the floorplan and scan
 target check, the four-state reset check, the scan flush through every chain
-and each level's furthest stage against `signoff/pending`.
+the testbench's cut symbols at 1, 2 and 4 lanes, and each level's furthest
+stage against `signoff/pending`: routed, with no router violation in the ECO
+stage's last check, and no negative setup slack or hold slack at either
+corner that the list does not name.
 
 `make` builds every level to GDS, the partitions' abstracts and timing views,
 the pictures, and the floorplan and equivalence checks. `make signoff` builds,
@@ -164,9 +167,8 @@ extraction of their final layouts, which equals sign-off's;
 built (runs/027, runs/028). Release 1.0's note is doc/release.rst.
 `make model` runs the commit models (needs the Debian package rumur).
 `make bench-lanes` runs the testbench's `cut_symbols` run at 1, 2 and 4
-mapper lanes in the simulator (Verification, Runs at 1 and 2 lanes). It is not
-part of `make ci`, and it fails on the current RTL at 1 and 2 lanes
-(Verification, Open failures).
+mapper lanes in the simulator (doc/verification.rst, Runs at 1 and 2 lanes),
+and `make ci` runs it too.
 `make acceptance` runs the testbench's workload on the final netlists of all
 levels together (doc/verification.rst, Acceptance on the routed netlist), and
 `make handoff` writes and reads back the hand-off views (doc/integration.rst,
