@@ -34,11 +34,8 @@ set_output_delay {*}$outside -max 353 [get_ports bearer_ready]
 set_output_delay {*}$outside -min 0 [get_ports bearer_ready]
 
 # command link, through the top's port buffers
-# cmd_valid and cmd_last take 10 ps of the top leg's hold share: they also decide cmd_ready, so their
-# longest paths in the core reach the budget, and the top's leg had no window left between the two
 set_input_delay {*}$outside -max 413 [get_ports {cmd_valid cmd_last cmd_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cmd_data[*]}]
-set_input_delay {*}$outside -min -10 [get_ports {cmd_valid cmd_last}]
+set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_last cmd_data[*]}]
 set_output_delay {*}$outside -max 388 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 

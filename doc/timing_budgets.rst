@@ -263,14 +263,6 @@ reference and the core's clock pin part (5% of about 0.58 ns late and of
 the top's mean. 20 ps for the buffer, 46 ps for the derate and the tree's
 30 ps skew bound give 95 ps.
 
-``cmd_valid`` and ``cmd_last`` also decide ``cmd_ready`` in the cycle in
-which a beat is taken (Mweelrea-PMS interface, Commands), so their longest
-paths in the core reach the 413 ps budget. The top's legs for them then had
-no window left between the core's setup and hold constraints (setup
--0.6 ps on ``cmd_last`` and hold -4.2 ps on ``cmd_valid`` at the top's
-sign-off, runs/029), and the core takes 10 ps of their hold share: their
-minimum input delay is -10 ps, against 0 for ``cmd_data``.
-
 Every other core port is registered on both sides, and its budget follows the
 equal split. The settings and ``stat_addr`` then take 385 ps in place of 395,
 because with 395 the core's sign-off missed setup by 1.3 ps from

@@ -28,15 +28,9 @@ modes = ["func"]
 output_ns = [0.0, 0.353]
 
 [[timing.port]]
-name = "cmd_data"
+name = ["cmd_valid", "cmd_last", "cmd_data"]
 modes = ["func"]
 input_ns = [0.0, 0.413]
-
-# the valid and last inputs take 10 ps of the top leg's hold share (Timing budgets, Framer core)
-[[timing.port]]
-name = ["cmd_valid", "cmd_last"]
-modes = ["func"]
-input_ns = [-0.010, 0.413]
 
 [[timing.port]]
 name = "cmd_ready"
