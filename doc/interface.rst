@@ -345,7 +345,8 @@ A line takes one uncommitted command at a time. A later command for the same
 line waits, holding its staging memory, until the first one completes. Two
 commands can be held; ``cmd_ready`` is low while both staging memories are
 in use and while a read command is carried out, for a read through port 4
-including its wait for a build. Commands are built in arrival order, so a waiting command also holds
+including its wait for a build, and in the cycle after a command of one beat
+is taken. Commands are built in arrival order, so a waiting command also holds
 back commands behind it. A read command takes no staging memory and is not
 held back by a waiting command.
 

@@ -579,52 +579,70 @@ module pms_engine
   end
 
   // ready is decided on the beats taken at the port, since the parser sees each beat a cycle later
-  // from the skid buffer. A command still being received keeps ready high, because the free memory is its own.
+  // from the skid buffer. A command still being received keeps ready high, because the free memory is
+  // its own. Header fields are used from the register that takes them, so ready is low in the cycle after
+  // a command of one beat, and that command counts a cycle after it is taken; a patch beat that ends a
+  // command counts at once.
   logic       accept;
   logic       rx_header;
-  logic       rx_open;
-  logic [8:0] rx_index;
+  logic       rx_single;
+  logic       rx_passed;
+  logic [3:0] rx_opcode;
+  logic [8:0] rx_count;
   logic [8:0] rx_patches;
+  logic [2:0] rx_port;
+  logic [8:0] rx_index;
   logic       rx_page;
-  logic       rx_count_fault;
-  logic       rx_stage;
-  logic       rx_read;
+  logic       rx_count_ok;
+  logic       rx_open;
+  logic       rx_due;
+  logic       single_stage;
+  logic       single_read;
+  logic       patch_stage;
   logic [1:0] held;
   logic [1:0] held_next;
   logic       reading;
   logic       reading_next;
 
-  assign accept         = cmd_valid && cmd_ready;
-  assign rx_page        = cmd_data[63:60] == 4'd1 || cmd_data[63:60] == 4'd2;
-  assign rx_count_fault = cmd_data[55:47] == '0 || cmd_data[55:47] > 9'd256;
-
-  // the beat completes a command that takes a staging memory, or is a read that will be carried out
-  assign rx_stage = rx_header ? rx_page && cmd_last && cmd_data[46:38] == '0 && !rx_count_fault
-                              : rx_open && cmd_last && rx_index == rx_patches - 1'b1;
-  assign rx_read  = rx_header && cmd_data[63:60] == 4'd3 && cmd_last && cmd_data[55:53] <= 3'd4;
+  assign accept = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_header <= 1'b1;
-      rx_open   <= 1'b0;
-    end else if (accept) begin
-      rx_header <= cmd_last;
-      if (rx_header)
-        rx_open <= rx_page && !rx_count_fault && cmd_data[46:38] != '0 && cmd_data[46:38] <= 9'd256;
-      else if (rx_index == rx_patches - 1'b1)
-        rx_open <= 1'b0;
+      rx_single <= 1'b0;
+      rx_passed <= 1'b0;
+    end else begin
+      rx_single <= accept && rx_header && cmd_last;
+      if (accept) begin
+        rx_header <= cmd_last;
+        rx_passed <= !rx_header && (rx_passed || rx_due);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      rx_index   <= rx_header ? '0 : rx_index + 1'b1;
-      rx_patches <= rx_header ? cmd_data[46:38] : rx_patches;
+    if (accept && rx_header) begin
+      rx_opcode  <= cmd_data[63:60];
+      rx_count   <= cmd_data[55:47];
+      rx_patches <= cmd_data[46:38];
+      rx_port    <= cmd_data[55:53];
     end
+    if (accept)
+      rx_index <= rx_header ? '0 : rx_index + 1'b1;
   end
 
-  assign held_next    = held + 2'(accept && rx_stage) - 2'(build_done);
-  assign reading_next = (reading || (accept && rx_read)) && !read_finish;
+  // a command of one beat that takes a staging memory or is a read, and a patch beat that ends a command
+  // taking one; after its counted beats a command only drops beats
+  assign rx_page      = rx_opcode == 4'd1 || rx_opcode == 4'd2;
+  assign rx_count_ok  = rx_count != '0 && rx_count <= 9'd256;
+  assign single_stage = rx_single && rx_page && rx_count_ok && rx_patches == '0;
+  assign single_read  = rx_single && rx_opcode == 4'd3 && rx_port <= 3'd4;
+  assign rx_open      = rx_page && rx_count_ok && rx_patches != '0 && rx_patches <= 9'd256 && !rx_passed;
+  assign rx_due       = rx_index == rx_patches - 1'b1;
+  assign patch_stage  = accept && !rx_header && cmd_last && rx_open && rx_due;
+
+  assign held_next    = held + 2'(single_stage) + 2'(patch_stage) - 2'(build_done);
+  assign reading_next = (reading || single_read) && !read_finish;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -637,7 +655,8 @@ module pms_engine
   end
 
   always_ff @(posedge clk) begin
-    cmd_ready <= !rst_in && !rst && cmd_count_next < 2'd2 && held_next != 2'd2 && !reading_next;
+    cmd_ready <= !rst_in && !rst && cmd_count_next < 2'd2 && held_next != 2'd2 && !reading_next
+              && !(accept && rx_header && cmd_last);
   end
 
   logic [PORTS-1:0] probe_finish;
