@@ -417,9 +417,9 @@ parasitics without every 50th net.
 Results
 -------
 
-The top was rebuilt after release 1.0 (runs/028), and ``make handoff`` has
-not run on that top: its views and their read-back below are those of
-release 1.0's top. The bank's and the core's layouts are unchanged.
+``make handoff`` has not run on the layouts of runs/029, whose core and top
+are new: the views and their read-back below are those of release 1.0. The
+bank's layout is unchanged since.
 
 ``make handoff`` ran again on the release 1.0 clone (commit 32f3fd7) on the
 released layouts, from 23:37 on 2026-12-26 to 00:29, beside the top's whole
@@ -780,13 +780,12 @@ top's slices and as ``top > u_bank2`` from the slices into a bank.
 Results
 -------
 
-The run of ``make signoff`` of runs/028 timed the layouts of commit
-4d68cd3 (the bank and the core of release 1.0 and the top rebuilt on views
-from OpenROAD's extraction) on its own three runs' parasitics (``make
-flat-timing-signoff``, 08:29 to 08:50 on 2026-12-27). The figures rest on the typical-only
-SRAM views and are estimates on every SRAM path.
+The layouts of commit 16fc656 were timed on the parasitics of their own
+three whole sign-off runs (``make flat-timing-signoff``, 23:49 on
+2026-12-27 to 00:29, runs/029). The figures rest on the typical-only SRAM
+views and are estimates on every SRAM path.
 
-.. list-table:: Flat timing on sign-off's parasitics, runs/028, worst slack (ps) and failing endpoints
+.. list-table:: Flat timing on sign-off's parasitics, runs/029, worst slack (ps) and failing endpoints
    :header-rows: 1
 
    * - Mode
@@ -797,38 +796,33 @@ SRAM views and are estimates on every SRAM path.
      - Worst edge path, hold
    * - func
      - SS
-     - 11.4
-     - 21.1
+     - 14.2
+     - 23.4
      - 0
-     - 21.1 (``u_bank2 > top``)
+     - 42.1 (``u_bank2 > top``)
    * - func
      - FF
      - not timed
-     - 9.5
+     - 9.6
      - 0
-     - 14.0 (``top > u_core``)
+     - 17.3 (``top > u_core``)
    * - shift
      - SS
-     - 4,701.2
-     - 21.1
+     - 4,789.5
+     - 23.4
      - 0
-     - 21.1 (``u_bank2 > top``)
+     - 42.1 (``u_bank2 > top``)
    * - shift
      - FF
      - not timed
-     - 9.5
+     - 9.6
      - 0
-     - 15.1 (``top > u_core``)
+     - 17.2 (``top > u_core``)
 
-No endpoint fails. The command legs into the core, which missed hold at FF
-on release 1.0's top, now hold +14.0 ps (``func``) and +15.1 ps
-(``shift``) at their worst partition-edge path, and the worst hold path of
-the subsystem at FF (+9.5 ps) lies elsewhere. The same sessions on
-OpenROAD's extraction of the same layouts (``make flat-timing
-FLAT_PARASITICS=openroad``, before the whole run) read the same figures.
-The top was repaired against views written from that extraction, so its
-own timing and flat timing now agree on the core's command inputs
-(runs/027, runs/028).
+No endpoint fails. The worst setup path through a partition edge is
+``top > u_core`` (+14.2 ps), the command legs into the core. The layouts of
+commit 4d68cd3 (runs/028) met the same sessions with setup +11.4 ps and hold
++9.5 ps at FF.
 
 Release 1.0's layouts, below, failed this step.
 

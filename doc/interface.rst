@@ -1,6 +1,6 @@
-=====================
+======================
 Mweelrea-PMS interface
-=====================
+======================
 
 Mweelrea-PMS frames and maps one vectored group of 16 VDSL2 lines. This
 document gives what is seen at the subsystem's ports and registers, fully

@@ -238,6 +238,11 @@ run, 39.9 s in the core's and 42.5 s in the top's (``the runs took 42 s in
 all``). The bank's and the top's are over the 40 s budget, by 2.1 and
 2.5 s, and stay listed misses.
 
+In the whole runs of runs/029 (the testbench and RTL of commit 16fc656),
+side by side on a shared machine, the bench check read
+``rtl_simulation_s=39.703`` in the bank's run and ``37.963`` in the core's,
+within the 40 s budget.
+
 The tests of Staging memories, LAST_TONE against commands and Bearer link at
 full rate add 27.2 us of simulated time (427.6 us in all), 25.2 us of it in
 ``commands`` (22 us for the ``LAST_TONE`` sweep) and 1.9 us in ``workload``,

@@ -110,3 +110,16 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 028,pms_top,acceptance,291384,,,,,,,,workload on the final netlists of all levels in make signoff of 4d68cd3: read_cycles 8 from random seed 1 and all ones
 028,pms_top,signoff,,6352,,1.7,0.0,7.5,,pass,SIGNOFF PASS: 29 pass; recorded; levels pass on this run's partitions; ir 1.04%; make signoff of 4d68cd3; layout of 4d68cd3 (DEF a9ad29ff); testbench runs 42.5 s
 028,flat,signoff,,,,11.4,0.0,9.5,,,flat timing on the closure run's parasitics (make signoff of 4d68cd3): no miss in either mode (func setup +11.4 ps at SS; hold +9.5 ps at FF in both modes); the step passes
+029,pms_top,final,,,,0.0,0.0,-9.8,,0,commit 02abcc9: new flow gate fails hold_fast_pms_top (cmd_valid into the core); sign-off timing-only: setup +5.3 ps; hold -1.9 ps at FF on cmd_valid
+029,pms_core,signoff-timing,,,,2.3,,-3.5,,,commit 8808f39: hold -3.5 ps at FF in mode shift from cfg_pilot_seq[217] into pilot_q
+029,pms_core,final,,,,-2.7,-10.6,6.5,,0,commit fcaf1ac: data pins padded for shift hold on estimates; sign-off timing-only: setup +0.9 ps; shift hold -1.3 ps
+029,pms_top,signoff-timing,,,,-0.6,,-4.2,,,commit 313b1bc: cmd_last setup and cmd_valid hold into the core; every command and bearer leg within 2 ps of both limits
+029,pms_core,final,,,,-3.8,-7.2,2.7,,0,commit cdf90b1: -10 ps minimum input delay on cmd_valid and cmd_last; reverted
+029,pms_bank,final,41835,6174,63.2,3.0,0.0,13.6,,0,commit 16fc656: layout unchanged (DEF 45bf9b37); flow gate pass
+029,pms_core,final,81508,12940,67.4,2.7,0.0,2.3,,0,commit 16fc656 (DEF adf5bbbc); flow gate pass; sign-off timing-only: setup +3.0 ps; hold +0.46 ps
+029,pms_top,final,48259,6655,79.6,0.0,0.0,4.9,,0,commit 16fc656 (DEF f79246fa); flow gate pass; sign-off timing-only: setup +10.7 ps; hold +11.5 ps
+029,pms_bank,signoff,,6174,,16.0,,13.5,,pass,SIGNOFF PASS: 28 pass; recorded; commit 16fc656; testbench runs 39.7 s
+029,pms_top,acceptance,297107,,,,,,,,workload on the final netlists of all levels of commit 16fc656: read_cycles 8 from random seed 1 and all ones
+029,flat,signoff,,,,14.2,0.0,9.6,,,flat timing on the whole runs' parasitics of commit 16fc656: no miss in either mode
+029,pms_core,signoff,,12940,,3.0,,0.46,,pass,SIGNOFF FAIL: 27 pass; goals fails (die area 23007 um2 against at most 23000); commit 16fc656; testbench runs 38.0 s
+029,pms_top,signoff,,,,,,,,,whole run of commit 16fc656 not finished within the session: 21 checks reported; every one pass or not applicable

@@ -9,7 +9,7 @@ pms_bank,excepted_endpoints,0
 pms_bank,exceptions,4
 pms_bank,hold_slack_ns,0.013483
 pms_bank,period_ns,0.7076
-pms_bank,power_mw,178.022
+pms_bank,power_mw,178.173
 pms_bank,setup_slack_ns,0.015986
 pms_bank,synth_cells,28691
 pms_bank,timed_endpoints,41974
