@@ -6,7 +6,7 @@ set ram_height [expr {double([$sram_master_obj getHeight]) / $dbu}]
 set x_step 0.432
 set y_step 2.16
 set core_width [expr {ceil($core_width / $x_step) * $x_step}]
-set core_height [expr {ceil($core_area / $core_width / $y_step) * $y_step}]
+set core_height [expr {min(ceil($core_area / $core_width / $y_step) * $y_step, $core_height_max)}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -6,6 +6,9 @@ set utilization 0.64
 # high, 131 steps of 2.16 um, because 1.232 rounds up to 285.12 um and breaks the die area goal
 set growth 1.225
 set core_width 75.0
+# the frozen outline holds the core at 131 rows of 2.16 um (die area goal 23,000 um2); the RTL of commit
+# 16fc656 grew the placed cells by 72 um2 and the area-derived height by one row (runs/029)
+set core_height_max 282.96
 set macro_halo 2.0
 
 # staging SRAMs, stacked at the west edge beside the command pins
