@@ -300,10 +300,11 @@ on 2026-12-27 and 28:
        timing audit's ``sdc`` check alone took 4,970 s
    * - ``pms_top``, whole run (from 23:41)
      - not finished
-     - stopped at the end of the session with 21 checks reported, every one
-       passing or not applicable (slack, electrical, gatesim and mutants
-       among them); its ``levels`` check would have failed on the core's
-       verdict
+     - stopped at the end of the session with 26 checks reported, every one
+       passing or not applicable (slack, electrical, gatesim, mutants, LVS
+       and the timing audit among them); routing, power, IR, DRC, levels
+       and goals had not reported, and ``levels`` would have failed on the
+       core's verdict
    * - ``check-final`` at each level, ``check``, ``xcheck``, ``scan-sim``
      - pass
      - SLVT 5.8%, 12.0%, 3.1%; utilization 63.2% and 67.4%; ``pre_``
@@ -366,3 +367,23 @@ rounded the core up by one row of 2.16 um, to 75.17 x 285.12 um (die 79.49 x
 289.44 um). Its placed utilization is 63.99%. The outline froze the core at
 282.96 um, where placement would be about 64.5%, at the edge of the target's
 half point. The miss stands in ``signoff/pending``.
+
+Commit c966537 holds the core's height at 282.96 um. Rebuilt from nothing
+(with the bank and the top), the core's die is 79.488 x 287.28 um (22,835
+um2), it places at 64.41% against 64% within half a point, and every level
+passes the flow gate (core WNS 0, hold +3.8 ps at FF; top WNS 0, hold
++3.2 ps). The core's timing-only sign-off run on it::
+
+    PASS  electrical   13 of 13 items passed, 585 s
+    PASS  slack        36 of 36 items passed, 587 s
+    figures: period_ns=0.7076 setup_slack_ns=0.012806 hold_slack_ns=0.002789
+
+The top's, on the top rebuilt with that core::
+
+    PASS  electrical   13 of 13 items passed, 1512 s
+    PASS  slack        36 of 36 items passed, 1513 s
+    figures: period_ns=0.7076 setup_slack_ns=0.008689 hold_slack_ns=0.010352
+
+Equivalence of both final netlists and early sign-off of both placed layouts
+passed. These layouts (core ``a5110925``, top ``b86a37a9``) have had no
+whole sign-off run, flat timing or project checks on the final layout.

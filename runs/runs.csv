@@ -123,3 +123,5 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 029,flat,signoff,,,,14.2,0.0,9.6,,,flat timing on the whole runs' parasitics of commit 16fc656: no miss in either mode
 029,pms_core,signoff,,12940,,3.0,,0.46,,pass,SIGNOFF FAIL: 27 pass; goals fails (die area 23007 um2 against at most 23000); commit 16fc656; testbench runs 38.0 s
 029,pms_top,signoff,,,,,,,,,whole run of commit 16fc656 not finished within the session: 21 checks reported; every one pass or not applicable
+029,pms_core,final,80034,12827,67.0,1.7,0.0,3.8,,0,commit c966537: core held at 282.96 um (DEF a5110925; die area 22835 um2; placed 64.41%); flow gate pass; sign-off timing-only: setup +12.8 ps; hold +2.8 ps
+029,pms_top,final,49999,6826,80.0,0.0,0.0,3.2,,0,commit c966537 (DEF b86a37a9); flow gate pass; sign-off timing-only: setup +8.7 ps; hold +10.4 ps

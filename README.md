@@ -13,105 +13,118 @@ table bank partition (`pms_bank`), with 98 SRAMs.
 
 ![Routed top level](doc/images/pms_top_routed.png)
 
-The picture shows the routed top of commit 4d68cd3: the core in the west
+The picture shows the routed top of commit c966537: the core in the west
 column, the four banks stacked on the east, and the crossbar slices of banks
 1 and 2 in the channel between them.
 
 ## Status
 
-**Every level is signed off and flat timing passes on the layouts of commit
-4d68cd3** (runs/028): one run of `make signoff SIGNOFF_RECORD=1` on a clean
-checkout of that commit, from 03:58 to 08:50 on 2026-12-27, with the
-build folder of the round before (its content checks found every layout
-current). The bank and the core are release 1.0's layouts (final DEF
-`45bf9b37` and `5182aa9c`). The top (`a9ad29ff`) was rebuilt on partition
-timing views written from OpenROAD's extraction, which equals sign-off's,
-and with repeaters on the `test_mode` tree's 363 um crossing under bank 3.
-Commit f9dfdd1 after it corrects the Makefile so that a checkout without a
-build folder makes those views too; a clean build of it gave the same
-partition layouts and byte-identical views (runs/028). The RTL is frozen
-(commit 21aebdc, with one change to the bank's request queue in commit
-4396c64, runs/018) and the outline is the locked one (die 483.84 x 774.144
-um, 1.6:1).
+**Four interface defects are mended and the flow gate holds hold, the ECO
+stage's routing and unrouted nets (runs/029).** The RTL changes a staged
+command's build start (it waits three cycles, so that a `LAST_TONE` write
+that the register file takes is seen by its L), `cmd_ready` (decided on the
+beats taken at the port), the crossbar slice's arbitration (framing ports
+before port 4) and the bank sequencer's stop at 1 and 2 lanes. Each defect
+has a test in the testbench that failed on the RTL before the mend and
+passes after it. The bank's netlist and layout are unchanged at 4 lanes;
+the core and the top were laid out again from commit 16fc656 (final DEF
+checksums: bank `45bf9b37`, core `adf5bbbc`, top `f79246fa`). The outline
+is the locked one (die 483.84 x 774.144 um, 1.6:1).
 
-**Release 1.0 is commit 32f3fd7** (doc/release.rst, runs/027), the last run
-with the sign-off command's release bars; its layouts miss flat timing by
-5.9 ps of hold at FF, and its hand-off views are built from them. The run
-of runs/028 wrote its figures to `runs/signoff.csv` (`--record`), and so
-ran without the release bars, which compare a run's figures with that
-record.
-
-The run of runs/028, step by step (`build/signoff/steps/summary.txt`):
+Sign-off of the layouts of commit 16fc656, on a clean checkout of that
+commit with the build folder of the flow run that made them:
 
 | Step | Result | Figures |
 |---|---|---|
-| `pms_bank`, whole sign-off run | SIGNOFF PASS, 28 checks | setup +16.0 ps, hold +13.5 ps, 178.0 mW |
-| `pms_core`, whole sign-off run | SIGNOFF PASS, 28 checks | setup +5.7 ps, hold +0.2 ps, 38.4 mW |
-| `pms_top`, whole sign-off run | SIGNOFF PASS, 29 checks | setup +1.7 ps, hold +7.5 ps (the partitions through their views), 772.0 mW, IR drop 1.04%, DRC and LVS pass, levels pass |
-| Final layout checks, floorplan, four-state reset, scan shift | pass | |
-| Acceptance on the assembled final netlists | pass | 8-cycle reads, aligned vectors, from random seed 1 and all ones |
-| Flat timing on sign-off's parasitics | pass | func: setup +11.4 ps (SS), hold +21.1 ps (SS), +9.5 ps (FF); shift: hold +21.1 ps (SS), +9.5 ps (FF); no endpoint fails |
+| `pms_bank`, whole sign-off run | SIGNOFF PASS, 28 checks | setup +16.0 ps, hold +13.5 ps, 178.2 mW |
+| `pms_core`, whole sign-off run | SIGNOFF FAIL: 27 pass, `goals` fails | die area 23,007 um2 against at most 23,000 (`signoff/pending`); setup +3.0 ps, hold +0.46 ps, 38.7 mW; DRC, LVS and IR pass |
+| `pms_top`, whole sign-off run | not finished | stopped at the session's end with 26 checks reported, all passing or not applicable (slack, electrical, LVS and the timing audit among them); routing, power, IR, DRC, levels and goals had not reported, and levels would have failed on the core's verdict |
+| `pms_top`, timing only (`--only slack,electrical`) | pass | setup +10.7 ps, hold +11.5 ps (the partitions through their views), no electrical item over its limit |
+| Final layout checks, floorplan, four-state reset, scan shift | pass | SLVT 5.8%, 12.0%, 3.1%; `pre_` registers within 22.2 ps of the mean |
+| Acceptance on the assembled final netlists | pass | 8-cycle reads, aligned vectors, bearer at full rate, from random seed 1 and all ones (297,107 cells) |
+| Flat timing on sign-off's parasitics | pass | func: setup +14.2 ps (SS), hold +23.4 ps (SS), +9.6 ps (FF); shift: hold +23.4 ps (SS), +9.6 ps (FF); no endpoint fails |
 
-Closed: every level is signed off (SIGNOFF PASS), flat timing across both
-levels passes in both modes at SS and FF on sign-off's parasitics, and every
-project check on the final layouts passes: `make signoff` passes every step.
-The top's setup margin at sign-off is thin (+1.7 ps, `cmd_data[5]` into
-the core): the legs from the command inputs into the core sit between the
-core's setup and hold constraints (hold +7.5 ps at FF on `cmd_valid`), and
-the flow's extraction reads them about 20 ps better for setup than
-sign-off's (runs/026 to runs/028).
+These steps were run one by one (`make signoff-LEVEL`, `make check-final`,
+`make flat-timing-signoff` and the others of `make signoff`), not as one run
+of `make signoff`, so that the partitions' and the top's runs could go side
+by side.
+
+Closed: the four rules hold on RTL at every lanes value and on the assembled
+final netlists, the bank is signed off, flat timing across both levels passes
+in both modes, every project check on the final layouts passes, and the
+core and the top meet timing and electrical limits at sign-off. Open: the
+core misses its die area goal by 7 um2, because the floorplan sizes the core
+from its synthesized area and the mends took one more row; the top's whole
+run did not finish within the session; so neither is signed off on this RTL.
+
+**Release 1.0 is commit 32f3fd7** (doc/release.rst, runs/027), the last run
+with the sign-off command's release bars. Its RTL has the four defects
+above. The run of runs/028 (commit 4d68cd3) signed off every level of that
+RTL and passed flat timing.
 
 Open, each in `signoff/pending` or in the document named:
 
-* Hand-off views (`make handoff`) were built and read back on release 1.0's
-  layouts, where the read-back failed only on the core's SS and TT views:
-  they read up to seven inputs' setup up to 6.29 ps better than the
-  router's timing of its netlist, because the router's view writer leaves
-  out the `FAx1` arc from CON to SN (doc/integration.rst, Hand-off views).
-  The core's layout is unchanged, so the same holds for it. The top's views
-  of the layout of 4d68cd3 have not been built or read back.
+* The core's die area (`signoff/pending`): 23,007 um2 against at most
+  23,000 on the layout of 16fc656. The floorplan sizes the core from its
+  synthesized area, and the mends' cells took one more row of 2.16 um.
+  Commit c966537 holds the core at the frozen outline's 282.96 um: rebuilt
+  from nothing, the core's die is 79.488 x 287.28 um (22,835 um2), it
+  places at 64.41%, and every level passes the flow gate, the floorplan
+  check, equivalence and early sign-off. These layouts (core `a5110925`,
+  top `b86a37a9`, the bank unchanged), which `make` now builds, have had
+  timing-only sign-off runs alone: the core's met setup by 12.8 ps and hold
+  by 2.8 ps; the top's met setup by 8.7 ps and hold by 10.4 ps (runs/029).
+* The top's whole sign-off run, and `make signoff` as one run on one commit,
+  then a release with the command's release bars.
+* Hand-off views (`make handoff`) have not been built on this round's
+  layouts. On release 1.0's layouts the read-back failed only on the core's
+  SS and TT views: they read up to seven inputs' setup up to 6.29 ps better
+  than the router's timing of its netlist, because the router's view writer
+  leaves out the `FAx1` arc from CON to SN (doc/integration.rst, Hand-off
+  views).
 * The sign-off command's timer (OpenSTA) times an `AO32x1` whose inputs share
   a net as if one input switched. The kit's cell in SPICE moves those arcs by
-  -16.8 to +17.9 ps when the inputs are tied. The router models this, and
-  the flow meets every level in the router's timing but one leg at the top
-  (below). OpenSTA reads the core's inputs up to 21.3 ps more
-  optimistically than the router. The router also reads the core's
-  shift-mode hold at FF at -2.75 ps on two registers (`cfg_pilot_seq[142]`
-  to `pilot_q` of line 2), where OpenSTA reads +10.0 ps (doc/integration.rst,
-  The two timers).
+  -16.8 to +17.9 ps when the inputs are tied. The router models this.
+  OpenSTA read the core's inputs of release 1.0 up to 21.3 ps more
+  optimistically than the router (doc/integration.rst, The two timers).
 * The router's extraction reads wires and clock nets lighter than sign-off's
   (runs/027 measures why: it leaves out via resistance and grounds most
   coupling). The bank's routed repair is followed by threshold swaps under a
   9% late derate, and the top's aims at 25 ps of setup (runs/024,
-  runs/026). On the top of 4d68cd3 the flow's own timing reads hold at FF at
-  -2.58 ps on the leg from `cmd_valid` into the core, which sign-off reads
-  at +7.45 ps (runs/028).
+  runs/026).
+* The core's hold margin at sign-off is thin: +0.46 ps at FF in its whole
+  run (runs/029).
 * The testbench's `commands` run fails one sweep check in the four-state
   simulator with its own random draws, and with Verilator seeds 3 and 4
   (doc/verification.rst, Open failures).
-* The testbench's six runs took 42.1 s in the bank's run of runs/028, 39.9 s
-  in the core's and 42.5 s in the top's, on a shared machine, against 40 s
-  (doc/verification.rst, Run times).
+* The testbench's six runs took 39.7 s in the bank's whole run of runs/029
+  and 38.0 s in the core's, against 40 s, on a shared machine, and would
+  take about 43 s at 10 us a second (doc/verification.rst, Run times).
+* The test of a `LAST_TONE` write against a command runs commands with one
+  patch only: a command without patches gives the same L at either value, so
+  its ordering cannot be seen at the pins (doc/verification.rst, Checks weaker
+  than the specification).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | setup met at every level: worst bank +3.0 ps, core +2.6 ps, top met (its repair aims at 25 ps); hold +13.6 ps, +4.7 ps, and -2.58 ps at the top on the leg from `cmd_valid` into the core, which sign-off reads at +7.45 ps | runs/028, runs/026, runs/018 |
-| Core clock, sign-off's own extraction | 707.6 ps | bank +16.0 ps setup, +13.5 ps hold; core +5.7 ps, +0.2 ps; top +1.7 ps setup, +7.5 ps hold at every corner in both modes (the partitions through their views) | runs/028 |
-| Flat timing across both levels, on sign-off's parasitics | no miss | mode `func`: setup +11.4 ps at SS, hold +21.1 ps at SS and +9.5 ps at FF; mode `shift`: hold +21.1 ps at SS and +9.5 ps at FF; no endpoint fails (release 1.0: hold -5.9 ps at FF on 63 endpoints) | runs/028 |
-| Crossbar read, any port to any bank | 8 cycles | 8, on RTL, on each level's final netlist in turn (sign-off gate-level runs) and on the final netlists of all levels together | runs/028, runs/023 |
-| Tone vector alignment | one tone of all lines a cycle | every vector in its cycle, on RTL, on each level's final netlist in turn and on the final netlists of all levels together | runs/028, runs/023 |
+| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | setup met at every level: worst bank +3.0 ps, core +2.7 ps, top met (its repair aims at 25 ps); hold at FF +13.6 ps, +2.3 ps and +4.9 ps | runs/029 |
+| Core clock, sign-off's own extraction | 707.6 ps | bank +16.0 ps setup, +13.5 ps hold; core +3.0 ps, +0.46 ps (whole runs); top +10.7 ps, +11.5 ps at every corner in both modes, the partitions through their views (timing-only run) | runs/029 |
+| Flat timing across both levels, on sign-off's parasitics | no miss | mode `func`: setup +14.2 ps at SS, hold +23.4 ps at SS and +9.6 ps at FF; mode `shift`: hold +23.4 ps at SS and +9.6 ps at FF; no endpoint fails | runs/029 |
+| Crossbar read, any port to any bank | 8 cycles | 8, on RTL, on each level's final netlist in turn (sign-off gate-level runs) and on the final netlists of all levels together | runs/029 |
+| Tone vector alignment | one tone of all lines a cycle | every vector in its cycle, on RTL at 1, 2 and 4 lanes, on each level's final netlist in turn and on the final netlists of all levels together | runs/029 |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
-| Utilization, banks / core | 62% / 64% | placed 62.14% / 64.24% (within half a point); final 63.2% / 67.5% | `make check`, `make check-final` (runs/026) |
+| Bearer link at one beat a cycle, every line active | `bearer_ready` never falls | never low in 2,561 cycles with every symbol cut and a page being built | testbench `workload` (runs/029) |
+| Utilization, banks / core | 62% / 64% | placed 62.14% / 64.24% (within half a point); final 63.2% / 67.4% | `make check`, `make check-final` (runs/029) |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.664 um core to banks | doc/plan.rst |
-| SLVT share | 28% of cells | final: bank 5.8%, core 11.0%, top 2.7% | `make check-final` (runs/028) |
-| Clock arrival of the `pre_*` registers | 30 ps from the mean | 16.3 ps | `make check-final-pms_top` (runs/028) |
-| Cells | about 270,000 | 291,384 final (207,469 synthesized) at 4 lanes; 242,514 placed in runs/026 | runs/028, runs/026 |
-| Router violations | none | bank 0, core 0, top 0 | runs/028, runs/026 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass, top pass (DRC on the deck's sampled windows, every item) | runs/028 |
-| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass, top pass: 1.04% (7.3 mV) | runs/028 |
-| Electrical limits (sign-off) | no pin over its limit | bank pass, core pass, top pass (worst slew 204.5 ps against 237.2 ps at `u_bank3/scan_en`) | runs/028 |
-| Testbench run time | 40 s | bank 42.1 s, core 39.9 s, top 42.5 s in the whole runs of runs/028, on a shared machine (the bank's and the top's over, by 2.1 and 2.5 s); bank 30.7 s and top 28.3 s in runs/026 (doc/verification.rst, Run times) | runs/028, runs/026 |
-| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS, 28 checks; core SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks; each run writing the record, so without the release bars (release 1.0: 29, 29 and 30 checks with them) | runs/028 |
+| SLVT share | 28% of cells | final: bank 5.8%, core 12.0%, top 3.1% | `make check-final` (runs/029) |
+| Clock arrival of the `pre_*` registers | 30 ps from the mean | 22.2 ps | `make check-final-pms_top` (runs/029) |
+| Cells | about 270,000 | 297,107 final at 4 lanes | runs/029 |
+| Router violations | none | bank 0, core 0, top 0 in the ECO stage's check of the whole layout | runs/029 |
+| DRC and LVS (sign-off) | pass | bank pass, core pass (DRC on the deck's sampled windows, every item); top not run to its end | runs/029 |
+| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top not run to its end | runs/029 |
+| Electrical limits (sign-off) | no pin over its limit | bank pass, core pass, top pass | runs/029 |
+| Testbench run time | 40 s | bank 39.7 s and core 38.0 s in their whole runs of runs/029, on a shared machine (doc/verification.rst, Run times) | runs/029 |
+| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS, 28 checks; core SIGNOFF FAIL on `goals` alone (die area, 27 checks pass); top's whole run not finished | runs/029 |
 
 Each figure comes from the run record or check named in the last column,
 which gives its commit; runs/runs.csv lists every run. Four lanes per bank
