@@ -48,10 +48,18 @@ $(HANDOFF_DIR)/inputs/%: FORCE
 	@if [ ! -f $@ ] || [ "$$(stat -c '%Y %s' $@)" != "$$(stat -c '%Y %s' $(HANDOFF_SRC)/$*)" ]; then \
 	  cp -p $(HANDOFF_SRC)/$* $@.tmp && mv $@.tmp $@; fi
 
+# the parasitics that a level's views are written from, and that its read-back times the netlist with: at a
+# partition those of the flow's own timing views (VIEW_PARASITICS), which the top is built and timed against;
+# at the top the final stage's extraction
+handoff_parasitics = $(if $(filter $(1),$(PARTITIONS)),$(notdir $(call view_spef,$(1))),6_final.spef)
+handoff_own_parasitics = $(filter-out 6_final.spef,$(call handoff_parasitics,$(1)))
+$(foreach l,$(LEVELS),$(if $(call handoff_own_parasitics,$(l)),$(eval $(HANDOFF_DIR)/inputs/$(l)/inputs.txt: \
+  $(HANDOFF_DIR)/inputs/$(l)/$(call handoff_own_parasitics,$(l)) $(HANDOFF_DIR)/inputs/$(l)/views.inputs)))
+
 $(foreach l,$(LEVELS),$(HANDOFF_DIR)/inputs/$(l)/inputs.txt): $(HANDOFF_DIR)/inputs/%/inputs.txt: \
   $(foreach f,$(handoff_input_files),$(HANDOFF_DIR)/inputs/%/$(f)) scripts/handoff/inputs.py $(call sdc,%) $(call shift_sdc,%)
 	@$(PYTHON_EXE) scripts/handoff/inputs.py --level $* --folder $(@D) --source $(HANDOFF_SRC)/$* \
-	  --sdc $(call sdc,$*) $(call shift_sdc,$*) > $@.tmp
+	  --sdc $(call sdc,$*) $(call shift_sdc,$*) --parasitics $(call handoff_parasitics,$*) > $@.tmp
 	@mv $@.tmp $@
 
 # views written from the layout
@@ -63,6 +71,7 @@ handoff_view = $(1)$(if $(filter-out func,$(2)),_$(2))_$(3)
 handoff_block_libs = $(foreach p,$(if $(filter pms_top,$(1)),$(PARTITIONS)),$(HANDOFF_DIR)/$(p)/$(call handoff_view,$(p),$(or $(3),func),$(2)).lib)
 handoff_block_lefs = $(foreach p,$(if $(filter pms_top,$(1)),$(PARTITIONS)),$(HANDOFF_DIR)/$(p)/$(p).lef)
 handoff_env = HANDOFF_SRC=$(abspath $(HANDOFF_DIR)/inputs) HANDOFF_OUT=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_PARASITICS=$(call handoff_parasitics,$(1)) \
   HANDOFF_SDC_FILES="$(call handoff_sdc_files,$(1))" \
   MACRO_LIBS="$(call macro_libs,$(1)) $(call handoff_block_libs,$(1),SS)" \
   MACRO_LIBS_FF="$(call macro_libs,$(1)) $(call handoff_block_libs,$(1),FF)"
@@ -79,14 +88,20 @@ $(call handoff_out,$(1))/$(1)_shift.sdc: $(call handoff_view_inputs,$(1)) $(call
   $(call handoff_block_libs,$(1),FF)
 	$$(call run_stage_logged,$(1),scripts/handoff/views.tcl,$(call handoff_out,$(1))/logs,handoff_shift,$(call handoff_env,$(1)) HANDOFF_TASK=mode HANDOFF_MODE=shift)
 
+# mode func's constraints as read on the final stage's parasitics, for the read-back of the final report's paths
+# where the views come from other parasitics: port delays count from the mean clock arrival that the final stage saw
+$(call handoff_out,$(1))/work/$(1)_func_final.sdc: $(call handoff_view_inputs,$(1)) $(call handoff_block_libs,$(1),SS) \
+  $(call handoff_block_libs,$(1),FF)
+	$$(call run_stage_logged,$(1),scripts/handoff/views.tcl,$(call handoff_out,$(1))/logs,handoff_func_final,$(call handoff_env,$(1)) HANDOFF_TASK=mode HANDOFF_MODE=func HANDOFF_PARASITICS=6_final.spef HANDOFF_SDC_OUT=$$(abspath $$@))
+
 $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),
 $(call handoff_out,$(1))/$(call handoff_view,$(1),$(m),$(c)).lib: $(call handoff_view_inputs,$(1)) $(call handoff_block_libs,$(1),$(c),$(m))
 	$$(call run_stage_logged,$(1),scripts/handoff/views.tcl,$(call handoff_out,$(1))/logs,handoff_timing_$(m)_$(c),$(call handoff_env,$(1)) HANDOFF_TASK=timing HANDOFF_MODE=$(m) $(call corner_env,$(1),$(c)) MACRO_LIBS="$(call macro_libs,$(1)) $(call handoff_block_libs,$(1),$(c),$(m))")
 )
 
-# the kit has one extraction corner, so each corner's parasitics are the final stage's extraction
+# the kit has one extraction corner, so each corner's parasitics are the one extraction that the views come from
 $(call handoff_out,$(1))/$(1)_$(c).spef: $(call handoff_in,$(1))/inputs.txt
-	@cp $(call handoff_in,$(1))/6_final.spef $$@.tmp && mv $$@.tmp $$@
+	@cp $(call handoff_in,$(1))/$(call handoff_parasitics,$(1)) $$@.tmp && mv $$@.tmp $$@
 )
 
 $(call handoff_out,$(1))/$(1).lef: $(call handoff_out,$(1))/work/$(1).lef $(call handoff_out,$(1))/work/pins.tsv \
@@ -117,7 +132,8 @@ handoff_views_$(1) = $(addprefix $(call handoff_out,$(1))/$(1),.gds .lef .v _pg.
 $(call handoff_out,$(1))/manifest.txt: $$(handoff_views_$(1)) $(addprefix $(call handoff_out,$(1))/$(1),_pins.csv _budgets.csv) \
   scripts/handoff/manifest.py
 	@$(PYTHON_EXE) scripts/handoff/manifest.py --level $(1) --folder $(call handoff_out,$(1)) \
-	  --inputs $(call handoff_in,$(1))/inputs.txt --commit "$(handoff_commit)" > $$@.tmp
+	  --inputs $(call handoff_in,$(1))/inputs.txt --commit "$(handoff_commit)" \
+	  --parasitics $(call handoff_parasitics,$(1)) > $$@.tmp
 	@mv $$@.tmp $$@
 
 handoff-$(1): $(call handoff_out,$(1))/manifest.txt
@@ -163,6 +179,7 @@ handoff_lefs_$(1) = $(call macro_lefs,$(1)) $(call handoff_block_lefs,$(1)) $(ca
 
 $(call handoff_out,$(1))/readback/link.rpt: $$(handoff_views_$(1)) scripts/handoff/readback_link.tcl \
   $(call handoff_out,$(1))/readback/boundary_func_SS.sdc
+	@rm -f $$@
 	$(call handoff_link,$(1),netlist,$(call handoff_out,$(1))/$(1).v,$$(handoff_lefs_$(1)),$(call handoff_libs,$(1),SS),$$@.netlist)
 	$(call handoff_link,$(1),supply,$(call handoff_out,$(1))/$(1)_pg.v,$$(handoff_lefs_$(1)),$(call handoff_libs,$(1),SS),$$@.supply)
 	$(call handoff_link,$(1),wrapper,$(call handoff_out,$(1))/readback/wrapper_func_SS.v,$$(handoff_lefs_$(1)),$(call handoff_out,$(1))/$(1)_SS.lib,$$@.wrapper,READBACK_CORNER=SS)
@@ -174,12 +191,24 @@ $(call handoff_out,$(1))/readback/paths_$(c).tsv: $(call handoff_out,$(1))/$(1)_
 	@mkdir -p $$(@D)
 	@$(PYTHON_EXE) scripts/handoff/compare.py endpoints --report $(call handoff_in,$(1))/reports/6_final.txt \
 	  --corners $(call handoff_in,$(1))/reports/6_final_corners.txt --corner $(c) --sdc $$< --out $$@ > /dev/null
+
+$(call handoff_out,$(1))/readback/final_paths_$(c).tsv: $(call handoff_out,$(1))/work/$(1)_func_final.sdc \
+  $(call handoff_in,$(1))/inputs.txt scripts/handoff/compare.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) scripts/handoff/compare.py endpoints --report $(call handoff_in,$(1))/reports/6_final.txt \
+	  --corners $(call handoff_in,$(1))/reports/6_final_corners.txt --corner $(c) --sdc $$< --out $$@ > /dev/null
 $(foreach m,$(HANDOFF_MODES),
 $(call handoff_readback_corner,$(1),$(m),$(c),$(call handoff_out,$(1))/readback,$(call handoff_out,$(1))/$(call handoff_view,$(1),$(m),$(c)).lib)))
 
 handoff-readback-$(1): $(call handoff_out,$(1))/readback/link.rpt \
   $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(call handoff_out,$(1))/readback/timing_$(m)_$(c).rpt))
 endef
+
+# the final report's paths (mode func) are timed in the netlist sessions when these read the final stage's
+# parasitics, and in two sessions of their own when the views come from others
+handoff_inline_paths = $(and $(filter func,$(2)),$(if $(call handoff_own_parasitics,$(1)),,inline))
+handoff_paths_sessions = $(if $(and $(filter func,$(2)),$(call handoff_own_parasitics,$(1))),$(4)/final_paths_$(2)_$(3).txt \
+  $(4)/router_final_paths_$(2)_$(3).txt)
 
 # $(call handoff_readback_corner,LEVEL,MODE,CORNER,FOLDER,VIEW): the timing view of one mode and corner, timed
 # through a wrapper in OpenSTA, against the netlist and parasitics timed by the router and by OpenSTA. Only mode
@@ -191,11 +220,19 @@ $(4)/boundary_$(2)_$(3).sdc: $(5) $(call handoff_out,$(1))/$(1).v scripts/handof
 	  --netlist $(call handoff_out,$(1))/$(1).v --top $(1) --out-sdc $$@ --out-wrapper $(4)/wrapper_$(2)_$(3).v \
 	  > $(4)/boundary_$(2)_$(3).log
 
-$(4)/netlist_$(2)_$(3).txt: $$(handoff_views_$(1)) $(if $(filter func,$(2)),$(4)/paths_$(3).tsv) scripts/handoff/readback_timing.tcl
-	$(call handoff_sta,$(1),netlist,$(1),$(call handoff_out,$(1))/$(1).v,$(call handoff_out,$(1))/$(1)_$(2).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef $(if $(filter func,$(2)),READBACK_PATHS=$(4)/paths_$(3).tsv) READBACK_PORTS="$$$$(cat $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out)")
+$(4)/netlist_$(2)_$(3).txt: $$(handoff_views_$(1)) $(if $(call handoff_inline_paths,$(1),$(2)),$(4)/paths_$(3).tsv) scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),netlist,$(1),$(call handoff_out,$(1))/$(1).v,$(call handoff_out,$(1))/$(1)_$(2).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef $(if $(call handoff_inline_paths,$(1),$(2)),READBACK_PATHS=$(4)/paths_$(3).tsv) READBACK_PORTS="$$$$(cat $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out)")
 
-$(4)/router_netlist_$(2)_$(3).txt: $$(handoff_views_$(1)) $(if $(filter func,$(2)),$(4)/paths_$(3).tsv) scripts/handoff/readback_timing.tcl
-	$(call handoff_sta,$(1),netlist,$(1),-,$(call handoff_out,$(1))/$(1)_$(2).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_DB=$(call handoff_in,$(1))/6_final.odb READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef $(if $(filter func,$(2)),READBACK_PATHS=$(4)/paths_$(3).tsv) READBACK_PORTS="$$$$(cat $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out)",$$(handoff_router))
+$(4)/router_netlist_$(2)_$(3).txt: $$(handoff_views_$(1)) $(if $(call handoff_inline_paths,$(1),$(2)),$(4)/paths_$(3).tsv) scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),netlist,$(1),-,$(call handoff_out,$(1))/$(1)_$(2).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_DB=$(call handoff_in,$(1))/6_final.odb READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef $(if $(call handoff_inline_paths,$(1),$(2)),READBACK_PATHS=$(4)/paths_$(3).tsv) READBACK_PORTS="$$$$(cat $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out)",$$(handoff_router))
+
+# the final report's paths on the final stage's parasitics and constraints as read on them, where the views come
+# from others
+$(4)/final_paths_$(2)_$(3).txt: $$(handoff_views_$(1)) $(4)/final_paths_$(3).tsv scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),netlist,$(1),$(call handoff_out,$(1))/$(1).v,$(call handoff_out,$(1))/work/$(1)_func_final.sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_SPEF=$(call handoff_in,$(1))/6_final.spef READBACK_PATHS=$(4)/final_paths_$(3).tsv)
+
+$(4)/router_final_paths_$(2)_$(3).txt: $$(handoff_views_$(1)) $(4)/final_paths_$(3).tsv scripts/handoff/readback_timing.tcl
+	$(call handoff_sta,$(1),netlist,$(1),-,$(call handoff_out,$(1))/work/$(1)_func_final.sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_DB=$(call handoff_in,$(1))/6_final.odb READBACK_SPEF=$(call handoff_in,$(1))/6_final.spef READBACK_PATHS=$(4)/final_paths_$(3).tsv,$$(handoff_router))
 
 $(4)/boundary_$(2)_$(3).txt: $$(handoff_views_$(1)) $(4)/boundary_$(2)_$(3).sdc scripts/handoff/readback_timing.tcl
 	$(call handoff_sta,$(1),boundary,$(1),$(call handoff_out,$(1))/$(1).v,$(4)/boundary_$(2)_$(3).sdc,$(call handoff_libs,$(1),$(3),$(2)),$$@,READBACK_SPEF=$(call handoff_out,$(1))/$(1)_$(3).spef)
@@ -207,10 +244,14 @@ $(4)/model_$(2)_$(3).txt: $(5) $(4)/boundary_$(2)_$(3).sdc scripts/handoff/readb
 	$(call handoff_sta,$(1),model,$(1)_wrapper,$(4)/wrapper_$(2)_$(3).v,$(4)/boundary_$(2)_$(3).sdc,$(5),$$@)
 
 $(4)/timing_$(2)_$(3).rpt: $(addprefix $(4)/,netlist_$(2)_$(3).txt router_netlist_$(2)_$(3).txt boundary_$(2)_$(3).txt \
-  router_boundary_$(2)_$(3).txt model_$(2)_$(3).txt) scripts/handoff/compare.py
+  router_boundary_$(2)_$(3).txt model_$(2)_$(3).txt) $(call handoff_paths_sessions,$(1),$(2),$(3),$(4)) scripts/handoff/compare.py
+	@rm -f $$@ $$@.tmp
 	@$(PYTHON_EXE) scripts/handoff/compare.py judge --mode $(2) --corner $(3) \
 	  --netlist $(4)/netlist_$(2)_$(3).txt --router-netlist $(4)/router_netlist_$(2)_$(3).txt \
-	  $(if $(filter func,$(2)),--paths $(4)/paths_$(3).tsv) --final $(call handoff_in,$(1))/reports/6_final.txt \
+	  $(if $(filter func,$(2)),--paths $(4)/$(if $(call handoff_paths_sessions,$(1),$(2),$(3),$(4)),final_)paths_$(3).tsv) \
+	  --final $(call handoff_in,$(1))/reports/6_final.txt \
+	  $(if $(call handoff_paths_sessions,$(1),$(2),$(3),$(4)),--paths-netlist $(4)/final_paths_$(2)_$(3).txt \
+	    --router-paths-netlist $(4)/router_final_paths_$(2)_$(3).txt) \
 	  --boundary $(4)/boundary_$(2)_$(3).txt --router $(4)/router_boundary_$(2)_$(3).txt \
 	  --boundary-figures $(4)/router_boundary_$(2)_$(3).txt.figures --boundary-sdc $(4)/boundary_$(2)_$(3).sdc \
 	  --left-out $(call handoff_out,$(1))/work/$(1)_$(2)_view_$(3).left_out \
@@ -243,11 +284,14 @@ handoff-readback:
 # the reserved tracks, as the router writes it, and with one piece of its M7 obstruction left out; the bank's
 # abstract without the pin treq_valid, its SS Liberty view cut off halfway, its FF view in place of its SS view,
 # its SS view said to leave out treq_valid, its parasitics without every 50th net, its GDS cut off halfway, and
-# its GDS older than its database with the stamp of another DEF
+# its GDS older than its database with the stamp of another DEF, and its view parasitics with the stamp of another DEF
 handoff_fault_dir = $(HANDOFF_DIR)/fault
 handoff_fault_bank = $(call handoff_out,pms_bank)
+handoff_fault_paths = $(call handoff_paths_sessions,pms_bank,func,SS,$(handoff_fault_bank)/readback)
+handoff_fault_paths_tsv = $(if $(handoff_fault_paths),$(handoff_fault_bank)/readback/final_paths_SS.tsv)
 handoff_fault_readback = $(addprefix $(handoff_fault_bank)/readback/,netlist_func_SS.txt router_netlist_func_SS.txt \
-  boundary_func_SS.txt router_boundary_func_SS.txt boundary_func_SS.sdc paths_SS.tsv model_func_SS.txt)
+  boundary_func_SS.txt router_boundary_func_SS.txt boundary_func_SS.sdc paths_SS.tsv model_func_SS.txt) $(handoff_fault_paths) \
+  $(handoff_fault_paths_tsv)
 
 # $(call handoff_fault_judge,NAME,MODEL,LEFT OUT): the bank's SS read-back judged with a model timing and a list
 # of ports left out of the view
@@ -255,7 +299,9 @@ define handoff_fault_judge
 	@! $(PYTHON_EXE) scripts/handoff/compare.py judge --mode func --corner SS \
 	  --netlist $(handoff_fault_bank)/readback/netlist_func_SS.txt \
 	  --router-netlist $(handoff_fault_bank)/readback/router_netlist_func_SS.txt \
-	  --paths $(handoff_fault_bank)/readback/paths_SS.tsv --final $(call handoff_in,pms_bank)/reports/6_final.txt \
+	  --paths $(handoff_fault_bank)/readback/$(if $(handoff_fault_paths),final_)paths_SS.tsv \
+	  --final $(call handoff_in,pms_bank)/reports/6_final.txt \
+	  $(if $(handoff_fault_paths),--paths-netlist $(word 1,$(handoff_fault_paths)) --router-paths-netlist $(word 2,$(handoff_fault_paths))) \
 	  --boundary $(handoff_fault_bank)/readback/boundary_func_SS.txt \
 	  --router $(handoff_fault_bank)/readback/router_boundary_func_SS.txt \
 	  --boundary-sdc $(handoff_fault_bank)/readback/boundary_func_SS.sdc --left-out $(3) --model $(2) \
@@ -329,12 +375,18 @@ handoff-fault: handoff-pms_bank $(handoff_fault_readback) $(handoff_fault_top)/p
 	  ln $(abspath $(call handoff_in,pms_bank))/6_final.odb $(abspath $(call handoff_in,pms_bank))/6_final.spef \
 	    $(abspath $(call handoff_in,pms_bank))/6_final.def $(abspath $(call handoff_in,pms_bank))/final.inputs . && \
 	  cp $(abspath $(call handoff_in,pms_bank))/6_final.gds . && touch -d @$$(( $$(stat -c %Y 6_final.odb) - 60 )) 6_final.gds && \
-	  sed 's/^[0-9a-f]*\(  .*6_final.def\)$$/0\1/' $(abspath $(call handoff_in,pms_bank))/gds.inputs > gds.inputs
+	  sed 's/^[0-9a-f]*\(  .*6_final.def\)$$/0\1/' $(abspath $(call handoff_in,pms_bank))/gds.inputs > gds.inputs \
+	  $(if $(call handoff_own_parasitics,pms_bank),&& ln $(abspath $(call handoff_in,pms_bank))/$(call handoff_own_parasitics,pms_bank) . && \
+	  sed 's/^[0-9a-f]*\(  .*6_final.def\)$$/0\1/' $(abspath $(call handoff_in,pms_bank))/views.inputs > views.inputs)
 	@! $(PYTHON_EXE) scripts/handoff/inputs.py --level pms_bank --folder $(handoff_fault_dir)/inputs --source $(HANDOFF_SRC)/pms_bank \
-	  --sdc $(call sdc,pms_bank) $(call shift_sdc,pms_bank) > $(handoff_fault_dir)/inputs.log 2>&1 || \
+	  --sdc $(call sdc,pms_bank) $(call shift_sdc,pms_bank) --parasitics $(call handoff_parasitics,pms_bank) \
+	  > $(handoff_fault_dir)/inputs.log 2>&1 || \
 	  { echo "handoff-fault: FAIL the GDS of another DEF was taken"; false; }
 	@grep -q "FAIL 6_final.gds is older than 6_final.odb and was made from another 6_final.def" $(handoff_fault_dir)/inputs.log || \
 	  { cat $(handoff_fault_dir)/inputs.log; echo "handoff-fault: FAIL the older GDS failed for another reason"; false; }
+	$(if $(call handoff_own_parasitics,pms_bank),@grep -q "$(call handoff_own_parasitics,pms_bank) was extracted from another 6_final.def" \
+	  $(handoff_fault_dir)/inputs.log || \
+	  { cat $(handoff_fault_dir)/inputs.log; echo "handoff-fault: FAIL the parasitics of another DEF were taken"; false; })
 	@rm -rf $(handoff_fault_dir)/inputs
 	@head -c $$(( $$(stat -c %s $(handoff_fault_bank)/pms_bank.gds) / 2 )) $(handoff_fault_bank)/pms_bank.gds > $(handoff_fault_dir)/pms_bank.gds
 	@! $(PYTHON_EXE) scripts/handoff/gds.py --gds $(handoff_fault_dir)/pms_bank.gds --top pms_bank \

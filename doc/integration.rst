@@ -168,9 +168,13 @@ to ``build/handoff/LEVEL/`` (``HANDOFF_DIR``). They are built, not committed.
    * - ``LEVEL.v``, ``LEVEL_pg.v``
      - Final netlist without and with the supply pins ``VDD`` and ``VSS``
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - Parasitics of the final stage's extraction. The kit has one
-       extraction corner, so the three files are the same extraction, named
-       for the corner that they are timed with.
+     - Parasitics that the level's timing views are written from. At a
+       partition these are the parasitics of the flow's own timing views
+       (``VIEW_PARASITICS``: OpenROAD's extraction of the final DEF by
+       default, the same as sign-off's), which the top is built and timed
+       against. At the top they are the final stage's extraction. The kit
+       has one extraction corner, so the three files are the same
+       extraction, named for the corner that they are timed with.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of each mode as the timer reads them on the final layout
        and writes them out. Port delays count from a reference pin, the
@@ -224,7 +228,9 @@ final stage reports and the stamps of inputs of the final and GDS stages to
 ``build/handoff/inputs``, so that every session reads one layout while the
 levels are rebuilt. The copy is refused when its parasitics are older than
 its database, or when the level's constraints differ from those that the
-final stage read. A GDS older than the database is taken only when the GDS
+final stage read. A partition's copy also takes the view parasitics with
+their stage's stamp of inputs, and is refused when that stamp lists another
+DEF than the one copied. A GDS older than the database is taken only when the GDS
 stage's stamp lists the DEF that the final stage wrote with the database,
 because that stage runs again only when the DEF changes. ``HANDOFF_SRC``
 names the folder that the copy is taken from (``build`` by default).
@@ -288,7 +294,9 @@ and one for each mode and corner.
    * - ``final-paths``
      - the router
      - Each path of the final stage's timing report, at SS and FF, times
-       within 1 ps of the report on the hand-off database, SPEF and SDC
+       within 1 ps of the report on the hand-off database and SDC with the
+       final stage's parasitics. At a partition, whose hand-off parasitics
+       are others, the paths are timed in sessions of their own.
    * - ``liberty-CHECK-DIRECTION``
      - OpenSTA, the router
      - At every data port, the worst setup and hold slack through the timing

@@ -152,11 +152,15 @@ def judge(args):
         failures += verdict == "FAIL"
         lines.append(f"{verdict:<4} {item:<22} {detail}")
 
-    # netlist and parasitics against the final stage's own report, in the router and in OpenSTA
+    # netlist and parasitics against the final stage's own report, in the router and in OpenSTA; where the views
+    # come from other parasitics than the final stage's, the paths are timed in sessions of their own on the
+    # final stage's
     listed = [line.rstrip("\n").split("\t") for line in open(args.paths)] if args.paths else []
     timed = {}
-    for item, source, sta, tolerance in (("final-paths", args.router_netlist, False, args.flow_tolerance),
-                                         ("sta-final-paths", args.netlist, True, args.sta_flow_tolerance)):
+    for item, source, sta, tolerance in (("final-paths", args.router_paths_netlist or args.router_netlist, False,
+                                          args.flow_tolerance),
+                                         ("sta-final-paths", args.paths_netlist or args.netlist, True,
+                                          args.sta_flow_tolerance)):
         figures, paths = read_figures(source)
         timed[item] = figures
         miss = "FAIL" if item == "final-paths" else "open"
@@ -271,6 +275,9 @@ judging.add_argument("--corner", required=True)
 judging.add_argument("--netlist", required=True, help="figures of the netlist in OpenSTA")
 judging.add_argument("--router-netlist", required=True, help="figures of the netlist in the router")
 judging.add_argument("--paths", help="the final report's paths")
+judging.add_argument("--paths-netlist", help="figures and paths of the netlist in OpenSTA on the final stage's "
+                     "parasitics, where the views come from others")
+judging.add_argument("--router-paths-netlist", help="the same in the router")
 judging.add_argument("--final", required=True, help="the final stage's report")
 judging.add_argument("--boundary", required=True, help="port slacks of the netlist in OpenSTA")
 judging.add_argument("--router", required=True, help="port slacks of the netlist in the router")

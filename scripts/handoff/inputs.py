@@ -10,6 +10,9 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--folder", required=True, help="the copy")
 parser.add_argument("--source", required=True, help="the level's build folder")
 parser.add_argument("--sdc", nargs="+", required=True, help="the constraints that the views are written from")
+parser.add_argument("--parasitics", default="6_final.spef",
+                    help="the parasitics that the views are written from: the final stage's, or 6_views.spef, whose "
+                    "stamp views.inputs must list the copied 6_final.def")
 args = parser.parse_args()
 
 # the final stage writes the parasitics just after the database; the GDS stage runs later
@@ -69,6 +72,24 @@ for path in args.sdc:
         problems.append(f"the final stage did not read {name}")
     elif sha256(path) != stamp_of_final[name]:
         problems.append(f"{path} differs from the {name} that the final stage read")
+# parasitics other than the final stage's are an extraction of the final DEF, made later by its own stage
+if args.parasitics != "6_final.spef":
+    path = os.path.join(args.folder, args.parasitics)
+    stamp_path = os.path.join(args.folder, "views.inputs")
+    def_path = os.path.join(args.folder, "6_final.def")
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        sys.exit(f"handoff inputs {args.level}: FAIL no {path}")
+    mtime[args.parasitics] = os.path.getmtime(path)
+    names.append(args.parasitics)
+    stamp_of_views = {}
+    if os.path.isfile(stamp_path):
+        for line in open(stamp_path):
+            digest, name = line.split()
+            stamp_of_views[os.path.basename(name)] = digest
+    if not os.path.isfile(def_path):
+        problems.append(f"{args.parasitics} needs the 6_final.def that it was extracted from")
+    elif stamp_of_views.get("6_final.def") != sha256(def_path):
+        problems.append(f"{args.parasitics} was extracted from another 6_final.def")
 if problems:
     sys.exit(f"handoff inputs {args.level}: FAIL " + "; ".join(problems))
 

@@ -11,6 +11,7 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--folder", required=True)
 parser.add_argument("--inputs", required=True, help="inputs.txt of the copied final layout")
 parser.add_argument("--commit", required=True)
+parser.add_argument("--parasitics", default="6_final.spef", help="the parasitics that the views are written from")
 args = parser.parse_args()
 
 level = args.level
@@ -28,7 +29,11 @@ stages = {
 for corner in ("SS", "TT", "FF"):
     stages[f"{level}_{corner}.lib"] = f"{layout}, task timing, mode func at {corner} alone (write_timing_model)"
     stages[f"{level}_shift_{corner}.lib"] = f"{layout}, task timing, mode shift at {corner} alone (write_timing_model)"
-    stages[f"{level}_{corner}.spef"] = "copy of the final stage's 6_final.spef (flow/final.tcl, the kit's one extraction corner)"
+    if args.parasitics == "6_final.spef":
+        source = "the final stage's 6_final.spef (flow/final.tcl"
+    else:
+        source = f"{args.parasitics}, OpenROAD's extraction of the final DEF (flow/view_parasitics.tcl"
+    stages[f"{level}_{corner}.spef"] = f"copy of {source}, the kit's one extraction corner)"
 
 
 def sha256(path):
@@ -52,7 +57,7 @@ print(f"written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d
 print()
 print("final layout")
 for line in open(args.inputs):
-    if line.startswith(("6_final", "source", "constraints")):
+    if line.startswith(("6_final", args.parasitics, "source", "constraints")):
         print(f"  {line.rstrip()}")
 print()
 print(f"{'file':<22} {'bytes':>11}  {'sha256':<64}  stage")

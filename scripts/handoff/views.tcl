@@ -22,11 +22,12 @@ proc write_mode_sdc {file_name} {
   file delete $file_name.tmp
 }
 
-# budgets count from the mean register clock arrival, so the SDC is read after the parasitics
+# budgets count from the mean register clock arrival, so the SDC is read after the parasitics: those that the
+# flow's own timing views of the level are written from (HANDOFF_PARASITICS)
 proc read_mode {sdc} {
   set ::env(SDC_FILE) $sdc
   read_constraints
-  read_constraints_after_tree [list read_spef $::source_dir/6_final.spef]
+  read_constraints_after_tree [list read_spef $::source_dir/$::env(HANDOFF_PARASITICS)]
 }
 
 switch $task {
@@ -96,7 +97,12 @@ switch $task {
     read_corner_libraries
     read_db $source_dir/6_final.odb
     read_mode [dict get $::env(HANDOFF_SDC_FILES) $::env(HANDOFF_MODE)]
-    write_mode_sdc $out_dir/${level}_$::env(HANDOFF_MODE).sdc
+    # HANDOFF_SDC_OUT: the constraints as read on other parasitics, which only the read-back uses
+    if {[info exists ::env(HANDOFF_SDC_OUT)]} {
+      write_mode_sdc $::env(HANDOFF_SDC_OUT)
+    } else {
+      write_mode_sdc $out_dir/${level}_$::env(HANDOFF_MODE).sdc
+    }
   }
 
   timing {
