@@ -331,9 +331,8 @@ path of the final reports of the layouts under Results to within 0.00 ps,
 and the 1 ps of ``final-paths`` leaves room for the report's rounding and
 little else. A view interpolates its output delay tables at the load of the
 port, which makes it slightly pessimistic on outputs. On the layouts under
-Results this reached 1.68 ps (the top's ``scan_out[17]`` in mode ``shift``
-at SS), and no view was more than 0.12 ps optimistic at a port outside the
-core's inputs listed there. The bound of 2 ps below the netlist holds that
+Results this reached 1.71 ps (the top's outputs in mode ``shift`` at SS),
+and no view was more than 0.21 ps optimistic at any port. The bound of 2 ps below the netlist holds that
 error with margin, and the 1 ps above it still shows a view that loses a
 path.
 
@@ -425,36 +424,22 @@ parasitics without every 50th net.
 Results
 -------
 
-``make handoff`` has not run on the layouts of runs/029, whose core and top
-are new: the views and their read-back below are those of release 1.0. The
-bank's layout is unchanged since.
-
-``make handoff`` ran again on the release 1.0 clone (commit 32f3fd7) on the
-released layouts, from 23:37 on 2026-12-26 to 00:29, beside the top's whole
-run (runs/027). Every view of the three levels was built and read back; it
-failed, as below, only on the core's SS and TT views (``liberty-setup-input``
-up to +6.29 ps at ``xrsp_valid[0]`` at SS and +3.71 ps at TT, in both
-modes).
-
-The run below is ``make handoff`` with the hand-off scripts of commit
-b0f8d6c (the manifests name fe9da51, whose scripts are the same) on copies
-of the final layouts in the top's build folder: the bank and the core of
-10:19 and 10:20 and the top of 10:53 on 2026-12-26, whose final stages read
-the flow of commit 93acf05. The GDS of the bank and the core are those of
-04:50 and 05:20, which the GDS stage made from the same DEF. It ran with
-``HANDOFF_JOBS=4``, ``HANDOFF_THREADS=1`` and ``HANDOFF_TOP_JOBS=2``. The
-partitions took 15.6 minutes and the rest 19.3 minutes more, in which no
-session took more than 5.9 GB. Every abstract, netlist and GDS was read back
-without a fault, every reserved M7 track of the top is open, and every
-loaded driver had parasitics in both timers. ``make handoff`` failed, on the
-core's views alone. ``make handoff-fault`` passed on the same views in 1.6
-minutes, each damaged view refused for its own reason (905 loaded drivers
-without parasitics in the cut SPEF, and the FF view in place of the SS view
-read up to 322.05 ps optimistic, for example).
+``make handoff`` ran on the layouts of runs/030 (final DEF checksums bank
+``45bf9b37``, core ``a5110925``, top ``b86a37a9``) from 04:07 to 04:50 on
+2026-12-28, with the hand-off scripts of commit 63cc812 before it was
+committed (the manifests name 91f5163 with changes), ``HANDOFF_JOBS=2`` and
+``HANDOFF_THREADS=2``, beside the top's whole sign-off run. Its partitions'
+views had been written by the run before it, on the same layouts and
+scripts. Every view of the three levels was built and read back, and every
+check passed. Every abstract, netlist and GDS was read back without a fault,
+every reserved M7 track of the top is open, and every loaded driver had
+parasitics in both timers. No session took more than 1.8 GB. ``make
+handoff-fault`` then passed on the same views, each damaged view refused for
+its own reason.
 
 The router timed every path of the final reports within 0.00 ps of the
-report, at SS and FF and at every level. OpenSTA timed them within 0.71 ps
-(bank), 6.43 ps (core, from ``cmd_data[26]``) and 4.27 ps (top).
+report, at SS and FF and at every level. OpenSTA timed them within 0.08 ps
+(bank), 8.17 ps (core) and 3.27 ps (top, from ``rst_n``).
 
 .. list-table:: Timing views against the router's timing of the netlist: lowest and highest port, view minus netlist at SS / TT / FF (ps)
    :header-rows: 1
@@ -465,77 +450,76 @@ report, at SS and FF and at every level. OpenSTA timed them within 0.71 ps
      - Output setup
      - Output hold
    * - ``pms_bank``, func
-     - 0.00 to 0.00 / 0.00 to 0.00 / 0.00 to +0.01
      - 0.00 to +0.01 / 0.00 to 0.00 / 0.00 to 0.00
-     - -0.84 to -0.31 / -0.41 to -0.01 / -0.49 to -0.16
-     - -0.50 to 0.00 / -0.44 to 0.00 / -0.29 to +0.01
+     - 0.00 to 0.00 at each corner
+     - -0.81 to +0.02 / -0.64 to +0.07 / -0.49 to +0.06
+     - -0.46 to +0.01 / -0.44 to 0.00 / -0.34 to 0.00
    * - ``pms_bank``, shift
      - -0.01 to +0.01 at each corner
-     - 0.00 to +0.01 / 0.00 to 0.00 / 0.00 to 0.00
+     - as func
      - as func
      - as func
    * - ``pms_core``, func
-     - -0.16 to **+6.29** / -0.09 to **+3.71** / -0.07 to +0.01
-     - -0.03 to +0.01 / -0.02 to 0.00 / -0.01 to 0.00
-     - -0.99 to +0.12 / -0.52 to +0.04 / -0.61 to -0.02
-     - -0.59 to 0.00 / -0.45 to +0.01 / -0.37 to +0.01
+     - -0.26 to +0.01 / -0.13 to +0.01 / -0.13 to +0.21
+     - -0.03 to +0.01 / -0.02 to 0.00 / -0.02 to +0.01
+     - -1.15 to -0.02 / -0.57 to -0.11 / -0.62 to -0.06
+     - -0.61 to 0.00 / -0.45 to +0.01 / -0.36 to +0.01
    * - ``pms_core``, shift
-     - -0.16 to **+6.28** / -0.09 to **+3.71** / -0.07 to +0.01
+     - as func
      - as func
      - as func
      - as func
    * - ``pms_top``, func
-     - -0.01 to +0.01 / 0.00 to +0.01 / 0.00 to +0.01
-     - 0.00 to 0.00 at each corner
-     - -1.20 to +0.02 / -0.68 to -0.02 / -0.72 to -0.06
-     - -0.80 to 0.00 / -0.57 to 0.00 / -0.45 to 0.00
+     - -0.12 to +0.01 / -0.08 to +0.01 / -0.04 to +0.01
+     - -0.01 to 0.00 / 0.00 to 0.00 / 0.00 to 0.00
+     - -1.21 to -0.17 / -0.67 to -0.11 / -0.67 to -0.09
+     - -0.68 to -0.02 / -0.53 to -0.03 / -0.42 to -0.02
    * - ``pms_top``, shift
-     - -0.01 to +0.01 at each corner
-     - -0.01 to +0.01 / 0.00 to 0.00 / -0.01 to 0.00
-     - -1.68 to +0.02 / -1.48 to -0.02 / -1.64 to -0.06
-     - -1.37 to 0.00 / -1.00 to 0.00 / -0.76 to 0.00
+     - -0.12 to +0.01 / -0.08 to +0.01 / -0.04 to +0.01
+     - -0.01 to 0.00 / 0.00 to +0.01 / 0.00 to 0.00
+     - -1.71 to -0.16 / -1.35 to 0.00 / -1.12 to -0.09
+     - -1.00 to -0.02 / -0.76 to -0.02 / -0.69 to 0.00
 
-The read-back fails on the core's SS and TT views in both modes. They time
-the setup of seven inputs at SS (``xrsp_valid[0]`` +6.29 ps, ``xrsp_tag[7]``
-+6.28, ``xrsp_tag[1]`` +4.07, ``xrsp_tag[0]`` +3.85, ``xrsp_valid[2]``
-+3.27, ``xrsp_tag[8]`` +2.15 and ``xrsp_tag[6]`` +1.04) and of
-``xrsp_valid[0]`` at TT (+3.71 ps) better than the netlist, because their
-worst paths run through the ``FAx1`` arc that the view writer leaves out. A
-router session on this layout with that arc disabled timed the setup of
-every input of the core between 0.16 ps above and 0.01 ps below the SS view.
-At FF the worst paths of these inputs take another way, and the view agrees
-within 0.07 ps. The top is timed through these views, so it reads the paths
-from the banks' responses into these core inputs up to 6.29 ps too
-optimistic.
+The views of release 1.0's core read seven inputs up to 6.29 ps better than
+the netlist, through the ``FAx1`` arc from CON to SN that the view writer
+leaves out. On this core no view is more than 0.21 ps optimistic at any
+port, so no worst port path runs through that arc here; the writer still
+leaves it out.
+
+The run before it, with the partitions' views written from the router's
+final extraction as before commit 63cc812, failed the top's
+``final-paths`` at SS and FF: the top's final report was timed with the
+flow's partition views, written from OpenROAD's extraction, and the
+hand-off's differed from them by up to 8.86 ps on ``cmd_data[7]`` into the
+core. With the views written from the flow's parasitics the same paths read
+0.00 ps.
 
 The top's views leave out ``rst_n`` and ``presetn``, and neither the views
 nor the port constraints time them. On the netlist with the subsystem's SDC
-the router reads 250.78 ps of setup slack on ``rst_n`` and 9,842.78 ps on
+the router reads 280.15 ps of setup slack on ``rst_n`` and 9,879.14 ps on
 ``presetn`` at SS in mode ``func``, and over 9.3 ns on both in mode
 ``shift``.
 
+The router's own timing of the core's netlist on its hand-off parasitics
+(OpenROAD's extraction) misses setup at SS by 0.28 ps at one endpoint; on
+the final stage's parasitics the flow met setup, and sign-off, on its own
+extraction, reads +12.8 ps. The read-back reports this figure and does not
+judge it.
+
 OpenSTA's figures are listed as open where they lie outside their bounds:
 
-* The core's views are up to 21.27 ps more pessimistic than OpenSTA on input
-  hold (65 ports beyond 15 ps at SS, worst ``xrsp_data[204]``, and 3 at TT)
-  and up to 19.40 ps on input setup (23 ports at SS, worst
-  ``xrsp_data[245]``), the bank's up to 15.19 ps on the hold of
-  ``treq_wdata[105]`` at SS. OpenSTA's timing of the netlists lies the same
-  amounts from the router's, which is the effect of tied inputs described
-  above. The top's views lie within 2.33 ps of OpenSTA.
+* The core's views are up to 19.53 ps more pessimistic than OpenSTA on input
+  hold (41 ports beyond 15 ps at SS, worst ``bearer_data[31]``) and up to
+  18.63 ps on input setup (17 ports at SS, worst ``xrsp_data[33]``), the
+  bank's up to 17.07 ps on the hold of ``treq_wdata[42]`` at SS (47 ports).
+  OpenSTA's timing of the netlists lies the same amounts from the router's,
+  which is the effect of tied inputs described above. The top's views lie
+  within 2 ps of OpenSTA.
 * In mode ``shift``, OpenSTA finds no path at some ports that the router
-  and the views time: 5 scan outputs of the core, 15 scan inputs of the bank
+  and the views time: 9 scan outputs of the core, 15 scan inputs of the bank
   and 536 ports of the top. A probe found none in OpenSTA even without
-  constraints through the port buffer of the core's ``scan_out[18]``, and
-  the cause has not been followed further.
-* The core's FAx1 optimism reads the same in OpenSTA (+6.35 ps at
-  ``xrsp_valid[0]``).
-
-The router's own timing of the core in mode ``shift`` at FF misses hold by
-2.75 ps at two registers (from ``cfg_pilot_seq[142]`` through an ``AO332x1``
-cell to ``g_port[0].u_framing.g_line[2].pilot_q``), where OpenSTA reads
-10.02 ps of slack at the worst endpoint. The final stage reports mode
-``func`` only, so nothing else of the flow shows this.
+  constraints through the port buffer of the core's ``scan_out[18]`` (on
+  release 1.0's layout), and the cause has not been followed further.
 
 Not covered: the final stage reports mode ``func`` alone, so the ``shift``
 views have no paths of a final report to compare. The three SPEF files of a
