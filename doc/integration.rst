@@ -409,17 +409,19 @@ from ``CON`` to ``SN``, an arc between two outputs of the cell, out of the
 setup checks of a view, so each input of the core whose worst setup path
 runs through that arc (into the crossbar slices' ``outstanding`` counters,
 from ``xrsp_valid[*]`` and ``xrsp_tag[*]``) takes the next worst path
-instead. A router session with that arc disabled timed the setup of every
-input of the core between 0.16 ps above and 0.01 ps below its SS view. Both
-timers time the arc on the netlist.
+instead. On release 1.0's core a router session with that arc disabled
+timed the setup of every input of the core between 0.16 ps above and 0.01 ps
+below its SS view. Both timers time the arc on the netlist. On the core of
+the layouts under Results no worst input path runs through it.
 
 ``make handoff-fault`` passes only when every one of these damaged views is
 refused for its own reason: the top's abstract as the router writes it, with
 M7 closed over the reserved tracks, and with one piece of its M7 obstruction
 left out; the bank's abstract without the pin ``treq_valid``, its SS timing
 view and its GDS cut off halfway, its FF view in place of its SS view, its
-SS view said to leave out ``treq_valid``, which it times, and its SS
-parasitics without every 50th net.
+SS view said to leave out ``treq_valid``, which it times, its SS
+parasitics without every 50th net, and a copy of its layout whose GDS and
+view parasitics carry stamps that name another DEF.
 
 Results
 -------

@@ -243,6 +243,10 @@ side by side on a shared machine, the bench check read
 ``rtl_simulation_s=39.703`` in the bank's run and ``37.963`` in the core's,
 within the 40 s budget.
 
+In the whole runs of runs/030 (the same testbench and RTL), the bench check
+read ``rtl_simulation_s`` of 38.1 s in the bank's run, 33.7 s in the core's
+and 33.9 s in the top's, within the 40 s budget.
+
 The tests of Staging memories, LAST_TONE against commands and Bearer link at
 full rate add 27.2 us of simulated time (427.6 us in all), 25.2 us of it in
 ``commands`` (22 us for the ``LAST_TONE`` sweep) and 1.9 us in ``workload``,

@@ -125,3 +125,10 @@ run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overfl
 029,pms_top,signoff,,,,,,,,,whole run of commit 16fc656 not finished within the session: 21 checks reported; every one pass or not applicable
 029,pms_core,final,80034,12827,67.0,1.7,0.0,3.8,,0,commit c966537: core held at 282.96 um (DEF a5110925; die area 22835 um2; placed 64.41%); flow gate pass; sign-off timing-only: setup +12.8 ps; hold +2.8 ps
 029,pms_top,final,49999,6826,80.0,0.0,0.0,3.2,,0,commit c966537 (DEF b86a37a9); flow gate pass; sign-off timing-only: setup +8.7 ps; hold +10.4 ps
+030,pms_bank,signoff,,6174,,16.0,,13.5,,pass,SIGNOFF PASS: 28 pass; recorded; make signoff of commit 3109fe0; layout unchanged (DEF 45bf9b37); testbench runs 38.1 s
+030,pms_core,signoff,,12827,,12.8,,2.8,,pass,SIGNOFF FAIL: 27 pass; goals fails on the pending row of runs/029 for the die area alone (nothing failed under it); make signoff of commit 3109fe0 (DEF a5110925)
+030,pms_core,signoff,,12827,,12.8,,2.8,,pass,SIGNOFF PASS: 28 pass; recorded; commit 91f5163 (DEF a5110925; die area 22835 um2); testbench runs 33.7 s
+030,pms_top,signoff,,6826,,8.7,,10.4,,pass,SIGNOFF PASS: 29 pass; recorded; commit 91f5163 (DEF b86a37a9); levels pass on both partitions' runs of this round; 772.9 mW; IR drop 1.04%; testbench runs 33.9 s
+030,pms_top,acceptance,297373,,,,,,,,workload on the final netlists of all levels (DEF 45bf9b37 a5110925 b86a37a9): read_cycles 8 from random seed 1 and all ones
+030,flat,signoff,,,,16.0,0.0,8.0,,,flat timing on the whole runs' parasitics (commit 91f5163): no miss in either mode (func setup +16.0 ps at SS; hold +8.0 ps at FF in mode func and +8.3 ps in mode shift)
+030,pms_top,handoff,,,,,,,,,make handoff with the scripts of commit 63cc812 on the layouts of runs/030: every view of every level read back and every check passes; make handoff-fault passes

@@ -19,112 +19,92 @@ column, the four banks stacked on the east, and the crossbar slices of banks
 
 ## Status
 
-**Four interface defects are mended and the flow gate holds hold, the ECO
-stage's routing and unrouted nets (runs/029).** The RTL changes a staged
-command's build start (it waits three cycles, so that a `LAST_TONE` write
-that the register file takes is seen by its L), `cmd_ready` (decided on the
-beats taken at the port), the crossbar slice's arbitration (framing ports
-before port 4) and the bank sequencer's stop at 1 and 2 lanes. Each defect
-has a test in the testbench that failed on the RTL before the mend and
-passes after it. The bank's netlist and layout are unchanged at 4 lanes;
-the core and the top were laid out again from commit 16fc656 (final DEF
-checksums: bank `45bf9b37`, core `adf5bbbc`, top `f79246fa`). The outline
-is the locked one (die 483.84 x 774.144 um, 1.6:1).
+**Every level is signed off on the layouts that `make` builds (runs/030).**
+These are the layouts of commit c966537 and every later commit, which holds
+the core at the frozen outline's height of 282.96 um: final DEF checksums
+bank `45bf9b37`, core `a5110925`, top `b86a37a9`. The RTL is that of
+runs/029, with the four interface defects mended and a test for each. The
+outline is the locked one (die 483.84 x 774.144 um, 1.6:1).
 
-Sign-off of the layouts of commit 16fc656, on a clean checkout of that
-commit with the build folder of the flow run that made them:
+Sign-off of these layouts, on a clean checkout in `/work` with a copy of the
+build folder that held them: `make signoff SIGNOFF_RECORD=1` on commit
+3109fe0, then, after its core run failed on a stale pending row alone, the
+core's and the top's whole runs and flat timing again on commit 91f5163,
+whose only change is that row's removal (runs/030):
 
 | Step | Result | Figures |
 |---|---|---|
-| `pms_bank`, whole sign-off run | SIGNOFF PASS, 28 checks | setup +16.0 ps, hold +13.5 ps, 178.2 mW |
-| `pms_core`, whole sign-off run | SIGNOFF FAIL: 27 pass, `goals` fails | die area 23,007 um2 against at most 23,000 (`signoff/pending`); setup +3.0 ps, hold +0.46 ps, 38.7 mW; DRC, LVS and IR pass |
-| `pms_top`, whole sign-off run | not finished | stopped at the session's end with 26 checks reported, all passing or not applicable (slack, electrical, LVS and the timing audit among them); routing, power, IR, DRC, levels and goals had not reported, and levels would have failed on the core's verdict |
-| `pms_top`, timing only (`--only slack,electrical`) | pass | setup +10.7 ps, hold +11.5 ps (the partitions through their views), no electrical item over its limit |
-| Final layout checks, floorplan, four-state reset, scan shift | pass | SLVT 5.8%, 12.0%, 3.1%; `pre_` registers within 22.2 ps of the mean |
-| Acceptance on the assembled final netlists | pass | 8-cycle reads, aligned vectors, bearer at full rate, from random seed 1 and all ones (297,107 cells) |
-| Flat timing on sign-off's parasitics | pass | func: setup +14.2 ps (SS), hold +23.4 ps (SS), +9.6 ps (FF); shift: hold +23.4 ps (SS), +9.6 ps (FF); no endpoint fails |
+| `pms_bank`, whole sign-off run | SIGNOFF PASS, 28 checks | setup +16.0 ps, hold +13.5 ps, 178.2 mW; testbench 38.1 s |
+| `pms_core`, whole sign-off run | SIGNOFF PASS, 28 checks | setup +12.8 ps, hold +2.8 ps, 38.7 mW, die 22,835 um2; testbench 33.7 s |
+| `pms_top`, whole sign-off run | SIGNOFF PASS, 29 checks | setup +8.7 ps (`cmd_data[7]` into the core, SS), hold +10.4 ps (FF), 772.9 mW, IR drop 1.04%, DRC and LVS pass, levels pass on both partitions' runs; testbench 33.9 s |
+| Final layout checks, floorplan, four-state reset, scan shift | pass | SLVT 5.8%, 12.6%, 2.6%; `pre_` registers within 9.4 ps of the mean |
+| Acceptance on the assembled final netlists | pass | 8-cycle reads, aligned vectors, bearer at full rate, from random seed 1 and all ones (297,373 cells) |
+| Flat timing on sign-off's parasitics | pass | func: setup +16.0 ps (SS), hold +16.0 ps (SS), +8.0 ps (FF); shift: hold +16.0 ps (SS), +8.3 ps (FF); no endpoint fails |
+| Hand-off views (`make handoff`, `make handoff-fault`) | pass | every view of every level read back; final-report paths within 0.00 ps, views within -1.71 to +0.21 ps of the router's timing of the netlist |
 
-These steps were run one by one (`make signoff-LEVEL`, `make check-final`,
-`make flat-timing-signoff` and the others of `make signoff`), not as one run
-of `make signoff`, so that the partitions' and the top's runs could go side
-by side.
-
-Closed: the four rules hold on RTL at every lanes value and on the assembled
-final netlists, the bank is signed off, flat timing across both levels passes
-in both modes, every project check on the final layouts passes, and the
-core and the top meet timing and electrical limits at sign-off. Open: the
-core misses its die area goal by 7 um2, because the floorplan sizes the core
-from its synthesized area and the mends took one more row; the top's whole
-run did not finish within the session; so neither is signed off on this RTL.
+Closed: every level says SIGNOFF PASS on one set of layouts, flat timing
+across both levels passes in both modes on the three runs' parasitics, every
+project check on the final layouts passes, and the hand-off views of every
+level are built and read back. The four interface rules of runs/029 hold on
+RTL at every lanes value and on the assembled final netlists.
 
 **Release 1.0 is commit 32f3fd7** (doc/release.rst, runs/027), the last run
-with the sign-off command's release bars. Its RTL has the four defects
-above. The run of runs/028 (commit 4d68cd3) signed off every level of that
-RTL and passed flat timing.
+with the sign-off command's release bars. Its RTL has the four defects that
+runs/029 mended. No release has been made of the current layouts:
+`make signoff` ran with `SIGNOFF_RECORD=1`, which records their figures in
+`runs/signoff.csv` for the next release to be compared against.
 
-Open, each in `signoff/pending` or in the document named:
+`signoff/pending` is empty. Open, each in the document named:
 
-* The core's die area (`signoff/pending`): 23,007 um2 against at most
-  23,000 on the layout of 16fc656. The floorplan sizes the core from its
-  synthesized area, and the mends' cells took one more row of 2.16 um.
-  Commit c966537 holds the core at the frozen outline's 282.96 um: rebuilt
-  from nothing, the core's die is 79.488 x 287.28 um (22,835 um2), it
-  places at 64.41%, and every level passes the flow gate, the floorplan
-  check, equivalence and early sign-off. These layouts (core `a5110925`,
-  top `b86a37a9`, the bank unchanged), which `make` now builds, have had
-  timing-only sign-off runs alone: the core's met setup by 12.8 ps and hold
-  by 2.8 ps; the top's met setup by 8.7 ps and hold by 10.4 ps (runs/029).
-* The top's whole sign-off run, and `make signoff` as one run on one commit,
-  then a release with the command's release bars.
-* Hand-off views (`make handoff`) have not been built on this round's
-  layouts. On release 1.0's layouts the read-back failed only on the core's
-  SS and TT views: they read up to seven inputs' setup up to 6.29 ps better
-  than the router's timing of its netlist, because the router's view writer
-  leaves out the `FAx1` arc from CON to SN (doc/integration.rst, Hand-off
-  views).
 * The sign-off command's timer (OpenSTA) times an `AO32x1` whose inputs share
   a net as if one input switched. The kit's cell in SPICE moves those arcs by
-  -16.8 to +17.9 ps when the inputs are tied. The router models this.
-  OpenSTA read the core's inputs of release 1.0 up to 21.3 ps more
-  optimistically than the router (doc/integration.rst, The two timers).
+  -16.8 to +17.9 ps when the inputs are tied. The router models this, and
+  reads the core's netlist up to 19.5 ps more pessimistically than OpenSTA
+  on input hold (doc/integration.rst, The two timers, and Hand-off views).
+* The router's timing of the core on the parasitics of its timing views
+  (OpenROAD's extraction) misses setup by 0.28 ps at one endpoint at SS;
+  sign-off reads +12.8 ps (doc/integration.rst, Hand-off views).
 * The router's extraction reads wires and clock nets lighter than sign-off's
   (runs/027 measures why: it leaves out via resistance and grounds most
   coupling). The bank's routed repair is followed by threshold swaps under a
   9% late derate, and the top's aims at 25 ps of setup (runs/024,
   runs/026).
-* The core's hold margin at sign-off is thin: +0.46 ps at FF in its whole
-  run (runs/029).
+* The core's hold margin at sign-off is +2.8 ps at FF.
 * The testbench's `commands` run fails one sweep check in the four-state
   simulator with its own random draws, and with Verilator seeds 3 and 4
   (doc/verification.rst, Open failures).
-* The testbench's six runs took 39.7 s in the bank's whole run of runs/029
-  and 38.0 s in the core's, against 40 s, on a shared machine, and would
-  take about 43 s at 10 us a second (doc/verification.rst, Run times).
+* The testbench's six runs took 38.1 s in the bank's whole run and 33.7 s
+  in the core's, against 40 s, on a shared machine (doc/verification.rst,
+  Run times).
 * The test of a `LAST_TONE` write against a command runs commands with one
   patch only: a command without patches gives the same L at either value, so
   its ordering cannot be seen at the pins (doc/verification.rst, Checks weaker
   than the specification).
+* Continuous integration has not been rehearsed on a clean clone of this
+  round's commits; it last passed on commit 3109fe0, and this round changes
+  the hand-off scripts, the pending list and documents.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | setup met at every level: worst bank +3.0 ps, core +2.7 ps, top met (its repair aims at 25 ps); hold at FF +13.6 ps, +2.3 ps and +4.9 ps | runs/029 |
-| Core clock, sign-off's own extraction | 707.6 ps | bank +16.0 ps setup, +13.5 ps hold; core +3.0 ps, +0.46 ps (whole runs); top +10.7 ps, +11.5 ps at every corner in both modes, the partitions through their views (timing-only run) | runs/029 |
-| Flat timing across both levels, on sign-off's parasitics | no miss | mode `func`: setup +14.2 ps at SS, hold +23.4 ps at SS and +9.6 ps at FF; mode `shift`: hold +23.4 ps at SS and +9.6 ps at FF; no endpoint fails | runs/029 |
-| Crossbar read, any port to any bank | 8 cycles | 8, on RTL, on each level's final netlist in turn (sign-off gate-level runs) and on the final netlists of all levels together | runs/029 |
-| Tone vector alignment | one tone of all lines a cycle | every vector in its cycle, on RTL at 1, 2 and 4 lanes, on each level's final netlist in turn and on the final netlists of all levels together | runs/029 |
+| Core clock, SS 0.63 V 100 C, routed and extracted (flow) | 707.6 ps | setup met at every level: worst bank +3.0 ps, core +1.7 ps, top met (its repair aims at 25 ps); hold at FF +13.6 ps, +3.8 ps and +3.2 ps | runs/029 (commit c966537) |
+| Core clock, sign-off's own extraction | 707.6 ps | whole runs: bank +16.0 ps setup, +13.5 ps hold; core +12.8 ps, +2.8 ps; top +8.7 ps, +10.4 ps at every corner in both modes, the partitions through their views | runs/030 |
+| Flat timing across both levels, on sign-off's parasitics | no miss | mode `func`: setup +16.0 ps at SS, hold +16.0 ps at SS and +8.0 ps at FF; mode `shift`: hold +16.0 ps at SS and +8.3 ps at FF; no endpoint fails | runs/030 |
+| Crossbar read, any port to any bank | 8 cycles | 8, on RTL, on each level's final netlist in turn (sign-off gate-level runs) and on the final netlists of all levels together | runs/030 |
+| Tone vector alignment | one tone of all lines a cycle | every vector in its cycle, on RTL at 1, 2 and 4 lanes, on each level's final netlist in turn and on the final netlists of all levels together | runs/029, runs/030 |
 | Symbol of 4,096 tones on 16 lines | 16,384/n cycles | 4,096 at n = 4 | testbench `workload` |
 | Bearer link at one beat a cycle, every line active | `bearer_ready` never falls | never low in 2,561 cycles with every symbol cut and a page being built | testbench `workload` (runs/029) |
-| Utilization, banks / core | 62% / 64% | placed 62.14% / 64.24% (within half a point); final 63.2% / 67.4% | `make check`, `make check-final` (runs/029) |
+| Utilization, banks / core | 62% / 64% | placed 62.14% / 64.41% (within half a point); final 63.2% / 67.4% | `make check` (runs/029), `make check-final` (runs/030) |
 | Channels between partitions | 12 um | 10.8 um between banks, 11.664 um core to banks | doc/plan.rst |
-| SLVT share | 28% of cells | final: bank 5.8%, core 12.0%, top 3.1% | `make check-final` (runs/029) |
-| Clock arrival of the `pre_*` registers | 30 ps from the mean | 22.2 ps | `make check-final-pms_top` (runs/029) |
-| Cells | about 270,000 | 297,107 final at 4 lanes | runs/029 |
-| Router violations | none | bank 0, core 0, top 0 in the ECO stage's check of the whole layout | runs/029 |
-| DRC and LVS (sign-off) | pass | bank pass, core pass (DRC on the deck's sampled windows, every item); top not run to its end | runs/029 |
-| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass; top not run to its end | runs/029 |
-| Electrical limits (sign-off) | no pin over its limit | bank pass, core pass, top pass | runs/029 |
-| Testbench run time | 40 s | bank 39.7 s and core 38.0 s in their whole runs of runs/029, on a shared machine (doc/verification.rst, Run times) | runs/029 |
-| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS, 28 checks; core SIGNOFF FAIL on `goals` alone (die area, 27 checks pass); top's whole run not finished | runs/029 |
+| SLVT share | 28% of cells | final: bank 5.8%, core 12.6%, top 2.6% | `make check-final` (runs/030) |
+| Clock arrival of the `pre_*` registers | 30 ps from the mean | 9.4 ps (`make check-final-pms_top`); sign-off's port skew 18.6 to 23.7 ps against 35.4 ps | runs/030 |
+| Cells | about 270,000 | 297,373 final at 4 lanes | runs/030 |
+| Router violations | none | bank 0, core 0, top 0 in the ECO stage's check of the whole layout; 0 in each sign-off run's routing check | runs/030 |
+| DRC and LVS (sign-off) | pass | bank, core and top pass; DRC on the deck's sampled windows (137 of 684, 47 of 232 and 765 of 3,822), with the markers of 12 rules that the kit's own cells break too not judged | runs/030 |
+| Static IR drop | 1% in each partition, 2% at the top | bank pass, core pass, top 1.04% (7.3 mV) | runs/030 |
+| Electrical limits (sign-off) | no pin over its limit | bank, core and top pass; the top's worst slew 204.1 ps at `u_bank3/scan_en` against 237.2 ps | runs/030 |
+| Testbench run time | 40 s | bank 38.1 s, core 33.7 s and top 33.9 s in their whole runs, on a shared machine (doc/verification.rst, Run times) | runs/030 |
+| Hand-off views, read back | every view of every level | pass: final-report paths within 0.00 ps, views within -1.71 to +0.21 ps of the router's timing of the netlist | runs/030 |
+| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS (28 checks), core SIGNOFF PASS (28), top SIGNOFF PASS (29) | runs/030 |
 
 Each figure comes from the run record or check named in the last column,
 which gives its commit; runs/runs.csv lists every run. Four lanes per bank
