@@ -172,14 +172,17 @@ The router's timing of the core's netlist on the view parasitics misses
 setup at SS by 0.28 ps at one endpoint, where sign-off reads +12.8 ps; the
 read-back reports it without judging it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 7d52f34 in ``/var/cache``, with an
+empty HOME and no other environment than PATH, passed 17 of 17 checks in
+30.5 minutes (06:06 to 06:37). It rebuilt every level from nothing with the
+final DEF checksums above. Later commits change documents and run records
+alone.
+
 Not run
 -------
 
-* A rehearsal of continuous integration on a clean clone. The commits of
-  this round change the hand-off scripts, which continuous integration does
-  not run but ``make`` reads (a clean clone parsed them), the pending list
-  and documents. ``scripts/check_flow.py`` passes every level with the
-  empty pending list. Continuous integration last passed on commit
-  3109fe0.
 * A release with the sign-off command's release bars: ``make signoff`` was
   run with ``SIGNOFF_RECORD=1`` to record these layouts' figures.

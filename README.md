@@ -80,9 +80,6 @@ runs/029 mended. No release has been made of the current layouts:
   patch only: a command without patches gives the same L at either value, so
   its ordering cannot be seen at the pins (doc/verification.rst, Checks weaker
   than the specification).
-* Continuous integration has not been rehearsed on a clean clone of this
-  round's commits; it last passed on commit 3109fe0, and this round changes
-  the hand-off scripts, the pending list and documents.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
